@@ -1,0 +1,41 @@
+include = "signoff/pampero.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/pampero/orfs/results/ihp-sg13g2/pampero/base/1_2_yosys.v"
+odb = "build/pampero/orfs/results/ihp-sg13g2/pampero/base/6_final.odb"
+gds = "build/pampero/orfs/results/ihp-sg13g2/pampero/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pampero_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pampero_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pampero_bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "sector"
+lef = "build/sector/views/sector.lef"
+gds = "build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.gds"
+lib = { slow = "build/sector/views/sector_slow.lib", typical = "build/sector/views/sector_typ.lib", fast = "build/sector/views/sector_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis"

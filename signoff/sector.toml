@@ -1,0 +1,31 @@
+include = "signoff/sector.limits.toml"
+design = "designs/sector.json"
+
+[files]
+synth = "build/sector/orfs/results/ihp-sg13g2/sector/base/1_2_yosys.v"
+odb = "build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.odb"
+gds = "build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sector_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sector_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/sector_bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis"
