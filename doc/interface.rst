@@ -179,12 +179,12 @@ While the core is in reset, the ring side refuses accesses (status 10). No port 
 
 Minimum lengths, long enough for the bridge's handshake to return to idle on both sides:
 
-============  ================================  ==================================================
-Reset         Minimum low time                  What it must clear
-============  ================================  ==================================================
-``rst_n``     500 ns (5 ``ring_clk`` cycles)    the ring side's request, which drops within 3 ring cycles of seeing the core reset
-``ring_rst_n``  300 ns (3 ``ring_clk`` cycles)  the ring synchroniser and the core's acknowledge
-============  ================================  ==================================================
+==============  ================================  ==================================================
+Reset           Minimum low time                  What it must clear
+==============  ================================  ==================================================
+``rst_n``       500 ns (5 ``ring_clk`` cycles)    the ring side's request, which drops within 3 ring cycles of seeing the core reset
+``ring_rst_n``  300 ns (3 ``ring_clk`` cycles)    the ring synchroniser and the core's acknowledge
+==============  ================================  ==================================================
 
 Both resets may be asserted together in any order. In ``test_mode`` both synchronisers are bypassed and the resets come straight from the pins.
 

@@ -1,0 +1,289 @@
+Pampero-PID specification
+=========================
+
+Pampero-PID tells single photons from pi0 decays in the Level-1 trigger of the forward calorimeter. For each crystal cluster it takes the preshower strips in front of the cluster in both planes, counts the peaks in each profile, measures the separation of the two highest peaks and the asymmetry of their energies, and reads a 16-bit discriminant from a table. The trigger system holds 96 of these chips across both endcaps.
+
+The block runs on one core clock ``clk`` at 120 MHz, which is three cycles per 25 ns crossing. It accepts one crossing in three cycles and has no backpressure. We build it in IHP SG13G2 as the top level ``pampero``, which holds four copies of one hardened partition, ``sector``. Ports, port timing, registers, the register ring and resets are defined in the Pampero-PID interface and are not repeated here.
+
+Normal operation
+----------------
+
+Each sector receives the 48 strip sums of its part of the detector (24 strips of plane X and 24 of plane Y, 8 bits each) as three 128-bit beats a crossing. It applies a gain and a threshold to each strip and writes the calibrated crossing into its ring buffer, which holds the last 170 crossings.
+
+Clusters arrive up to 160 crossings after the crossing they belong to, in frames of three cycles with two clusters a cycle, and each frame carries its crossing tag ``clu_bx``. The top computes the lateness of the frame. If the crossing is still held and was written since the last restart, the top broadcasts the read address and the cluster positions to all four sectors. Each sector reads the crossing back and cuts a window of W strips a plane around each cluster. A sector's window is zero outside the sector's 24 strips, and the top ORs the four windows into one.
+
+The top then finds the peaks in each plane's window, bins the separation and asymmetry, and reads the discriminant for each lane from that lane's table. The result leaves 13 cycles after the cluster arrived, in the same lane.
+
+Before clusters give results, the gains, thresholds, ``PEAK_THR``, ``EBIN_THR`` and both tables are loaded over the register ring, ``CTRL.run`` is set, and the cluster source sends ``clu_bcr`` to align the crossing counter with the strip streams. The Pampero-PID integration notes give the sequence.
+
+Ports
+-----
+
+The port list is in the Pampero-PID interface, sections "Ports of the top level" and "Partition interface". The groups that shape the floorplan are:
+
+==========================  ====  ====  ===================================
+Group                       Pins  Edge  Position
+==========================  ====  ====  ===================================
+``s0_strip_*``              130   S     under ``u_sector0``
+``s1_strip_*``              130   S     under ``u_sector1``
+``clu_*``                   60    S     centre
+``res_*``                   34    S     centre, between the tables
+``s2_strip_*``              130   S     under ``u_sector2``
+``s3_strip_*``              130   S     under ``u_sector3``
+clocks, resets, ring        6     W     beside the top band
+``scan_*``, ``test_mode``   74    W     beside the top band
+==========================  ====  ====  ===================================
+
+The south edge carries 614 pins in the order above, which is the pin order of the link receivers and the result serializer. Over 3500 um this is an average pitch of 5.7 um, and one pin layer is enough.
+
+Units
+-----
+
+Sector (planned 17,000 cells, four ``RM_IHPSG13_2P_512x32_c2_bm_bist``):
+
+================  =====  ==========================================================
+Unit              Band   Function
+================  =====  ==========================================================
+``strip_in``      S      input registers, beat index from ``bc_phase``, ``first_err``
+``strip_cal``     S      gain (unsigned 1.7, saturated to 8 bits) and threshold,
+                         sixteen 8x8 multipliers, 16 strips a cycle
+``sector_regs``   S      48 gain and threshold pairs and the status register
+``ring_write``    X, Y   staging of the calibrated crossing, port A writes
+``ring_read``     X, Y   port B reads, capture beside DOUT into buffer A or B
+``window_cut``    X, Y   W strips a lane and plane, registered in band S
+``sector_bist``   S      collar for the four macros, sticky fail per macro
+================  =====  ==========================================================
+
+Top (planned 13,000 cells, two ``RM_IHPSG13_1P_512x16_c2_bm_bist``):
+
+================  ============  =====================================================
+Unit              Place         Function
+================  ============  =====================================================
+``cluster_in``    centre        input registers at the pins, frame tracking, aborts
+``xing_ctrl``     centre        crossing counter, written count, lateness and range,
+                                ``bc_*`` broadcast with the SRAM addresses
+``window_merge``  west, east,   OR of S0 with S1 and of S2 with S3 under the sectors,
+                  centre        final OR at the centre
+``peak_find``     centre        four copies (lane x plane), peaks, two highest,
+                                separation and asymmetry bins
+``disc_lookup``   centre        table address, lane 0 on table 0, lane 1 on table 1
+``result_out``    centre        table word into the output register at the pins
+``reg_ring``      west          ring frames on ``ring_clk``, hop-count addressing
+``reg_bridge``    west          four-phase handshake into ``clk``, register file,
+                                ``cfg_*`` bus
+``bist_seq``      west          March C- on all 18 macros
+================  ============  =====================================================
+
+Sectors keep no crossing counter. The top computes the SRAM addresses (3 x slot + k) and broadcasts them, and all four sectors write and read the same slot in the same cycle.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_2p_512x32``, ``sram_1p_512x16``, ``clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``), ``sync2`` and ``reset_sync``. The SRAM wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and hold ``MEN`` at 0 in test mode.
+
+The functional rules (calibration, windows, the peak and bin rules, lateness and range) are those of the Pampero-PID interface, sections "Calibration" to "Results". The reference model in ``model/`` follows those rules.
+
+Pipeline and latency
+--------------------
+
+We count latency in register stages from the cluster input register to the result output register, with the input latches of the SRAMs counted as stages. A single register has latency 1. The path has 13 stages against the limit of 14, and the result is at the pins 13 cycles after the cluster. The stages, for the first cluster pair of a frame, are:
+
+=====  =================  ==============================================================
+Edge   Place              Stage
+=====  =================  ==============================================================
+0      top, centre        cluster input registers at the pins
+1      sector, band S     ``bc_*`` registered at the sector edge (up to 1.4 mm of wire)
+2-4    SRAM port B        words 0, 1 and 2 latched by the SRAM
+3-5    sector, bands X/Y  words captured beside DOUT into crossing buffer A or B
+6      sector, band S     window cut in bands X/Y, registered at the sector output
+7      top, west/east     windows of S0 and S1, and of S2 and S3, registered and ORed
+8      top, centre        final merge, peak flags
+9      top, centre        peak count, two highest peaks
+10     top, centre        separation, asymmetry, energy bin, table address registered
+11     table              table latches the address
+12     top, centre        table word in the output register at the pins
+=====  =================  ==============================================================
+
+The second and third pairs of a frame use the same crossing buffer one and two cycles later and see the same latency. Frames alternate between buffers A and B. Back-to-back frames need only two buffers, because a frame's last cut ends before the frame after next starts to fill the same buffer.
+
+The SRAM reads set the period. DOUT goes straight into a flop with no logic between, and the clock tree balances each SRAM clock pin with its capture flops.
+
+The budgets at the slow corner, after the 250 ps setup uncertainty, are:
+
+==================  ====================================  =======  ===================================
+Path                Arithmetic (ns)                       Left     Note
+==================  ====================================  =======  ===================================
+ring buffer read    8.333 - 0.25 - 6.6 (clock to DOUT)    1.48 ns  about 0.7 ns slack after setup
+                                                                   and 5% derate
+table read          8.333 - 0.25 - 6.3 (clock to DOUT)    1.78 ns  about 1.0 ns slack after the same
+strip input         8.333 - 0.25 - 3.3 (input delay)      4.78 ns  270 um of wire up to band S
+cluster input       8.333 - 0.25 - 4.2 (input delay)      3.88 ns  register at the pins
+result output       8.333 - 0.25 - 3.7 (output delay)     4.38 ns  register at the pins
+==================  ====================================  =======  ===================================
+
+The SRAM figures come from the macros' Liberty and are estimates until the routed run.
+
+Memories
+--------
+
+Ring buffer
+~~~~~~~~~~~
+
+Each sector holds four two-port 512x32 SRAMs. A crossing takes three words in each of them. One slot is therefore three addresses and the depth is at most floor(512 / 3) = 170 slots. The address of word k of slot s is 3 x s + k, with s from 0 to 169. Each word holds four calibrated strips, the lowest-numbered strip in bits [7:0]:
+
+=======  ==========  ==========  ==========  ==========
+SRAM     Strips      Word 0      Word 1      Word 2
+=======  ==========  ==========  ==========  ==========
+SRAM0    X0 to X11   X0 to X3    X4 to X7    X8 to X11
+SRAM1    X12 to X23  X12 to X15  X16 to X19  X20 to X23
+SRAM2    Y0 to Y11   Y0 to Y3    Y4 to Y7    Y8 to Y11
+SRAM3    Y12 to Y23  Y12 to Y15  Y16 to Y19  Y20 to Y23
+=======  ==========  ==========  ==========  ==========
+
+Port A writes one word a cycle in each SRAM. Word k of crossing c (beat 0 at the pins in cycle 3c) is written at the edge that ends cycle 3c + 6 + k. All three words of each slot are written in each crossing, and a beat with ``strip_valid`` at 0 is written as 16 zero strips. A slot that has been passed therefore holds no older crossing.
+
+The depth follows from the lateness range:
+
+* A frame in crossing C reads word k at the earliest at the end of cycle 3C + 2 + k. Crossing C - 2 is fully written by the end of cycle 3C + 2 and crossing C - 1 is not. L must therefore be at least 2.
+* The slot of crossing C - L is next written by crossing C - L + 170. This is later than any crossing written during the read while L is below 170. The limit of 160 leaves nine crossings of margin, and a read does not meet a write on one address.
+* Out-of-range frames issue no read at all.
+
+Discriminant tables
+~~~~~~~~~~~~~~~~~~~
+
+The top holds two single-port 512x16 tables. The 9-bit address is ``{npk_x[1:0], npk_y[1:0], sep_bin[1:0], asym_bin[1:0], ebin}``. Lane 0 reads table 0 and lane 1 reads table 1, and each single-port table serves one read a cycle. While ``CTRL.run`` is 0 the tables belong to the register ring and clusters give no results.
+
+Clocks, resets and modes
+------------------------
+
+======  =====================  ===========================================================
+Mode    Clocks                 Settings
+======  =====================  ===========================================================
+func    ``clk`` 8.333 ns,      ``scan_en`` = 0, ``test_mode`` = 0
+        ``ring_clk`` 100 ns
+shift   both 40 ns             ``scan_en`` = 1, ``test_mode`` = 1
+bist    as func                BIST-active register held at 1 by case analysis
+======  =====================  ===========================================================
+
+``clk`` and ``ring_clk`` are asynchronous. The only crossings are in ``reg_bridge`` and the reset synchronizers:
+
+* the request from the ring side and the acknowledge from the core side, each through ``sync2``
+* address, write data and read data, held in flops without reset that stay stable from request to acknowledge
+* ``rst_n`` into the ring side and ``ring_rst_n`` into the core side, each through ``reset_sync``
+
+The held buses are constrained by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``, because they are sampled only after the synchronized request or acknowledge.
+
+``rst_n`` is synchronized once at the top and sent to the four sectors through one pipelined reset tree. The top and all four sectors leave reset on the same edge, and the synchronizer and tree together account for the four ignored edges after release. ``ring_rst_n`` resets the ring domain alone. In ``test_mode`` both synchronizers are bypassed from the pins. What each reset clears, and the minimum lengths, are in the Pampero-PID interface, section "Resets".
+
+Clock gates sit on the gain and threshold registers, the crossing buffers, the window and peak registers and the BIST collars.
+
+Floorplan
+---------
+
+Macros
+~~~~~~
+
+===================================  ================  =====  ====================================
+Macro                                Size (um)         Count  Orientation
+===================================  ================  =====  ====================================
+``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77   16     SRAM0 and SRAM2 MX (pins up),
+                                                              SRAM1 and SRAM3 R0 (pins down)
+``RM_IHPSG13_1P_512x16_c2_bm_bist``  236.8 x 191.34    2      R0 (pins down)
+===================================  ================  =====  ====================================
+
+All pins of these macros lie on one long edge. Macros are not rotated, because their power pins run upright on Metal4 and must be crossed by horizontal Metal5 straps.
+
+Sector
+~~~~~~
+
+From its south edge up, a sector holds:
+
+* band S, with the strip inputs, calibration and its registers, broadcast inputs, window output registers and collar control
+* SRAM0, then band X with the plane X staging, capture, crossing buffers and cut, then SRAM1
+* SRAM2, then band Y with the same for plane Y, then SRAM3
+* a strip along the north edge for the supply pins
+
+Band X faces the pin edges of SRAM0 and SRAM1, and band Y those of SRAM2 and SRAM3. SRAM1 and SRAM2 meet back to back.
+
+The sizes follow from the macros:
+
+* Width is the macro width plus two side margins, 685.49 + 2 x 82.25 = 850 um. The margins carry the band S to band X/Y wiring on Metal2 and Metal4, and its repeaters.
+* The four macros stack to 4 x 219.77 = 879.08 um, which leaves 1450 - 879.08 = 570.92 um of a 1450 um sector.
+* We keep about 20 um for the halo between SRAM1 and SRAM2 and the north strip. The bands then share 550.92 um, or 850 x 550.92 = 468,300 um2.
+* At 53% utilization this holds 248,200 um2 of standard cells. The Pampero-PID design review (R7) puts the sector logic at 198,000 to 268,000 um2. At the upper end the bands need 268,000 / (0.53 x 850) = 595 um and the sector grows by about 45 um.
+* Bands X and Y are at least 80 um high, the distance between facing pin edges.
+
+Each band's height is its cell area divided by 0.53 x 850 um. Each band starts near 53% and none may exceed 65% before repair. The table below and the final band heights are filled in from the first synthesis.
+
+==========  ==============================  ==============================  ==============================
+Band        Cell area (um2)                 Height (um)                     Utilization
+==========  ==============================  ==============================  ==============================
+S           from the first synthesis        from the first synthesis        from the first synthesis
+X           from the first synthesis        from the first synthesis        from the first synthesis
+Y           from the first synthesis        from the first synthesis        from the first synthesis
+==========  ==============================  ==============================  ==============================
+
+The buses between band S and bands X/Y are the calibrated strips going up (128 bits a cycle, tapped by band X on its way to band Y), the windows coming down (128 bits from each band at W = 8) and about 60 address and control wires. About 630 wires pass SRAM0. They run on TopMetal1 over the macros (685.49 / 2.28 = 300 tracks before straps) and on Metal2 and Metal4 in the side margins (about 470 usable tracks). The sector's TopMetal1 power straps are pitched to leave most of the tracks over the macros free.
+
+Top and die
+~~~~~~~~~~~
+
+The die is about 3500 x 1750 um, a ratio of 2:1:
+
+* Width is 4 x 850 for the sectors, 3 x 20 for the channels between them and 20 at each side, giving 3500 um. The channels are plain, within the specification's 30 um.
+* Height is 270 for the top band, 1450 for the sectors and 30 for the north margin, giving 1750 um.
+* The sectors stand on the top band at y = 270 um, ``u_sector0`` at x = 20 um and the others at a pitch of 870 um.
+
+The top band runs along the whole south edge. West to east it holds the ring, register bridge and BIST sequencer, the west merge stage under S0 and S1, then at the centre the cluster input, final merge, peak and lookup logic, with table 0 west of it and table 1 east of it, then the east merge stage under S2 and S3. The tables stand 60 um above the die edge and reach y = 60 + 191.34 = 251.34 um, which leaves 18.66 um below the sectors. The result registers and pins sit between and below the tables.
+
+Only Metal5 crosses a table, with 191.34 / 0.48 = 398 tracks less its straps. Metal3 and Metal5 add (60 + 18.66) / 0.48 = 164 tracks each beside a table, and a table cut offers about 720 horizontal tracks less straps. After the west and east merge stages, 256 window bits a side cross a cut at W = 8 and 320 at W = 10. The broadcast, register and BIST buses add about 150.
+
+A sector routes on all signal layers up to TopMetal1, and no top-level signal can cross it. The west pins are therefore placed within the lowest 270 um of the west edge, beside the top band and the ring and BIST logic.
+
+Power
+-----
+
+The grid is designed for the full-occupancy workload, with all strips above threshold and six clusters in each crossing. The 2P macros dominate at about 42 pJ a write and 36 pJ a read (typical Liberty), about 9 mW each at 120 MHz. The 16 ring-buffer macros draw about 150 mW and the block about 200 mW in all. These figures are typical-corner estimates until the power of the routed design is measured.
+
+The static IR limit is 2% at 1.25 times that power, or 2 / 1.25 = 1.6% at the power of the workload itself. The drops of the two levels add, and we share the limit out:
+
+=========  =========  =================  =============================================================
+Level      Share      At 1.2 V           Grid
+=========  =========  =================  =============================================================
+sector     0.6%       7.2 mV             Metal1 rails, horizontal Metal5 straps (also over the macros'
+                                         Metal4 pins), vertical TopMetal1 straps over the whole sector
+top        1.0%       12 mV              TopMetal2 straps along the north margin and over the top band,
+                                         top band grid on Metal5 and TopMetal1
+=========  =========  =================  =============================================================
+
+A sector draws about 47 mW for its four macros and its share of the logic, which is about 40 mA at 1.2 V. Its supply pins are the TopMetal1 straps at its north and south ends, and the analysis of the sector therefore includes the vertical TopMetal1 drop. With 50 um of TopMetal1 a rail across the sector (0.021 ohm/sq) a 1450 um strap fed from both ends has 0.021 x 1450 / 50 = 0.61 ohm. A load spread along it drops 40 mA x 0.61 / 8 = 3.0 mV at the middle, which leaves 4.2 mV for Metal5, the vias and the rails.
+
+TopMetal2 carries power only. Each rail has six taps, three on each long edge at about x = 583, 1750 and 2917 um (W/6, W/2 and 5W/6). Where a TopMetal2 line wider than 5 um runs beside another for more than 50 um, the two stay at least 5 um apart (TM2.bR). This holds in straps and rings too, and a project script measures it on the final layout.
+
+Test
+----
+
+Both levels have full scan with clock gating. Chains have at most 500 flops. No chain mixes the two clock domains or ends on the first stage of a synchronizer.
+
+=========  ==============  =======================================  ===============
+Level      Flops (about)   Chains                                   Longest chain
+=========  ==============  =======================================  ===============
+sector     3,000           7                                        about 430
+top        3,200           8 (7 on ``clk``, 1 on ``ring_clk``)      under 460
+=========  ==============  =======================================  ===============
+
+That gives 4 x 7 + 8 = 36 chains. Scan ports are in each level's RTL. The sector can grow by about 16% before one of its chains reaches 500 flops.
+
+The memory BIST runs March C- (10 operations a word) on all 18 macros at once at 120 MHz, about 5,200 cycles with the guard cycles. It is started from the ring while ``run`` is 0, and its results are read back over the ring. Each collar registers its ``*_BIST_EN`` locally and holds all ``MEN`` and ``BIST_MEN`` at 0 in the cycle before and the cycle after each change, as the macro datasheet requires. The SRAM wrappers assert that rule in simulation. A March leaves its last background in the tables and the ring buffer. The tables must then be reloaded and the written count restarts.
+
+The tapeout checklist applies at both levels:
+
+* decap cells of at least 8% of standard-cell area in each 100 um tile, inserted before detailed routing
+* spare gates and flops of at least 2% of cell area in each 150 um tile, inserted after global placement with inputs tied, and kept through LVS
+* no antenna violation, fill meeting density on every layer, and DRC and LVS clean on the filled GDS
+
+Project scripts measure utilization, the decap and spare share per tile, TM2.bR, chain lengths, pin sides and macro orientation.
+
+Window width
+------------
+
+The window width W is planned at 8 strips a plane and may range from 6 to 10. The window bus from a sector is 2 x 2 x W x 8 bits, which is 192, 256 or 320 bits for W = 6, 8 or 10. After the first synthesis of both levels at W = 8, W is set to the value that brings the sector nearest 17,000 cells and the top nearest 13,000.
+
+**Placeholder, to be settled at first synthesis:** the chosen W, with the cell counts of both levels that decided it.
