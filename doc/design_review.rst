@@ -1,7 +1,7 @@
 Pampero-PID design review
 =========================
 
-The specification was reviewed before any design work by reviewers who had no part in it and were given only the statement of work and the specification. They worked concrete cases through it and reported only faults they could show. A second review of the port-level rules found six more cases. Each fault has been fixed in the Pampero-PID specification or the Pampero-PID interface, and each row names the test or run in this repository that covers it. A row stays open until that test exists and passes.
+The plan was reviewed before design work by working concrete cases through it, and a second review of the port-level rules added six cases. Each fault below is fixed in the Pampero-PID specification or the Pampero-PID interface, and each row names the test or run in this repository that covers it. A row stays open until that test exists and passes.
 
 Testbench runs are runs of ``tb/pampero_tb.sv`` (for example ``test=range``) on data cases that the reference model writes into ``tests/cases/``. The model's own unit tests are in ``model/test_pampero_model.py``.
 

@@ -1,0 +1,25 @@
+// Reset synchroniser with asynchronous assertion and a test-mode bypass.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic meta;
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // Scan needs direct control of every asynchronous reset
+  assign rst_sync_n = test_mode ? rst_n : held;
+
+endmodule

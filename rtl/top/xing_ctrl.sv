@@ -1,0 +1,292 @@
+// Crossing counter, lateness check and ring-buffer address broadcast.
+module xing_ctrl
+  import pampero_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       clu_bcr,
+  input  logic       clu_first,
+  input  logic [7:0] clu_bx,
+  input  logic       bist_busy,
+  input  logic       bist_finish,
+  output logic [1:0] bc_phase,
+  output logic       bc_wr_en,
+  output logic [8:0] bc_wr_addr,
+  output logic       bc_rd_en,
+  output logic       bc_rd_first,
+  output logic [8:0] bc_rd_addr,
+  output logic       frame_in_range,
+  output logic       running,
+  output logic [7:0] crossing,
+  output logic [7:0] written
+);
+
+  localparam int LATE_MIN = 2;
+  localparam int LATE_MAX = 160;
+  localparam int RING_WORDS = 3 * SLOTS;
+  localparam logic [8:0] LAST_BASE = 9'(RING_WORDS - 3);
+  localparam logic [8:0] RING_SPAN = 9'(RING_WORDS);
+  localparam logic [8:0] NUMBER_SPAN = 9'(768);             // 3 x 256, mod 512
+  localparam logic signed [9:0] SLOT_STEP = 10'(SLOTS);
+
+  // READ-ADDRESS BASES
+  // Each base is 3 x (write slot - crossing number) plus an offset, mod 512.
+  // The offsets undo the wraps of the lateness (mod 256) and of the slot
+  // (mod 170). The lags give the tag below which the slot wraps, so the
+  // path from clu_bx is one add in parallel with compares, then a select.
+  function automatic logic [8:0] base_offset(input int k);
+    case (k)
+      1:       return 9'(-NUMBER_SPAN);
+      2:       return RING_SPAN;
+      3:       return 9'(RING_SPAN - NUMBER_SPAN);
+      default: return 9'd0;
+    endcase
+  endfunction
+
+  // NOMINAL STATE OF THE BEAT AT THE PINS
+  // Held for the current cycle as if no restart arrives in it.
+  logic                    next_running;
+  logic [1:0]              next_phase;
+  logic [7:0]              next_crossing;
+  logic [8:0]              next_slot_base;   // 3 x write slot
+  logic [7:0]              next_written;
+  logic [8:0]              next_read_base [4];
+  logic signed [9:0]       next_lag;         // crossing number - write slot
+
+  logic aligned;
+  logic restart;
+
+  assign aligned = next_running && next_phase == 2'd0 && next_crossing == 8'd0;
+  assign restart = clu_bcr && !aligned;
+
+  // ADVANCE BY ONE CYCLE
+  logic                    step_running;
+  logic [1:0]              step_phase;
+  logic [7:0]              step_crossing;
+  logic [8:0]              step_slot_base;
+  logic [7:0]              step_written;
+  logic [8:0]              step_read_base [4];
+  logic signed [9:0]       step_lag;
+  logic                    crossing_end;
+  logic                    slot_wrap;
+  logic                    number_wrap;
+  logic [8:0]              base_shift;
+  logic signed [9:0]       lag_shift;
+
+  assign crossing_end = next_phase == 2'd2;
+  assign slot_wrap = crossing_end && next_slot_base == LAST_BASE;
+  assign number_wrap = crossing_end && next_crossing == 8'd255;
+
+  always_comb begin
+    base_shift = 9'd0;
+    lag_shift = 10'sd0;
+    if (slot_wrap) begin
+      base_shift = base_shift - RING_SPAN;
+      lag_shift = lag_shift + SLOT_STEP;
+    end
+    if (number_wrap) begin
+      base_shift = base_shift + NUMBER_SPAN;
+      lag_shift = lag_shift - 10'sd256;
+    end
+  end
+
+  always_comb begin
+    step_running = next_running;
+    step_phase = crossing_end ? 2'd0 : next_phase + 2'd1;
+    step_crossing = next_crossing + {7'd0, crossing_end};
+    step_slot_base = next_slot_base;
+    if (crossing_end) begin
+      step_slot_base = slot_wrap ? 9'd0 : next_slot_base + 9'd3;
+    end
+    step_written = next_written;
+    if (crossing_end && next_written != 8'd255) begin
+      step_written = next_written + 8'd1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      step_read_base[k] = next_read_base[k] + base_shift;
+    end
+    step_lag = next_lag + lag_shift;
+    if (!next_running) begin
+      step_phase = 2'd0;
+      step_crossing = 8'd0;
+      step_slot_base = 9'd0;
+      step_written = 8'd0;
+      for (int k = 0; k < 4; k++) begin
+        step_read_base[k] = base_offset(k);
+      end
+      step_lag = 10'sd0;
+    end
+  end
+
+  // A restart makes this cycle phase 0 of crossing 0, so the next one is phase 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_running <= 1'b0;
+      next_phase <= 2'd0;
+      next_crossing <= 8'd0;
+      next_slot_base <= 9'd0;
+      next_written <= 8'd0;
+      for (int k = 0; k < 4; k++) begin
+        next_read_base[k] <= base_offset(k);
+      end
+      next_lag <= 10'sd0;
+    end else if (restart) begin
+      next_running <= 1'b1;
+      next_phase <= 2'd1;
+      next_crossing <= 8'd0;
+      next_slot_base <= 9'd0;
+      next_written <= bist_finish ? 8'd0 : 8'd1;
+      for (int k = 0; k < 4; k++) begin
+        next_read_base[k] <= base_offset(k);
+      end
+      next_lag <= 10'sd0;
+    end else begin
+      next_running <= step_running;
+      next_phase <= step_phase;
+      next_crossing <= step_crossing;
+      next_slot_base <= step_slot_base;
+      next_written <= bist_finish ? 8'd0 : step_written;
+      for (int k = 0; k < 4; k++) begin
+        next_read_base[k] <= step_read_base[k];
+      end
+      next_lag <= step_lag;
+    end
+  end
+
+  // RANGE WINDOW
+  // Tags in range for the next cycle, lowest to highest (mod 256), from a
+  // lateness of LATE_MAX or the written count less one down to LATE_MIN.
+  logic [7:0] step_late_max;
+  logic       range_open;
+  logic [7:0] range_low;
+  logic [7:0] range_high;
+  logic       range_wraps;
+  logic [7:0] window_low;
+  logic [7:0] window_high;
+
+  assign step_late_max = step_written > 8'(LATE_MAX) ? 8'(LATE_MAX) : step_written - 8'd1;
+  assign window_low = step_crossing - step_late_max;
+  assign window_high = step_crossing - 8'(LATE_MIN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_open <= 1'b0;
+      range_low <= 8'd0;
+      range_high <= 8'd0;
+      range_wraps <= 1'b0;
+    end else begin
+      range_open <= !restart && !bist_finish && step_running && step_written > 8'(LATE_MIN);
+      range_low <= window_low;
+      range_high <= window_high;
+      range_wraps <= window_low > window_high;
+    end
+  end
+
+  // CURRENT STATE, ONE CYCLE BEHIND THE PINS
+  logic [1:0] current_phase;
+  logic [8:0] current_slot_base;
+  logic       current_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      current_phase <= 2'd0;
+      current_slot_base <= 9'd0;
+      current_write <= 1'b0;
+      crossing <= 8'd0;
+      written <= 8'd0;
+    end else if (restart) begin
+      running <= 1'b1;
+      current_phase <= 2'd0;
+      current_slot_base <= 9'd0;
+      current_write <= !bist_busy;
+      crossing <= 8'd0;
+      written <= 8'd1;
+    end else begin
+      running <= next_running;
+      current_phase <= next_phase;
+      current_slot_base <= next_slot_base;
+      current_write <= next_running && !bist_busy;
+      crossing <= next_crossing;
+      written <= next_written;
+    end
+  end
+
+  // WRITE BROADCAST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_phase <= 2'd0;
+      bc_wr_en <= 1'b0;
+      bc_wr_addr <= 9'd0;
+    end else begin
+      bc_phase <= current_phase;
+      bc_wr_en <= current_write;
+      bc_wr_addr <= current_slot_base + {7'd0, current_phase};
+    end
+  end
+
+  // LATENESS AND RANGE
+  logic               above_low;
+  logic               below_high;
+  logic               in_range;
+  logic               tag_ahead;
+  logic               wrap_direct;
+  logic               wrap_ahead;
+  logic [8:0]         candidate [4];
+  logic [8:0]         first_address;
+
+  assign above_low = clu_bx >= range_low;
+  assign below_high = clu_bx <= range_high;
+  assign in_range = range_open && !restart
+                 && (range_wraps ? above_low || below_high : above_low && below_high);
+
+  // Tag above the crossing number means the lateness wrapped through 256
+  assign tag_ahead = clu_bx > next_crossing;
+  assign wrap_direct = $signed({2'b00, clu_bx}) < next_lag;
+  assign wrap_ahead = $signed({2'b00, clu_bx}) < next_lag + 10'sd256;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      candidate[k] = next_read_base[k] + {1'b0, clu_bx} + {clu_bx, 1'b0};
+    end
+    case ({tag_ahead ? wrap_ahead : wrap_direct, tag_ahead})
+      2'b00:   first_address = candidate[0];
+      2'b01:   first_address = candidate[1];
+      2'b10:   first_address = candidate[2];
+      default: first_address = candidate[3];
+    endcase
+  end
+
+  // READ BROADCAST
+  logic       frame_read;
+  logic [1:0] words_left;
+
+  assign frame_read = clu_first && in_range && !bist_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_rd_en <= 1'b0;
+      bc_rd_first <= 1'b0;
+      bc_rd_addr <= 9'd0;
+      words_left <= 2'd0;
+      frame_in_range <= 1'b0;
+    end else begin
+      frame_in_range <= in_range;
+      if (clu_first) begin
+        bc_rd_en <= frame_read;
+        bc_rd_first <= frame_read;
+        words_left <= frame_read ? 2'd2 : 2'd0;
+        bc_rd_addr <= first_address;
+      end else if (words_left != 2'd0) begin
+        bc_rd_en <= 1'b1;
+        bc_rd_first <= 1'b0;
+        bc_rd_addr <= bc_rd_addr + 9'd1;
+        words_left <= words_left - 2'd1;
+      end else begin
+        bc_rd_en <= 1'b0;
+        bc_rd_first <= 1'b0;
+      end
+    end
+  end
+
+endmodule
