@@ -35,3 +35,4 @@ clean:
 
 -include flow/sector.mk
 -include flow/pampero.mk
+-include flow/checks.mk

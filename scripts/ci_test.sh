@@ -33,6 +33,10 @@ step tools bash -c 'for tool in signoff verilator yosys openroad klayout make py
 # MODEL
 step model make model-test
 
+# OWN CHECKS
+step own-checks-selftest make own-checks-selftest
+step reset-sim make reset-sim
+
 # FUNCTION
 step function-pampero make function
 step function-sector make function-sector
