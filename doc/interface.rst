@@ -91,7 +91,7 @@ Each sector strip n has an 8-bit gain g (unsigned 1.7 fixed point) and an 8-bit 
 Windows
 -------
 
-W = 8 strips a plane. For a cluster with position p in a plane, the window holds global strips p - 4 to p + 3 of that plane (p - floor(W/2) to p - floor(W/2) + W - 1, signed). Window strips outside 0 to 95 are 0, and the whole plane's window is 0 when p >= 96. Each strip is its calibrated value from the cluster's crossing.
+W = 10 strips a plane. For a cluster with position p in a plane, the window holds global strips p - 5 to p + 4 of that plane (p - floor(W/2) to p - floor(W/2) + W - 1, signed). Window strips outside 0 to 95 are 0, and the whole plane's window is 0 when p >= 96. Each strip is its calibrated value from the cluster's crossing.
 
 Peaks and bins
 --------------
@@ -215,7 +215,7 @@ Port              Dir   Width  Function
 ``bc_cut_first``  in    1      cut of pair 0 of a frame
 ``bc_cut_lane``   in    2      lane cut enable (valid cluster in an in-range frame)
 ``bc_pos``        in    28     ``{ypos1, xpos1, ypos0, xpos0}``, 7 bits each
-``win_data``      out   256    windows, lane l plane p strip i at bits [8((2l+p)W+i)+7 : 8((2l+p)W+i)]
+``win_data``      out   320    windows, lane l plane p strip i at bits [8((2l+p)W+i)+7 : 8((2l+p)W+i)]
 ``cfg_en``        in    1      register access
 ``cfg_we``        in    1      write
 ``cfg_sector``    in    2      addressed sector

@@ -9,14 +9,15 @@ HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
 import pampero_model as pm
-from gen_cases import Case
+from gen_cases import Case, pad_window, sparse_window
 from pampero_model import (CTRL, EBIN_THR, PEAK_THR, PERFORMED, RANGE_MISS, REFUSED_RUN,
                            XING, Inputs, ModelError, Pampero, PlaneResult, Strip, asymmetry_bin,
                            calibrate, cluster_address, cluster_word, cut_window, find_peaks,
                            plane_result, sector_reg, sector_status, separation_bin, table_address,
                            table_reg)
 
-ZERO = [0] * 8
+ZERO = [0] * pm.WIN
+HALF = pm.WIN // 2
 
 
 # HELPERS
@@ -132,24 +133,50 @@ class CalibrationTest(unittest.TestCase):
 class WindowTest(unittest.TestCase):
     plane = list(range(1, 97))
 
+    def strips(self, first, last):
+        return [strip + 1 if 0 <= strip < 96 else 0 for strip in range(first, last + 1)]
+
+    def test_contract_width(self):
+        self.assertEqual(pm.WIN, 10)
+        self.assertEqual(cut_window(self.plane, 50), list(range(46, 56)))
+
     def test_low_edge(self):
-        self.assertEqual(cut_window(self.plane, 0), [0, 0, 0, 0, 1, 2, 3, 4])
-        self.assertEqual(cut_window(self.plane, 1), [0, 0, 0, 1, 2, 3, 4, 5])
-        self.assertEqual(cut_window(self.plane, 3), [0, 1, 2, 3, 4, 5, 6, 7])
-        self.assertEqual(cut_window(self.plane, 4), [1, 2, 3, 4, 5, 6, 7, 8])
+        for pos in range(HALF + 2):
+            window = cut_window(self.plane, pos)
+            self.assertEqual(window, self.strips(pos - HALF, pos - HALF + pm.WIN - 1), pos)
+        self.assertEqual(cut_window(self.plane, 0)[:HALF], [0] * HALF)
+        self.assertEqual(cut_window(self.plane, HALF)[0], 1)
 
     def test_high_edge(self):
-        self.assertEqual(cut_window(self.plane, 92), [89, 90, 91, 92, 93, 94, 95, 96])
-        self.assertEqual(cut_window(self.plane, 93), [90, 91, 92, 93, 94, 95, 96, 0])
-        self.assertEqual(cut_window(self.plane, 95), [92, 93, 94, 95, 96, 0, 0, 0])
+        for pos in range(96 - HALF - 1, 96):
+            window = cut_window(self.plane, pos)
+            self.assertEqual(window, self.strips(pos - HALF, pos - HALF + pm.WIN - 1), pos)
+        self.assertEqual(cut_window(self.plane, 95)[HALF:], [96] + [0] * (pm.WIN - HALF - 1))
 
     def test_uncovered(self):
-        for pos in (96, 97, 99, 127):
+        for pos in (96, 97, 99, 100, 127):
             self.assertEqual(cut_window(self.plane, pos), ZERO)
 
     def test_sector_boundaries(self):
-        self.assertEqual(cut_window(self.plane, 24), [21, 22, 23, 24, 25, 26, 27, 28])
-        self.assertEqual(cut_window(self.plane, 51), [48, 49, 50, 51, 52, 53, 54, 55])
+        for edge in (24, 48, 72):
+            for pos in range(edge - HALF, edge + HALF):
+                window = cut_window(self.plane, pos)
+                self.assertEqual(window, self.strips(pos - HALF, pos - HALF + pm.WIN - 1), pos)
+
+    def test_edges_across_a_sector_boundary(self):
+        x = [0] * 96
+        y = [0] * 96
+        for plane, pos in ((x, 24), (y, 72)):
+            start = pos - HALF
+            plane[start] = plane[start + pm.WIN - 1] = 100
+            plane[start - 1] = plane[start + pm.WIN] = 200
+        case = Case("unit", 1)
+        case.line(0).bcr = 1
+        for c in range(4):
+            case.put_crossing(3 * c, x, y)
+        case.put_frame(10, 0, [cluster_word(100, 24, 72)])
+        found = results(run(loaded_model(), case))
+        self.assertEqual(marks(found[0][2]), (2, 2))
 
     def test_beat_and_byte_order(self):
         model = loaded_model()
@@ -172,44 +199,51 @@ class WindowTest(unittest.TestCase):
 
 class PeakTest(unittest.TestCase):
     def test_plateaus(self):
-        self.assertEqual(find_peaks([0, 0, 40, 40, 90, 20, 0, 0], 10), [4])
-        self.assertEqual(find_peaks([0, 0, 20, 90, 40, 40, 0, 0], 10), [3])
-        self.assertEqual(find_peaks([0, 60, 60, 80, 80, 0, 0, 0], 10), [3])
-        self.assertEqual(find_peaks([0, 60, 60, 60, 60, 60, 60, 0], 10), [1])
+        plateau = pad_window([0, 0, 40, 40, 90, 20])
+        self.assertEqual(find_peaks(plateau, 10), [4])
+        self.assertEqual(find_peaks(plateau[::-1], 10), [pm.WIN - 5])
+        self.assertEqual(find_peaks(pad_window([0, 60, 60, 80, 80]), 10), [3])
+        self.assertEqual(find_peaks([0] + [60] * (pm.WIN - 2) + [0], 10), [1])
 
     def test_edges_count_as_zero(self):
-        self.assertEqual(find_peaks([50, 50, 0, 0, 0, 0, 0, 0], 10), [0])
-        self.assertEqual(find_peaks([0, 0, 0, 0, 0, 0, 70, 70], 10), [6])
-        self.assertEqual(find_peaks([30] * 8, 10), [0])
-        self.assertEqual(find_peaks([10, 20, 30, 40, 50, 60, 70, 80], 10), [7])
+        self.assertEqual(find_peaks(pad_window([50, 50]), 10), [0])
+        self.assertEqual(find_peaks(pad_window([70, 70])[::-1], 10), [pm.WIN - 2])
+        self.assertEqual(find_peaks([30] * pm.WIN, 10), [0])
+        self.assertEqual(find_peaks([10 * (i + 1) for i in range(pm.WIN)], 10), [pm.WIN - 1])
 
     def test_threshold(self):
-        self.assertEqual(find_peaks([0, 0, 10, 0, 0, 9, 0, 0], 10), [2])
-        self.assertEqual(find_peaks([0, 0, 0, 0, 0, 0, 0, 0], 0), [])
-        self.assertEqual(find_peaks([0, 1, 0, 0, 0, 0, 0, 0], 0), [1])
+        self.assertEqual(find_peaks(pad_window([0, 0, 10, 0, 0, 9]), 10), [2])
+        self.assertEqual(find_peaks(ZERO, 0), [])
+        self.assertEqual(find_peaks(sparse_window({1: 1}), 0), [1])
 
     def test_count_saturates(self):
-        window = [50, 0, 60, 0, 70, 0, 80, 0]
+        window = pad_window([50, 0, 60, 0, 70, 0, 80])
         self.assertEqual(find_peaks(window, 10), [0, 2, 4, 6])
         result = plane_result(window, 10)
         self.assertEqual((result.npk, result.e1, result.e2), (3, 80, 70))
         self.assertEqual(result.sep_bin, 0)
+        window = sparse_window({i: (90, 95)[i // 2 % 2] for i in range(1, pm.WIN, 2)})
+        result = plane_result(window, 10)
+        self.assertEqual(len(find_peaks(window, 10)), pm.WIN // 2)
+        self.assertEqual((result.npk, result.e1, result.e2, result.sep_bin), (3, 95, 95, 2))
 
     def test_highest_peaks_tie_to_lower_index(self):
-        result = plane_result([0, 60, 0, 30, 0, 60, 0, 0], 10)
+        result = plane_result(pad_window([0, 60, 0, 30, 0, 60]), 10)
         self.assertEqual((result.npk, result.e1, result.e2, result.sep_bin), (3, 60, 60, 2))
-        result = plane_result([0, 30, 0, 60, 0, 60, 0, 30], 10)
+        result = plane_result(pad_window([0, 30, 0, 60, 0, 60, 0, 30]), 10)
         self.assertEqual(result.sep_bin, 0)
-        result = plane_result([0, 40, 0, 40, 0, 40, 0, 90], 10)
+        result = plane_result(sparse_window({1: 40, 3: 40, 5: 40, pm.WIN - 1: 90}), 10)
         self.assertEqual(result.sep_bin, 3)
 
     def test_separation_bins(self):
-        self.assertEqual([separation_bin(sep) for sep in range(8)], [0, 0, 0, 1, 2, 2, 3, 3])
-        for sep, expected in zip(range(2, 8), (0, 1, 2, 2, 3, 3)):
-            window = [0] * 8
-            window[7] = 80
-            window[7 - sep] = 50
-            self.assertEqual(plane_result(window, 10).sep_bin, expected)
+        expected = [0, 0, 0, 1, 2, 2] + [3] * (pm.WIN - 6)
+        self.assertEqual([separation_bin(sep) for sep in range(pm.WIN)], expected)
+        last = pm.WIN - 1
+        for sep in range(2, pm.WIN):
+            window = sparse_window({last: 80, last - sep: 50})
+            self.assertEqual(plane_result(window, 10).sep_bin, expected[sep], sep)
+            window = sparse_window({0: 50, sep: 80})
+            self.assertEqual(plane_result(window, 10).sep_bin, expected[sep], sep)
 
     def test_asymmetry_limits(self):
         self.assertEqual(asymmetry_bin(5, 3, 2), 1)
@@ -221,7 +255,7 @@ class PeakTest(unittest.TestCase):
         self.assertEqual(asymmetry_bin(69, 10, 2), 2)
         self.assertEqual(asymmetry_bin(40, 40, 2), 0)
         self.assertEqual(asymmetry_bin(0, 0, 0), 0)
-        self.assertEqual(plane_result([0, 0, 0, 80, 0, 0, 0, 0], 10).asym_bin, 3)
+        self.assertEqual(plane_result(sparse_window({3: 80}), 10).asym_bin, 3)
         self.assertEqual(plane_result(ZERO, 10).asym_bin, 0)
 
     def test_address_packing(self):
@@ -241,7 +275,7 @@ class PeakTest(unittest.TestCase):
         self.assertEqual(table_address(none_y, single_x, 0, 300) >> 1 & 0xF, 0)
 
     def test_energy_bin(self):
-        window = [0, 0, 70, 0, 0, 40, 0, 0]
+        window = sparse_window({2: 70, 5: 40})
         addresses = [cluster_address(window, ZERO, energy, 10, 300) for energy in (299, 300, 301)]
         self.assertEqual([a & 1 for a in addresses], [0, 1, 1])
         self.assertEqual(cluster_address(ZERO, ZERO, 0, 10, 0) & 1, 1)

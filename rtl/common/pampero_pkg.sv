@@ -1,7 +1,7 @@
 // Sizes shared by the sector partition and the top level.
 package pampero_pkg;
 
-  localparam int WIN = 8;                     // window width, strips a plane
+  localparam int WIN = 10;                     // window width, strips a plane
   localparam int STRIPS = 24;                 // strips a plane in one sector
   localparam int SECTORS = 4;
   localparam int SLOTS = 170;                 // ring buffer depth, crossings
