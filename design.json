@@ -81,7 +81,8 @@
  "model": "model/pampero_model.py",
  "macros": [
   "RM_IHPSG13_2P_512x32_c2_bm_bist",
-  "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  "RM_IHPSG13_1P_512x16_c2_bm_bist",
+  "sector"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -233,7 +233,7 @@ Port              Dir   Width  Function
 Timing of the partition ports, for the frame whose cycle 0 is at the top's pins in cycle T and for a strip beat at the pins in cycle P:
 
 * ``bc_phase``, ``bc_wr_en`` and ``bc_wr_addr`` for the beat of cycle P are at the sector's ports in cycle P + 2. The sector writes word k of crossing c (beat 0 at the pins in cycle 3c) into port A of all four SRAMs at the edge that ends cycle 3c + 6 + k.
-* ``bc_rd_*`` for word k are at the sector's ports in cycle T + 1 + k. The sector registers them at its edge and drives SRAM port B from that register, so word k is latched by the SRAM at the end of cycle T + 2 + k and captured from DOUT into a crossing buffer at the end of cycle T + 3 + k. ``bc_rd_first`` selects the other of the two crossing buffers.
+* ``bc_rd_*`` for word k are at the sector's ports in cycle T + 1 + k. The sector registers them at its edge and drives SRAM port B from that register, so word k is latched by the SRAM at the end of cycle T + 2 + k and captured from DOUT into a crossing buffer at the end of cycle T + 3 + k. A frame's reads go to the crossing buffer that the last frame with all three words read did not use, so a frame cut short leaves its buffer to the next frame.
 * ``bc_cut_*`` and ``bc_pos`` for pair j (j = 0 to 2) are at the sector's ports in cycle T + 5 + j. The cut uses the buffer filled by the reads whose ``bc_rd_first`` came 4 cycles before ``bc_cut_first``. The window is registered at the sector's output and is at ``win_data`` in cycle T + 7 + j. A lane with ``bc_cut_lane`` = 0 gives zero windows.
 * ``cfg_rdata`` holds the addressed register's value from cycle A + 2 of an access with ``cfg_en`` in cycle A until the next access to that sector. A write is performed at the end of cycle A + 1. ``cfg_en`` is 1 for one cycle, at most once every 4 cycles.
 * A BIST operation at the sector's ports in cycle B is performed at the macros at the end of cycle B + 1, its read data are captured at the end of cycle B + 2 and compared at the end of cycle B + 3. ``bist_en`` changes only with at least 3 idle cycles before and after.

@@ -40,13 +40,17 @@ module ring_read (
 
   // BANK ENABLES
   // Word 3 means no read in flight, so a stray read enable is never captured.
+  // A frame takes the buffer that the last complete frame did not use. A frame
+  // cut short by a new clu_first leaves last_full alone, so the next frame
+  // refills its buffer and the buffer still being cut is not overwritten.
   logic       next_buffer;
+  logic       last_full;
   logic [1:0] word;
   logic [1:0] next_word;
   logic [1:0][2:0] bank_next;
   logic [1:0][2:0] bank_enable;            // [buffer][word]
 
-  assign next_buffer = read_first ? ~fill_buffer : fill_buffer;
+  assign next_buffer = read_first ? ~last_full : fill_buffer;
 
   always_comb begin
     if (read_first) begin
@@ -67,10 +71,14 @@ module ring_read (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_buffer <= 1'b0;
+      last_full <= 1'b1;
       word <= 2'd3;
       bank_enable <= '0;
     end else begin
       fill_buffer <= next_buffer;
+      if (read_en && next_word == 2'd2) begin
+        last_full <= next_buffer;
+      end
       word <= next_word;
       bank_enable <= bank_next;
     end
