@@ -23,6 +23,10 @@ sdc = ["constraints/sector_bist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The top's tables, which the top's bench needs
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
