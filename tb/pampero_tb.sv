@@ -1127,7 +1127,6 @@ module pampero_tb;
     ring_write(CTRL, 16'h0000);
 
     // Full March with strips flowing
-    ring_write(table_word(0, 5), 16'h1111);
     ring_write(CTRL, 16'h0002);
     written_known = 1'b0;
     ring_read(STATUS, 16'h0011);
@@ -1149,8 +1148,6 @@ module pampero_tb;
       fail($sformatf("case %s cannot be started at its clu_bcr", case_name));
       return;
     end
-    ring_write(RANGE_MISS, 16'h0000);
-    ring_write(FRAME_ABORT, 16'h0000);
 
     // Keep the case's clu_bcr off the free-running counter's own crossing 0
     at_mid();
@@ -1162,6 +1159,7 @@ module pampero_tb;
   endtask
 
   // RANDOM ACTIVITY
+
   // With configure = 0 the core runs with run = 0, so the results are all 0
   task automatic random_activity(bit configure = 1'b1);
     if (configure) begin
@@ -1337,6 +1335,7 @@ module pampero_tb;
     previous = 16'h0066;
     reply_delay = ring_reply_delay;
     performed = 0;
+
     // Every ring cycle up to the reply, then every third one while it is sent
     for (int position = -1; position <= 44 + reply_delay + 45;
          position += position < 44 + reply_delay + 1 ? 1 : 3) begin
@@ -1408,9 +1407,9 @@ module pampero_tb;
     logic [43:0] reply;
     bit replied;
     int position;
-    int lead_ns;
+    int gap_ns;
     position = random_below(44 + 8);
-    lead_ns = 20 + random_below(250);
+    gap_ns = 20 + random_below(250);
     fork
       ring_transfer(8'd0, 1'b1, PEAK_THR, 16'h00C3, reply, replied);
       begin
@@ -1433,7 +1432,7 @@ module pampero_tb;
             fork
               core_reset_release();
               begin
-                #(lead_ns);
+                #(gap_ns);
                 ring_step();
                 ring_reset_pulse();
               end
@@ -1443,7 +1442,7 @@ module pampero_tb;
             fork
               ring_reset_pulse();
               begin
-                #(lead_ns - 20);
+                #(gap_ns - 20);
                 at_mid();
                 traffic = TRAFFIC_IDLE;
                 core_reset_assert();
@@ -1457,7 +1456,7 @@ module pampero_tb;
     if (order == 0)
       $display("both resets at ring cycle %0d of a frame", position);
     else
-      $display("resets in order %0d at ring cycle %0d of a frame, about %0d ns apart", order, position, lead_ns);
+      $display("resets in order %0d at ring cycle %0d of a frame, about %0d ns apart", order, position, gap_ns);
     strips_flow = 1'b0;
     if (replied)
       fail("frame answered although ring_rst_n hit it");

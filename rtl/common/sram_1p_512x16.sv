@@ -58,7 +58,9 @@ module sram_1p_512x16 (
   assign enable_now = men_gated | bist_men_gated;
   assign changed_now = bist_en != bist_en_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The guard history is cleared on the clock, not asynchronously, so that it
+  // is known after reset even when a simulation starts with the reset low.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
       bist_en_last <= 1'b0;
@@ -73,10 +75,10 @@ module sram_1p_512x16 (
   end
 
   always @(posedge clk) begin
-    if (armed && changed_now) begin
+    if (rst_n && armed && changed_now) begin
       guard_before: assert (!enable_now && !enable_last);
     end
-    if (armed && changed_last) begin
+    if (rst_n && armed && changed_last) begin
       guard_after: assert (!enable_now);
     end
   end

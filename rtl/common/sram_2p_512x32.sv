@@ -82,7 +82,9 @@ module sram_2p_512x32 (
 
   assign any_men = write_men | read_men | bist_write_men | bist_read_men;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The guard history is cleared on the clock, not asynchronously, so that it
+  // is known after reset even when a simulation starts with the reset low.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
       any_men_before <= 1'b0;
@@ -95,7 +97,7 @@ module sram_2p_512x32 (
   end
 
   always @(posedge clk) begin
-    if (armed && bist_en != bist_en_before) begin
+    if (rst_n && armed && bist_en != bist_en_before) begin
       assert (!any_men && !any_men_before)
         else $error("sram_2p_512x32: memory enable in the cycle beside a BIST_EN change");
     end
