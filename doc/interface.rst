@@ -168,6 +168,11 @@ Memory BIST
 
 A write of 1 to ``CTRL.bist_start`` with ``run`` = 0 and no BIST running starts a March C- run on all 18 macros at once: the 16 ring-buffer SRAMs and both tables. The run takes about 5,200 cycles (10 operations on each of 512 words, and the guard cycles). Strips may keep flowing, and their writes are dropped while the BIST runs. Each macro's collar holds every memory enable at 0 in the cycle before and the cycle after each change of its BIST enable, as the macro datasheet requires. When the run ends the tables and the ring buffer hold the last March background: the tables must be reloaded before ``run`` is set, and the written count restarts.
 
+Test mode
+---------
+
+With ``test_mode`` = 1 no memory enable reaches any SRAM, so the ring buffer is neither written nor read and the tables are not accessed. A macro's outputs then hold the last word it put out, and windows cut in that time are cut from those words. A March run with ``test_mode`` = 1 therefore ends with every BIST fail bit set (``STATUS[3:2]`` = 11 and every sector status [7:4] = 1111), because a constant output cannot match both backgrounds. Both reset synchronisers are bypassed in test mode, as described under Resets.
+
 Resets
 ------
 

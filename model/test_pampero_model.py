@@ -9,7 +9,8 @@ HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
 import pampero_model as pm
-from gen_cases import Case, pad_window, sparse_window
+from gen_cases import (GAIN_LEVEL, Case, level_raw, pad_window, put_step, sparse_window,
+                       strip_setting)
 from pampero_model import (CTRL, EBIN_THR, PEAK_THR, PERFORMED, RANGE_MISS, REFUSED_RUN,
                            XING, Inputs, ModelError, Pampero, PlaneResult, Strip, asymmetry_bin,
                            calibrate, cluster_address, cluster_word, cut_window, find_peaks,
@@ -506,6 +507,29 @@ class StripTest(unittest.TestCase):
         model = loaded_model()
         run(model, case)
         self.assertEqual(model.first_err, [0, 0, 1, 0])
+
+
+# CASE SECTIONS
+
+class SectionTest(unittest.TestCase):
+    def test_step_makes_a_second_peak(self):
+        for strip in (40, 41, 47):
+            plane = [0] * 96
+            put_step(plane, strip, 12, 12, 255)
+            window = cut_window(plane, 45)
+            self.assertEqual(len(find_peaks(window, 10)), 1, strip)
+            plane[strip] += 1
+            self.assertEqual(len(find_peaks(cut_window(plane, 45), 10)), 2, strip)
+
+    def test_sector_gains_are_distinct_and_reach_the_level(self):
+        for sector in range(1, 4):
+            gains = {strip_setting(sector, n) & 0xFF for n in range(48)}
+            self.assertEqual(len(gains), 48)
+        for plane in range(2):
+            for strip in range(24, 96):
+                raw = level_raw(plane, strip)
+                self.assertIsNotNone(raw, (plane, strip))
+                self.assertGreaterEqual(raw, GAIN_LEVEL, (plane, strip))
 
 
 # REGISTERS

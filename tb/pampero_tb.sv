@@ -220,6 +220,7 @@ module pampero_tb;
   int frame_position = 0;
   bit frame_in_range = 1'b0;
   bit frame_predictable = 1'b0;
+  bit frame_zero_windows = 1'b0;
   int frame_cluster_count = 0;
   int frame_cluster_cycle [6];
   int frame_cluster_lane [6];
@@ -258,6 +259,13 @@ module pampero_tb;
   int in_range_rate = 8;                   // of 16
   int generator_position = -1;
   int idle_phase = 0;
+
+  // DIRECTED FRAME
+  int directed_position = -1;
+  logic [7:0] directed_tag = '0;
+  logic [23:0] directed_words [6];
+  bit directed_zero = 1'b0;               // every window of the frame is known to be 0
+  bit directed_start = 1'b0;
 
   // CASE PLAYBACK
   logic [16:0] config_words [MAX_CONFIG];
@@ -355,8 +363,17 @@ module pampero_tb;
     clu_valid = '0;
     clu_data = '0;
     clu_bx = '0;
+    directed_start = 1'b0;
     if (traffic != TRAFFIC_RANDOM) begin
       generator_position = -1;
+      if (directed_position >= 0) begin
+        clu_first = directed_position == 0;
+        directed_start = directed_position == 0;
+        clu_bx = directed_position == 0 ? directed_tag : 8'd0;
+        clu_valid = 2'b11;
+        clu_data = {directed_words[2 * directed_position + 1], directed_words[2 * directed_position]};
+        directed_position = directed_position == 2 ? -1 : directed_position + 1;
+      end
       return;
     end
     if (generator_position < 0 || generator_position == 2)
@@ -395,6 +412,7 @@ module pampero_tb;
     frame_position = 0;
     frame_cluster_count = 0;
     frame_in_range = counter_running && lateness >= 2 && lateness <= 160 && lateness < written_count;
+    frame_zero_windows = directed_start && directed_zero;
 
     // Data are predicted only well clear of the range limits, where a cycle of doubt cannot matter.
     frame_predictable = !counter_running || lateness < 2 || lateness >= 165
@@ -430,7 +448,7 @@ module pampero_tb;
         continue;
       if (!run_state)
         expect_result(target, lane, EXACT, 1'b0, '0);
-      else if (frame_predictable && !frame_in_range && table_known[lane][{8'd0, ebin}])
+      else if (frame_predictable && (!frame_in_range || frame_zero_windows) && table_known[lane][{8'd0, ebin}])
         expect_result(target, lane, EXACT, 1'b1, table_value[lane][{8'd0, ebin}]);
       else
         expect_result(target, lane, VALID_ONLY, 1'b1, '0);
@@ -887,11 +905,30 @@ module pampero_tb;
     compare_status();
   endtask
 
+  // The reset runs replay a case once their reset checks are done. The ring then runs at the
+  // scan shift rate to save time, as in the case runs.
+  task automatic replay_case();
+    ring_step();
+    ring_period_ns = 40.0;
+    play_case(REPLAY_CASE);
+  endtask
+
   // Restart the crossing counter
   task automatic start_counter();
     at_mid();
     bcr_at_cycle = cycle + 1;
     wait_cycles(2);
+  endtask
+
+  // Six clusters in one frame, sent from the next cycle on
+  task automatic send_frame(logic [7:0] tag, logic [6:0] xpos, bit zero_windows);
+    at_mid();
+    foreach (directed_words[index])
+      directed_words[index] = {10'(random_word()), 7'(random_below(96)), xpos};
+    directed_tag = tag;
+    directed_zero = zero_windows;
+    directed_position = 0;
+    wait_cycles(3);
   endtask
 
   // The crossing number and written count in XING must fit some cycle of the access.
@@ -1098,7 +1135,7 @@ module pampero_tb;
   endtask
 
   // BIST RUN
-  task automatic poll_bist();
+  task automatic poll_bist(logic [15:0] expected);
     logic [15:0] value;
     int polls;
     polls = 0;
@@ -1108,8 +1145,41 @@ module pampero_tb;
     end while (value[0] && polls < 40);
     if (value[0])
       fail("BIST still busy after 40 polls");
-    if (value !== 16'h0012)
-      fail($sformatf("STATUS after BIST: expected 0012, got %h", value));
+    if (value !== expected)
+      fail($sformatf("STATUS after BIST: expected %h, got %h", expected, value));
+  endtask
+
+  // In test mode no SRAM is enabled, so the crossing buffers take the data that the ring buffer
+  // last put out. Both frames see zero windows: the first reads a crossing of invalid beats,
+  // and the second reads random strips with test_mode held over its ring-buffer reads only,
+  // because the table lookups would be blocked as well.
+  task automatic test_mode_reads();
+    int zero_tag;
+    int data_tag;
+    for (int number = 0; number < 2; number++)
+      for (int word = 0; word < 2; word++)
+        ring_write(table_word(number, word), 16'h5000 + 16'h0100 * 16'(number) + 16'(word));
+    ring_write(CTRL, 16'h0001);
+
+    at_mid();
+    strips_flow = 1'b0;
+    start_counter();
+    wait_cycles(3 * 8);
+    zero_tag = crossing - 4;
+    at_mid();
+    strips_flow = 1'b1;
+    wait_cycles(3 * 8);
+    data_tag = crossing - 4;
+
+    send_frame(8'(zero_tag), 7'd90, 1'b1);
+    wait_cycles(LATENCY + 1);
+    test_mode = 1'b1;
+    send_frame(8'(data_tag), 7'd90, 1'b1);
+    wait_cycles(3);
+    test_mode = 1'b0;
+    wait_cycles(LATENCY + 4);
+    strips_flow = 1'b0;
+    ring_write(CTRL, 16'h0000);
   endtask
 
   task automatic test_bist();
@@ -1126,19 +1196,32 @@ module pampero_tb;
     ring_read(STATUS, 16'h0010);
     ring_write(CTRL, 16'h0000);
 
-    // Full March with strips flowing
+    // March in test mode, where no macro is enabled, so every macro fails
+    at_mid();
+    test_mode = 1'b1;
     ring_write(CTRL, 16'h0002);
     written_known = 1'b0;
+    poll_bist(16'h001E);
+    for (int sector = 0; sector < 4; sector++)
+      ring_read(sector_status(sector), 16'h00F0);
+    at_mid();
+    test_mode = 1'b0;
+
+    // Full March with strips flowing, which also clears the fail bits
+    ring_write(CTRL, 16'h0002);
     ring_read(STATUS, 16'h0011);
     ring_expect_status(1'b1, CTRL, 16'h0001, REFUSED);
     ring_expect_status(1'b1, table_word(1, 7), 16'h2222, REFUSED);
     ring_expect_status(1'b1, CTRL, 16'h0002, REFUSED);
     ring_write(PEAK_THR, 16'h0021);
-    poll_bist();
+    poll_bist(16'h0012);
     ring_read(CTRL, 16'h0000);
     ring_read(PEAK_THR, 16'h0021);
     for (int sector = 0; sector < 4; sector++)
       ring_read(sector_status(sector), 16'h0000);
+
+    // Frames read in test mode
+    test_mode_reads();
 
     // Reload and replay a case from its own clu_bcr
     load_case("windows");
@@ -1319,7 +1402,7 @@ module pampero_tb;
 
     // Tables reloaded, case replayed
     core_reset_pulse();
-    play_case(REPLAY_CASE);
+    replay_case();
   endtask
 
   // RING RESET RUN
@@ -1476,7 +1559,7 @@ module pampero_tb;
       random_activity(index == 0);
       reset_event(orders[index]);
     end
-    play_case(REPLAY_CASE);
+    replay_case();
   endtask
 
   // MAIN

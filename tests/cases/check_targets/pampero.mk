@@ -1,0 +1,2 @@
+export DESIGN_NAME = pampero
+export MAX_ROUTING_LAYER = TopMetal1
