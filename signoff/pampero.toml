@@ -7,6 +7,35 @@ synth = "build/pampero/orfs/results/ihp-sg13g2/pampero/base/1_2_yosys.v"
 odb = "build/pampero/orfs/results/ihp-sg13g2/pampero/base/6_final.odb"
 gds = "build/pampero/orfs/results/ihp-sg13g2/pampero/base/6_final.gds"
 
+# PORT BUDGETS
+# Scan ports get a quarter of the shift period; the data ports keep their
+# functional budgets in shift mode too.
+[[timing.port]]
+name = "scan_*"
+input_pct = [25, 25]
+output_pct = [25, 25]
+
+[[timing.port]]
+name = "s*_strip_*"
+modes = ["shift"]
+input_ns = [3.3, 3.3]
+
+[[timing.port]]
+name = "clu_*"
+modes = ["shift"]
+input_ns = [4.2, 4.2]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [3.7, 3.7]
+
+[[timing.port]]
+name = "ring_d*"
+modes = ["shift"]
+input_pct = [40, 40]
+output_pct = [40, 40]
+
 # MODES
 [[mode]]
 name = "func"

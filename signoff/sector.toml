@@ -6,6 +6,20 @@ synth = "build/sector/orfs/results/ihp-sg13g2/sector/base/1_2_yosys.v"
 odb = "build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.odb"
 gds = "build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.gds"
 
+# PORT BUDGETS
+# The sector's ports face the top's band: 4.5 ns of each cycle is left to the
+# top's registers and wires, and the reset leaf flop stands beside each sector.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.3, 2.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.3, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # MODES
 [[mode]]
 name = "func"

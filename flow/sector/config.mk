@@ -1,0 +1,62 @@
+SECTOR_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(SECTOR_FLOW)/../..)
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# DESIGN
+export DESIGN_NAME = sector
+export DESIGN_NICKNAME = sector
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/, \
+  rtl/common/pampero_pkg.sv \
+  rtl/common/clock_gate.sv \
+  rtl/common/sram_2p_512x32.sv \
+  rtl/sector/strip_in.sv \
+  rtl/sector/strip_cal.sv \
+  rtl/sector/ring_write.sv \
+  rtl/sector/ring_read.sv \
+  rtl/sector/window_cut.sv \
+  rtl/sector/sector_regs.sv \
+  rtl/sector/sector_bist.sv \
+  rtl/sector/sector.sv)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sector.sdc
+export SECTOR_SDC = $(SDC_FILE)
+
+# MACROS AND CORNERS
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CORNERS ?= slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# FLOORPLAN
+export DIE_AREA = 0 0 850.08 1651.86
+export CORE_AREA = 4.80 3.78 845.28 1648.08
+export MAKE_TRACKS = $(SECTOR_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(SECTOR_FLOW)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(SECTOR_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO = 4.8 3.0
+export TAPCELL_TCL = $(SECTOR_FLOW)/tapcell.tcl
+export IO_CONSTRAINTS = $(SECTOR_FLOW)/pins.tcl
+export PDN_TCL = $(SECTOR_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SECTOR_FLOW)/supply_pins.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.03
+export POST_GLOBAL_PLACE_TCL = $(SECTOR_FLOW)/checks.tcl
+export PRE_DETAIL_PLACE_TCL = $(SECTOR_FLOW)/band_members.tcl

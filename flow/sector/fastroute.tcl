@@ -1,0 +1,12 @@
+# LAYER ADJUSTMENTS
+# Metal2 and Metal3 carry the cells' pin access, so the global router leaves
+# them emptier than the upper layers to keep detailed routing short.
+# TopMetal1 tracks are 2.28 um apart, but a minimum wire and its spacing take
+# 3.28 um, so only 70% of them can be used side by side.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.3
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
