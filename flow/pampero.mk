@@ -1,0 +1,35 @@
+# TOP LEVEL FLOW
+PAMPERO_WORK = $(CURDIR)/build/pampero
+PAMPERO_CORES ?= 4
+PAMPERO_ORFS = env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/pampero/config.mk \
+  WORK_HOME=$(PAMPERO_WORK) NUM_CORES=$(PAMPERO_CORES)
+PAMPERO_SECTOR_VIEWS = $(addprefix $(CURDIR)/build/sector/views/, \
+  sector.lef sector_slow.lib sector_fast.lib sector_typ.lib)
+
+.PHONY: pampero-sector-views pampero-synth pampero-floorplan pampero-place
+
+# The sector abstract is built once, by its own flow, when any view is missing.
+pampero-sector-views:
+	@if ! ls $(PAMPERO_SECTOR_VIEWS) >/dev/null 2>&1; then $(MAKE) sector-abstract; fi
+
+pampero-synth: pampero-sector-views
+	$(PAMPERO_ORFS) synth
+
+pampero-floorplan: pampero-synth
+	$(PAMPERO_ORFS) floorplan
+
+pampero-place: pampero-floorplan
+	$(PAMPERO_ORFS) place
+
+# FLOORPLAN AND SCAN TARGETS
+PAMPERO_PLACED = $(PAMPERO_WORK)/results/ihp-sg13g2/pampero/base/3_place.odb
+CHECK_TARGETS_ARGS ?=
+
+.PHONY: pampero-check-targets check-targets-selftest
+
+pampero-check-targets:
+	python3 scripts/check_targets.py --config flow/pampero/config.mk --odb $(PAMPERO_PLACED) $(CHECK_TARGETS_ARGS)
+
+check-targets-selftest:
+	bash tests/cases/check_targets/run.sh

@@ -1,0 +1,71 @@
+export DESIGN_NAME = pampero
+export DESIGN_NICKNAME = pampero
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW_DIR := $(PROJECT_DIR)/flow/pampero
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TABLE = RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# SECTOR ABSTRACT
+# The sector's placed abstract comes from its own flow (make sector-abstract).
+SECTOR_VIEW_DIR ?= $(PROJECT_DIR)/build/sector/views
+SECTOR_LEF = $(SECTOR_VIEW_DIR)/sector.lef
+SECTOR_SLOW_LIB = $(SECTOR_VIEW_DIR)/sector_slow.lib
+SECTOR_FAST_LIB = $(SECTOR_VIEW_DIR)/sector_fast.lib
+SECTOR_TYP_LIB = $(firstword $(wildcard $(SECTOR_VIEW_DIR)/sector_typ.lib) $(SECTOR_SLOW_LIB))
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+# The sector's ports come from its abstract's Liberty, loaded ahead of the RTL.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/pampero.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+
+# MACRO VIEWS
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TABLE).lef $(SECTOR_LEF)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TABLE).gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TABLE)_typ_1p20V_25C.lib $(SECTOR_TYP_LIB)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TABLE)_slow_1p08V_125C.lib $(SECTOR_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TABLE)_fast_1p32V_m55C.lib $(SECTOR_FAST_LIB)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The sector abstract is 850.08 x 1651.86 um.
+# Width: the sector pitch is 850.08 um plus a 20 um channel, rounded up to the
+# 0.48 um track grid (870.24 um). Three pitches, one sector and two 19.6 um side
+# margins give 2610.72 + 850.08 + 39.2 = 3500 um.
+# Height: the top band is 270.06 um (tables of 191.34 um stand 60.48 um above
+# the south edge and end at 251.82 um, 18.24 um under the sectors' pin edge),
+# the sector 1651.86 um and the north margin 30 um, so 1951.92 um. The outline
+# is 1.79:1, the nearest to 2:1 that 20 um channels allow with this sector.
+# Rows are kept in the top band only (rows.tcl).
+export DIE_AREA = 0 0 3500 1951.92
+export CORE_AREA = 2.4 3.78 3497.28 1946.7
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export PRE_TAPCELL_TCL = $(TOP_FLOW_DIR)/registers.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/taps.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_checks.tcl
+export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100

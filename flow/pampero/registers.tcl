@@ -1,0 +1,86 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+
+proc placed_box { master_name } {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+    }
+  }
+  return [lsort -integer -index 0 $boxes]
+}
+
+# WINDOW MERGE REGISTERS
+# The three merge stages carry most of the top's wiring, and global placement
+# spreads them over the whole band, so their registers are placed here. Each
+# stage is packed column by column in bit order, which keeps every bit close
+# to the sector pins that feed it. The macro placer refuses fixed cells, so
+# this runs after it. Columns are one site wider than the flop, so that the
+# resizer can take the drive-2 flop (13.44 um) without an overlap.
+proc place_stage { stage x_low x_high y_top } {
+  upvar block block dbu dbu site_width site_width row_height row_height core_bottom core_bottom
+  set flops {}
+  foreach inst [$block getInsts] {
+    if { [regexp "^${stage}\\.merged\\\\?\\\[(\\d+)\\\\?\\\]" [$inst getName] -> index]
+         && [[$inst getMaster] isSequential] } {
+      lappend flops [list $index $inst]
+    }
+  }
+  if { $flops eq "" } {
+    utl::error FLW 906 "no registers found for $stage"
+  }
+  set flops [lsort -integer -index 0 $flops]
+  set width [expr {double([[[lindex $flops 0 1] getMaster] getWidth]) / $dbu + $site_width}]
+  set columns [expr {int(($x_high - $x_low) / $width)}]
+  set rows [expr {int(ceil(double([llength $flops]) / $columns))}]
+  set top_row [expr {int(floor(($y_top - $core_bottom) / $row_height))}]
+  set k 0
+  foreach flop $flops {
+    set row [expr {$top_row - 1 - $k % $rows}]
+    set x [expr {round(($x_low + ($k / $rows) * $width) / $site_width) * $site_width}]
+    set y [expr {$core_bottom + $row * $row_height}]
+    place_inst -name [[lindex $flop 1] getName] -location [list $x $y] \
+      -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
+    incr k
+  }
+  utl::info FLW 907 "$stage: [llength $flops] registers in $rows rows from x = [format %.1f $x_low] um"
+}
+
+set sectors [placed_box sector]
+set tables [placed_box RM_IHPSG13_1P_512x16_c2_bm_bist]
+lassign [lindex $sectors 0] west_x sector_y - - first_sector
+set sector_pitch [expr {double([lindex $sectors 1 0] - $west_x) / $dbu}]
+set west_x [expr {double($west_x) / $dbu}]
+set sector_y [expr {double($sector_y) / $dbu}]
+
+# The west and east stages sit under the midpoint of their two sectors'
+# window pins, just below the keep-out under the sectors.
+set window_low ""
+set window_high ""
+foreach mterm [[$first_sector getMaster] getMTerms] {
+  if { [string match win_data* [$mterm getName]] } {
+    set x [expr {double([[$mterm getBBox] xMin]) / $dbu}]
+    if { $window_low eq "" || $x < $window_low } {
+      set window_low $x
+    }
+    if { $window_high eq "" || $x > $window_high } {
+      set window_high $x
+    }
+  }
+}
+set stage_top [expr {$sector_y - 12.0}]
+set west_x0 [expr {$west_x + $sector_pitch / 2 + $window_low}]
+place_stage u_merge_west $west_x0 [expr {$west_x0 + $window_high - $window_low}] $stage_top
+set east_x0 [expr {$west_x0 + 2 * $sector_pitch}]
+place_stage u_merge_east $east_x0 [expr {$east_x0 + $window_high - $window_low}] $stage_top
+
+# The centre stage fills the gap between the tables, 12 um clear of their
+# keep-outs and under their top edge.
+set gap_low [expr {double([lindex $tables 0 2]) / $dbu + 12.0}]
+set gap_high [expr {double([lindex $tables 1 0]) / $dbu - 12.0}]
+place_stage u_merge_centre $gap_low $gap_high [expr {double([lindex $tables 0 3]) / $dbu}]
