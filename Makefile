@@ -16,15 +16,29 @@ cases:
 
 # FUNCTION (RTL bench through the sign-off command)
 function:
-	signoff run signoff/pampero.toml --only lock,design,bench --out build/signoff/pampero.function
+	signoff run signoff/pampero.toml --only lock,design,bench,mutants -j 4 --out build/signoff/pampero.function
 
 function-sector:
-	signoff run signoff/sector.toml --only lock,design,bench --out build/signoff/sector.function
+	signoff run signoff/sector.toml --only lock,design,bench,mutants -j 4 --out build/signoff/sector.function
 
 # EARLY CONSTRAINT CHECKS
-early: sector-place pampero-synth
-	signoff run signoff/sector.toml --early $(SECTOR_PLACED_ODB) --out build/signoff/sector.early
+# The sector is judged on its globally placed database, the top on its netlist.
+SECTOR_GPL_ODB = $(CURDIR)/build/sector/orfs/results/ihp-sg13g2/sector/base/3_3_place_gp.odb
+PAMPERO_SYNTH_V = $(CURDIR)/build/pampero/results/ihp-sg13g2/pampero/base/1_2_yosys.v
+
+.PHONY: early-sector early-pampero
+
+early-sector:
+	signoff run signoff/sector.toml --early $(SECTOR_GPL_ODB) --out build/signoff/sector.early
+
+early-pampero:
 	signoff run signoff/pampero.toml --early $(PAMPERO_SYNTH_V) --out build/signoff/pampero.early
+
+# FLOORPLAN AND SCAN TARGETS OF THE PLACED SECTOR
+.PHONY: check-targets
+
+check-targets:
+	python3 scripts/check_targets.py --config flow/sector/config.mk --odb $(SECTOR_GPL_ODB)
 
 # CI
 test ci:
