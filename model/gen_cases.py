@@ -504,16 +504,61 @@ def stored_bits(rng, threshold):
 
 
 # STRIP STREAMS AND CALIBRATION
-# Sector 0 has gains that saturate and thresholds that cut. Sectors 1 to 3 have small
-# thresholds and distinct gains from 34 to 128 in steps of 2, so that a raw value of 64
-# or more tells every gain of the sector apart.
+# Sector 0 has gains that saturate and thresholds above the peak threshold that cut
+# most strips. Sectors 1 to 3 have small thresholds and distinct gains from 34 to 128
+# in steps of 2, so that a raw value of 64 or more tells every gain of the sector apart.
 GAIN_LEVEL = 64
+
+
+def sector0_gain(n):
+    return (0xFF, 0xC0, 0x40, 0x93)[n % 4] - 2 * (n // 4)
+
+
+def below_level(gain, threshold):
+    levels = [level for level in range(threshold) if level in reachable_levels(gain)]
+    return levels[-1] if levels else None
+
+
+def reachable_levels(gain):
+    return {min(255, (raw * gain) >> 7) for raw in range(256)}
+
+
+def sector0_thresholds():
+    # Every threshold is met exactly by some raw value, and the highest value below it
+    # still passes every other threshold of the strip's SRAM word group.
+    thresholds = []
+    gaps = []
+    for n in range(SECTOR_STRIPS):
+        gain = sector0_gain(n)
+        group = range(12 * (n // 12), n)
+        candidates = range(GAIN_LEVEL + 2, 256)
+        start = (29 * n) % len(candidates)
+        for index in range(len(candidates)):
+            threshold = candidates[(start + index) % len(candidates)]
+            below = below_level(gain, threshold)
+            if threshold not in reachable_levels(gain) or below is None or below < GAIN_LEVEL:
+                continue
+            if threshold - below > 2:
+                continue
+            if any(below < thresholds[other] <= threshold for other in group):
+                continue
+            if any(gaps[other][0] < threshold <= gaps[other][1] for other in group):
+                continue
+            break
+        else:
+            raise AssertionError(n)
+        thresholds.append(threshold)
+        gaps.append((below, threshold))
+    return thresholds
+
+
+SECTOR0_THRESHOLDS = sector0_thresholds()
 
 
 def strip_setting(sector, n):
     if sector == 0:
-        gain = (0xFF, 0xC0, 0x40, 0x93)[n % 4] - 2 * (n // 4)
-        threshold = (0, 120, 40, 0, 200, 0)[n % 6]
+        gain = sector0_gain(n)
+        threshold = SECTOR0_THRESHOLDS[n]
     else:
         gain = 34 + 2 * ((7 * n + 13 * sector) % SECTOR_STRIPS)
         threshold = (5 * n + 11 * sector) % SECTOR_STRIPS
@@ -532,6 +577,15 @@ def level_raw(plane, strip):
     return raws[-1] if raws else None
 
 
+def threshold_raw(plane, strip, kind):
+    # "at" meets the threshold exactly. "below" takes the highest value under it, which
+    # is cut to 0.
+    gain, threshold = strip_calibration(plane, strip)
+    level = threshold if kind == "at" else below_level(gain, threshold)
+    raws = [raw for raw in range(256) if min(255, (raw * gain) >> 7) == level]
+    return raws[0]
+
+
 def calibrated(plane, raws):
     return [calibrate(raw, *strip_calibration(plane, strip)) for strip, raw in enumerate(raws)]
 
@@ -541,8 +595,12 @@ def strip_gains(rng):
     # with any smaller gain of its sector (alone in its tile), and it rises above an equal
     # neighbour with any larger one (step pattern), so every other register value of the
     # sector, and every other gain in its calibration lane, changes a table address.
+    # Sector 0 strips meet or just miss their thresholds, so every threshold bit and
+    # every other threshold of the strip's SRAM word group changes a table address.
     patterns = [[], []]
     for plane in range(2):
+        for strip in range(24):
+            patterns[plane] += [(strip, "at"), (strip, "below")]
         for strip in range(24, PLANE_STRIPS):
             patterns[plane] += [(strip, "alone"), (strip, "step")]
 
@@ -556,7 +614,10 @@ def strip_gains(rng):
                 tile = tile_of(strip)
                 if tile in targets[plane]:
                     continue
-                raws[plane][strip] = level_raw(plane, strip)
+                if kind in ("at", "below"):
+                    raws[plane][strip] = threshold_raw(plane, strip, kind)
+                else:
+                    raws[plane][strip] = level_raw(plane, strip)
                 if kind == "step":
                     neighbour = put_step(raws[plane], strip, level_raw(plane, strip), 0, 255, lowest=24)
                     raws[plane][neighbour] = level_raw(plane, neighbour)
@@ -571,7 +632,43 @@ def strip_gains(rng):
         sections.append((raws[0], raws[1], words))
 
     check_strip_gains(sections)
+    check_sector0_thresholds(sections)
     return sections
+
+
+def check_sector0_thresholds(sections):
+    # A gain near 2.0 reaches only every other value, so a threshold that no raw value
+    # can tell apart from the strip's own is not tried.
+    def trials(plane, strip):
+        n = strip + 24 * plane
+        own = SECTOR0_THRESHOLDS[n]
+        gain = sector0_gain(n)
+        others = [own ^ 1 << bit for bit in range(8)]
+        others += [SECTOR0_THRESHOLDS[other] for other in range(12 * (n // 12), 12 * (n // 12) + 12)]
+        for threshold in others:
+            if any(calibrate(raw, gain, threshold) != calibrate(raw, gain, own) for raw in range(256)):
+                yield (n, threshold)
+
+    caught = set()
+    for raws_x, raws_y, words in sections:
+        planes = [calibrated(0, raws_x), calibrated(1, raws_y)]
+        for word in words:
+            address = tile_address(*planes, word, GAIN_LEVEL, EBIN_THR_RESET)
+            tile = tile_of(word & 0x7F)
+            for plane, raws in enumerate((raws_x, raws_y)):
+                for strip in range(WIN * tile, min(24, WIN * tile + tile_size(tile))):
+                    gain = strip_calibration(plane, strip)[0]
+                    for trial in trials(plane, strip):
+                        changed = list(planes)
+                        changed[plane] = list(planes[plane])
+                        changed[plane][strip] = calibrate(raws[strip], gain, trial[1])
+                        if tile_address(*changed, word, GAIN_LEVEL, EBIN_THR_RESET) != address:
+                            caught.add(trial)
+
+    for plane in range(2):
+        for strip in range(24):
+            for trial in trials(plane, strip):
+                assert trial in caught, trial
 
 
 def check_strip_gains(sections):
