@@ -10,7 +10,8 @@ SECTOR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(SECTOR_WORK) \
   NUM_CORES=$(SECTOR_CORES)
 
-.PHONY: sector-synth sector-floorplan sector-place sector-abstract sector-gpl-ci
+.PHONY: sector-synth sector-floorplan sector-place sector-abstract sector-gpl-ci sector-congestion \
+  sector-placed-netlist sector-scan-flush
 
 sector-synth:
 	$(SECTOR_ORFS) synth
@@ -35,3 +36,29 @@ sector-abstract: sector-place
 # CI stops at global placement, where the checks in flow/sector/checks.tcl run.
 sector-gpl-ci:
 	$(SECTOR_ORFS) 3_3_place_gp
+
+# Global route of the placed sector, to judge congestion over the SRAMs
+# before the clock tree. The report lists every overflowing tile.
+SECTOR_REPORTS := $(CURDIR)/build/sector/reports
+
+sector-congestion: sector-place
+	mkdir -p $(SECTOR_REPORTS)
+	set -o pipefail; CONGESTION_ODB=$(SECTOR_PLACED_ODB) \
+	CONGESTION_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	CONGESTION_REPORT=$(SECTOR_REPORTS)/congestion.rpt \
+	SECTOR_SDC=$(CURDIR)/constraints/sector.sdc SECTOR_FLOW_DIR=$(CURDIR)/flow/sector \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	openroad -exit -no_init -threads $(SECTOR_CORES) $(CURDIR)/flow/sector/congestion.tcl \
+	  2>&1 | tee $(SECTOR_REPORTS)/congestion.log
+
+# Placed netlist and its scan shift simulation through all seven chains
+SECTOR_PLACED_V := $(CURDIR)/build/sector/sector_placed.v
+
+sector-placed-netlist: sector-place
+	printf 'read_db %s\nwrite_verilog %s\n' $(SECTOR_PLACED_ODB) $(SECTOR_PLACED_V) \
+	  | openroad -exit -no_init
+
+sector-scan-flush: sector-placed-netlist
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(SECTOR_PLACED_V) TOP=sector \
+	  SCAN_FLUSH_WORK=$(CURDIR)/build/sector/scan_flush

@@ -42,8 +42,9 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # FLOORPLAN
-export DIE_AREA = 0 0 850.08 1651.86
-export CORE_AREA = 4.80 3.78 845.28 1648.08
+export DIE_AREA = 0 0 1006.08 1629.18
+export CORE_AREA = 4.80 3.78 1001.28 1625.40
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export MAKE_TRACKS = $(SECTOR_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(SECTOR_FLOW)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(SECTOR_FLOW)/floorplan.tcl
@@ -58,5 +59,13 @@ export MAX_ROUTING_LAYER = TopMetal1
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.03
-export POST_GLOBAL_PLACE_TCL = $(SECTOR_FLOW)/checks.tcl
+export SECTOR_FLOW_DIR = $(SECTOR_FLOW)
+export SCAN_STITCH_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SECTOR_FLOW)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(SECTOR_FLOW)/band_members.tcl
+export POST_DETAIL_PLACE_TCL = $(SECTOR_FLOW)/detail_place_post.tcl
+
+# ROUTING
+# The placed sector needs 45 of the global router's extra iterations to
+# clear its overflow, more than the flow's default of 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose

@@ -34,18 +34,30 @@ set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 # COLUMNS
-# The macros are centred, which leaves a margin of about 82 um on each side
-# for the wiring between band S and bands X and Y, and its repeaters.
+# The macros are centred, and the side margins carry the wiring between
+# band S and bands X and Y past SRAM0. About 850 nets cross SRAM0's rows
+# (320 window bits, 128 calibrated bits, broadcast and control).
+# Vertical tracks that the global router can use across SRAM0:
+#   TopMetal1 over the 685.5 um macro: 300 tracks at 2.28 um, less about
+#   8 for each 85 um strap pair, at 70%                       165
+#   Metal2 in the margins: 0.48 um pitch at 35%               0.73 a um
+#   Metal4 in the margins: 0.48 um pitch at 85%               1.77 a um
+#   TopMetal1 in the margins, straps out, at 70%              0.24 a um
+# At 2.74 tracks a um, the first floorplan's 2 x 82 um of margin gave 616
+# tracks for 850 nets and overflowed. Margins of 160 um give 1,043, so the
+# crossing takes about 81% and leaves the rest for band S's own wiring in
+# the margins. The sector is 1006.08 um wide.
 set sram_x [expr {0.48 * round(($core_left + $core_right - $sram_width) / 2 / 0.48)}]
 lassign $::env(MACRO_PLACE_HALO) keepout_x keepout_y
 
 # BAND S
 # Bands and SRAMs follow the data flow from the south pins up. Band heights
-# are whole rows, taken from the area table of the first synthesis.
-# Strip inputs, calibration, gain and threshold registers, write staging
-# and broadcast inputs: 183,900 um2 in 110 rows is 52.6%.
+# are whole rows, from the cell areas of the synthesized netlist with scan
+# flops in, over the full core width of 996.48 um. Strip inputs,
+# calibration, gain and threshold registers, write staging and broadcast
+# inputs: 211,100 um2 in 106 rows is 52.9%.
 set band_s_bottom $core_bottom
-set band_s_top [expr {$band_s_bottom + 110 * $row_height}]
+set band_s_top [expr {$band_s_bottom + 106 * $row_height}]
 
 # SRAM0, MIRRORED SO ITS PINS FACE BAND X
 set sram0_y [expr {$band_s_top + $row_height}]
@@ -53,12 +65,12 @@ set sram0_top [expr {$sram0_y + $sram_height}]
 
 # BAND X
 # Plane X read capture, crossing buffers and window cut, and the BIST
-# collar: 76,600 um2 in 44 rows is 54.8%. The collar sits here rather than in
+# collar: 85,500 um2 in 43 rows is 52.8%. The collar sits here rather than in
 # band S because it compares all 128 captured bits and drives the BIST ports
 # of all four SRAMs. In band S those wires would cross SRAM0, where TopMetal1
-# and the side margins are the only vertical routing and are already full.
+# and the side margins are the only vertical routing.
 set band_x_bottom [row_edge_above [expr {$sram0_top + $keepout_y}]]
-set band_x_top [expr {$band_x_bottom + 44 * $row_height}]
+set band_x_top [expr {$band_x_bottom + 43 * $row_height}]
 
 # SRAM1 FACING DOWN, SRAM2 MIRRORED ABOVE IT
 # Their blind edges meet across one row, which the row cut removes.
@@ -68,9 +80,9 @@ set sram2_y [row_edge_above [expr {$sram1_top + $keepout_y}]]
 set sram2_top [expr {$sram2_y + $sram_height}]
 
 # BAND Y
-# The same logic for plane Y: 72,300 um2 in 42 rows is 54.2%.
+# The same logic for plane Y: 80,900 um2 in 41 rows is 52.4%.
 set band_y_bottom [row_edge_above [expr {$sram2_top + $keepout_y}]]
-set band_y_top [expr {$band_y_bottom + 42 * $row_height}]
+set band_y_top [expr {$band_y_bottom + 41 * $row_height}]
 
 # SRAM3 FACING DOWN
 set sram3_y [expr {$band_y_top + $row_height}]

@@ -9,11 +9,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# TopMetal1 runs the height of the sector in ten 5 um straps a rail, 50 um
-# of metal a rail, which the drop budget of the partition needs because the
-# sector is fed at its two ends only. Two straps take about six of the 300
-# TopMetal1 tracks over each 85 um of a macro, so most stay free for the
-# buses between band S and bands X and Y.
+# TopMetal1 runs the height of the sector in 5 um straps, eleven VDD and
+# twelve VSS across the 1006 um width. The drop budget of the partition
+# needs about 50 um of metal a rail, because the sector is fed at its two
+# ends only. Two straps take about six of the 300 TopMetal1 tracks over each
+# 85 um of a macro, so most stay free for the buses between band S and
+# bands X and Y.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 30.24 -spacing 13.12 -offset 6.0 \

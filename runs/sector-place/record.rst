@@ -1,104 +1,145 @@
-Sector placement, first full-size runs
-======================================
+Sector placement
+================
 
-These runs took the ``sector`` partition from RTL through global and detailed placement at 120 MHz with the window width at W = 10. The flow is ``make sector-place`` (ORFS, IHP SG13G2, eight threads), with the floorplan, pin, grid, fence and check scripts in ``flow/sector/``. Timing is read at the slow corner in the functional constraints (``constraints/sector.sdc``, scan and test inputs free), with ideal clocks, since the clock tree is not built yet.
+The ``sector`` partition goes through ``make sector-place`` (ORFS, IHP SG13G2, eight threads) with the floorplan, pin, grid, scan and check scripts in ``flow/sector/`` and ``flow/common/``. Timing is read at the slow corner with ideal clocks, since the clock tree is not built yet.
 
-Synthesis
----------
+First iteration
+---------------
 
-Yosys with the ABC area script (which maps for delay) and hierarchy kept, so that the bands can be fenced by module.
+The sector was 850.08 x 1651.86 um with 82 um side margins beside the SRAM column. Synthesis gave 21,251 cells without ABC buffers, 3,076 flops and 82 clock gates. Placement became legal after these fixes, all still in the scripts:
 
-=====================================  ========
-Item                                   Count
-=====================================  ========
-Cells, with ABC buffers and 4 SRAMs    22,853
-ABC buffers (removed at floorplan)     1,598
-Cells without ABC buffers              21,251
-Flip-flops (``sg13g2_dfrbpq_1``)       3,076
-Clock gates (``sg13g2_slgcp_1``)       82
-Tie cells added at floorplan           3,043
-=====================================  ========
+* The rows around each SRAM are cut by the macro halo, because placement blockages made ``rtl_macro_placer`` stop (``MPL-0065``).
+* Bands X and Y are fenced, band S is not, because the port buffers that the flow adds belong to no group.
+* Buffers added by repair join the band they sit in (``band_members.tcl``), because the legaliser left 27 of them unplaced (``DPL-0036``).
+* Pins step by 0.96 um, because 581 pins at 1.44 um ran off the south edge (``GRT-0209``).
+* The BIST collar sits in band X, and TopMetal1 is reduced by 0.3 in the global router.
 
-Every flop of this library has a reset pin, so each flop without a reset gets its own tie cell. The 2,764 ``tiehi`` cells are counted in the band areas below.
+Placed WNS was -0.89 ns after ``repair_design``. Global routing ended with an overflow of 8,897, of which 6,771 lay over SRAM0 and 1,651 in the margins beside it. About 850 nets cross SRAM0's rows, and the vertical resource across it was about 30% short.
 
-Floorplan
----------
+Second iteration
+----------------
 
-The sector is 850.08 x 1651.86 um. From the south edge up it holds band S, SRAM0 (MX), band X, SRAM1 (R0), SRAM2 (MX), band Y and SRAM3 (R0). The SRAM column is centred, with margins of 82 um on each side. Facing pin edges stand 173 um (band X) and 166 um (band Y) apart. Band heights are whole rows, chosen from the area table of the first synthesis:
+Width
+~~~~~
 
-======  ===========================================  =======  ==========  ===========
-Band    Contents                                     Rows     Cell area   Utilization
-======  ===========================================  =======  ==========  ===========
-S       strip input, calibration, gain registers,    110      183,944     52.6%
+We counted the vertical tracks that the global router can use across SRAM0, with the layer reductions of ``fastroute.tcl``.
+
+=========================================  ===============  ================
+Resource                                   Tracks           Note
+=========================================  ===============  ================
+TopMetal1 over the 685.5 um macro          165              300 at 2.28 um, less the straps, at 70%
+Metal2 in the margins                      0.73 a um        0.48 um pitch at 35%
+Metal4 in the margins                      1.77 a um        0.48 um pitch at 85%
+TopMetal1 in the margins                   0.24 a um        straps out, at 70%
+=========================================  ===============  ================
+
+The margins give 2.74 tracks a um. With 2 x 82 um that is 616 tracks for 850 nets. With 2 x 160 um it is 1,043, so the crossing takes about 81% and band S keeps the rest for its own wiring beside SRAM0. The sector is now 1006.08 um wide, and the centred SRAM column starts at x = 160.32 um. The pins stay on the south edge, where the 581 pins take 605 um of the 1006 um.
+
+Bands
+~~~~~
+
+Band heights are whole rows, recomputed for the core width of 996.48 um from the cell areas with scan flops in. Scan adds about 15 um2 a flop, so band S grew from 183,900 to 211,100 um2.
+
+======  ===========================================  ====  ==========  =================  ==============
+Band    Contents                                     Rows  Cell area   At the floorplan   After placement
+======  ===========================================  ====  ==========  =================  ==============
+S       strip input, calibration, gain registers,    106   211,116     52.9%              52.3%
         write staging, broadcast inputs
-X       plane X read, buffers and cut, BIST collar   44       76,571      54.8%
-Y       plane Y read, buffers and cut                42       72,300      54.2%
-======  ===========================================  =======  ==========  ===========
+X       plane X read, buffers and cut, BIST collar   43    85,484      52.8%              56.1%
+Y       plane Y read, buffers and cut                41    80,864      52.4%              55.2%
+======  ===========================================  ====  ==========  =================  ==============
 
-Areas are in um2 and utilization is cell area over the band's full-width rectangle. The height is 200 um more than the plan's first estimate of 1450 um, because calibration and write staging sit in band S in the RTL (band S alone needs 416 um at 53%) and because W went from 8 to 10.
+Areas are in um2. The floorplan figure is cell area over the band's full-width rectangle, and the placed figure is cell area over the band's rows, repair buffers included. The sector is 1629.18 um high, 22.68 um less than before.
 
-Decisions
----------
+Global route
+~~~~~~~~~~~~
 
-Each run below failed or showed something. The changes that followed are in the scripts, except the margin blockages, which were taken out again.
+``make sector-congestion`` routes the placed database globally with the flow's layer settings and writes the map of every overflowing tile. The first run at the new width left 107::
 
-* **Macro placer refused the floorplan.** With the SRAM keep-outs drawn as placement blockages, ``rtl_macro_placer`` stopped on fixed macros with ``[ERROR MPL-0065] The movable cells do not fit in the macro placement area``. We now cut the rows around each SRAM by the macro halo (4.8 um sideways, 3.0 um at the pin edges) in ``tapcell.tcl``, and the placer reports ``[INFO MPL-0013] Skipping macro placement``.
-* **Band S is not fenced.** Global placement keeps cells of no group out of every fence, and the port buffers that the flow adds have no group. With band S fenced they could only sit in the side margins, 400 um from their pins. Bands X and Y are fenced, band S is held by its pins and its density.
-* **Repair buffers on SRAM pins.** Detailed placement left 27 buffers unplaced (``[ERROR DPL-0036] Detailed placement failed``), all on SRAM pins inside a fenced band's reach. ``band_members.tcl`` now adds every buffer of no group to the band it sits in, or over the SRAM column to the band whose rows are nearest. The next run legalised every cell (average displacement 3.3 um).
-* **Open supply pins after global placement.** The post-place check found 7,468 supply pins open on buffers that timing-driven placement had added. The check now runs ``global_connect`` first, and checks the grid with ``-floorplanning`` until the cells are legal, since cells off their rows touch no rail.
-* **Pins outside the die.** At W = 10 the sector has 581 pins, and at a 1.44 um step they ran past both corners of the south edge. Placement passed, and global routing stopped on ``[ERROR GRT-0209] Pin scan_out[2] is completely outside the die area``. Pins now step by 0.96 um (1.92 um on each layer), the pin script fails when the row does not fit, and the post-place check fails on any pin outside the die.
-* **BIST collar moved to band X.** The collar compares all 128 captured bits and drives the BIST ports of all four SRAMs. From band S those wires crossed SRAM0, so we fenced it into band X.
-* **TopMetal1 capacity.** Its tracks are 2.28 um apart, but a minimum wire and its spacing take 3.28 um, so only about 70% of them can be used side by side. ``fastroute.tcl`` now reduces TopMetal1 by 0.3, which makes the global router's overflow honest over the SRAMs rather than lower.
-* **Side margins not blocked.** Band S spills up the side margins beside SRAM0 (see ``placed.png``), where its local wiring competes with the crossing. A partial blockage (``-max_density 15``) there made global placement diverge (``GPL-0305``), and soft blockages left band X unplaceable (``[ERROR GPL-0301] Utilization 1070.303 % exceeds 100%``). Both were taken out again.
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2           85978         53213           61.89%             0 /  1 /  5
+    Metal3          158471         91955           58.03%             1 /  0 / 12
+    Metal4          209887         97166           46.29%             1 /  2 / 13
+    Metal5          314064         94505           30.09%             2 /  0 / 73
+    TopMetal1        51975          9271           17.84%             0 /  1 /  4
+    Total           820375        346110           42.19%             4 /  4 / 107
+
+The crossing over SRAM0 now fits. The map (``congestion.png``, yellow 1, orange 2 to 3 over capacity a tile) shows that 85 of the 107 are horizontal, in bands X and Y, in the first 40 um inside each SRAM column edge. The router brings most of the crossing up the margins and turns it into the bands there, on Metal3 and Metal5, where each tile was one track short. The rest lie at the corners of SRAM0, where the halo tiles hold one or two tracks.
+
+Metal3 had been kept at half its tracks to speed up detailed routing. We now keep 60% (adjustment 0.4 instead of 0.5), which gives each 7.2 um tile 1.7 more horizontal tracks. A region adjustment beside the SRAM edges would have been narrower, but the global router only lowers capacity by region. The next run routed with no overflow::
+
+    Metal2           85978         51607           60.02%             0 /  0 /  0
+    Metal3          192476         99117           51.50%             0 /  0 /  0
+    Metal4          209887         92761           44.20%             0 /  0 /  0
+    Metal5          314064         85200           27.13%             0 /  0 /  0
+    TopMetal1        51975          8926           17.17%             0 /  0 /  0
+    Total           854380        337611           39.52%             0 /  0 /  0
+
+It took 45 of the router's extra iterations to get there, so the margin is thin. The flow's own global route gets 50 (``GLOBAL_ROUTE_ARGS``) instead of the default 30.
+
+Scan
+~~~~
+
+``flow/common/scan_replace.tcl`` swaps every flop for its scan twin (``sg13g2_sdfrbpq_1``) after the floorplan, ahead of the grid. ``flow/common/scan_stitch.tcl`` stitches the chains after global placement. It orders each clock's flops in 37.8 um stripes from the south edge up, alternating west to east and east to west, and cuts the order into the chains of that clock. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``, whose tie cell it replaces, and every scan enable is on the ``scan_en`` port buffer. A chain never ends on the first stage of a synchroniser. The sector has none, but the top reuses the script with its ring chain on ``ring_clk``. ORFS's own ``execute_dft_plan`` was not used, because it takes functional outputs as scan outputs.
+
+=======  =======  =====
+Chain    Clock    Flops
+=======  =======  =====
+0 to 5   ``clk``  440 each
+6        ``clk``  436
+=======  =======  =====
+
+``make sector-scan-flush`` writes ``build/sector/sector_placed.v`` from the placed database and runs the project's shift simulation through all seven chains::
+
+    sector: 7 chains, clocks clk, held high scan_en test_mode rst_n
+    SCAN FLUSH PASS: 7 chains, longest 440 flops
+
+Timing
+~~~~~~
+
+With ``scan_en`` free in the flow constraints, the scan enable tree to 3,076 flops was the worst path after ``repair_design`` (-3.32 ns). A ``repair_timing`` step now follows detailed placement (``detail_place_post.tcl``). It resized 42 cells, and the repair buffers are given to their bands before legalising again. The database saved as ``3_place.odb`` carries the repair.
+
+The worst functional path at placement is the buffer select of the plane Y window cut::
+
+    Startpoint: g_band[1].u_window_cut/cut_buffer$_DFFE_PN0P_
+    Endpoint:   g_band[1].u_window_cut/g_bank[1].strips[66]$_SDFF_PN0_
+       1.14    1.14 ^ g_band[1].u_window_cut/cut_buffer$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+       0.76    1.90 v g_band[1].u_window_cut/_4813_/Y (sg13g2_inv_4)
+       ...     4.22 v g_band[1].u_window_cut/place9440/X (sg13g2_buf_1)
+       0.91    7.19 ^ g_band[1].u_window_cut/_6690_/Y (sg13g2_nor3_1)
+       0.06    7.62 v g_band[1].u_window_cut/_6691_/Y (sg13g2_nor2_2)
+                                  0.08   slack (MET)
+
+At global route the same logic is worst, by the position select of the plane X cut. Its fanout runs through six levels of ``sg13g2_buf_1`` (the library allows a fanout of 8) across the 996 um band, each about 1.2 ns on route estimates. A 0.6 ns setup margin in the placement repair brought global-route WNS from -2.70 to -2.19 ns, but left one overflow on Metal5 and did not touch that tree, so it was taken out. The cut selects need copies of their registers by bank in the RTL, or a buffer tree built for them before the clock tree.
 
 Results
 -------
 
-==============================================  ==============  ==============
-Figure                                          First run       Last run
-==============================================  ==============  ==============
-Window width W                                  8               10
-Sector height                                   1640.52 um      1651.86 um
-Placed WNS at slow, after ``repair_design``     -4.24 ns        -0.89 ns
-Placed TNS at slow                              -95.8 ns        -9.33 ns
-WNS after a trial ``repair_timing``             -0.02 ns        -0.01 ns
-WNS at global route (trial repair kept)         -2.98 ns        -3.23 ns
-Global route overflow, total                    9,847           8,897
-Global placement time                           246 s           209 s
-==============================================  ==============  ==============
+==============================================  ==================  ==================
+Figure                                          First iteration     Second iteration
+==============================================  ==================  ==================
+Sector size                                     850.08 x 1651.86    1006.08 x 1629.18
+Side margins beside the SRAMs                   82 um               160.3 um
+Scan flops and chains                           none                3,076 in 7
+Standard-cell area after placement              not recorded        407,500 um2
+Placed WNS, flow constraints                    -0.89 ns            +0.01 ns
+Placed TNS, flow constraints                    -9.33 ns            0.00 ns
+Placed WNS, functional mode                     not run             +0.08 ns
+Global route overflow, total                    8,897               0
+WNS at global route, flow constraints           -3.23 ns            -2.70 ns
+Global placement step                           209 s               78 s
+``make sector-gpl-ci`` from an empty folder     4 min 8 s           2 min 28 s
+==============================================  ==================  ==================
 
-The worst placed path of the last run (slow, ``repair_design`` only)::
+Run times on eight threads: synthesis 19 s, floorplan with scan and grid 11 s, global placement 78 s, resizing 32 s, detailed placement with repair 63 s, global route 4 min 15 s, and each corner's timing view 4 s.
 
-    Startpoint: g_band[0].u_window_cut/position[9]$_DFF_P_
-    Endpoint:   g_band[0].u_window_cut/g_bank[1].strips[24]$_SDFF_PN0_
-       0.62    0.62 v g_band[0].u_window_cut/position[9]$_DFF_P_/Q (sg13g2_dfrbpq_1)
-       1.11    2.45 v g_band[0].u_window_cut/place9768/X (sg13g2_buf_1)
-       2.43    4.88 ^ g_band[0].u_window_cut/_7348_/Y (sg13g2_nor2_1)
-       2.01    6.89 v g_band[0].u_window_cut/_7960_/Y (sg13g2_nand2_1)
-                                 -0.89   slack (VIOLATED)
-
-It is the shift select of the plane X window cut, left on weak cells by the timing-driven placer. A trial ``repair_timing`` on the placed database (a scratch session, not part of the flow) brought the sector to -0.01 ns WNS and -0.01 ns TNS, so setup should close at placement in the flow's own repair.
-
-Run times on eight threads: synthesis 22 s, floorplan with grid 13 s, global placement 209 s, resizing 18 s, detailed placement 27 s, and each corner's timing view 4 s. ``make sector-gpl-ci`` took 4 min 8 s from an empty build folder and passed its checks.
-
-Routing congestion
-------------------
-
-Global routing of the last run (after the trial repair, layer reductions from ``fastroute.tcl``) finished with congestion::
-
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    Metal2           65943         47680           72.30%             0 /  3 / 506
-    Metal4          162479         94269           58.02%             0 /  9 / 6407
-    TopMetal1        44460         15169           34.12%             1 /  3 / 1856
-    Total           661074        324276           49.05%             4 / 17 / 8897
-
-Of the 8,897, 6,771 lie over SRAM0 and 1,651 in the side margins beside it, as ``congestion.png`` shows (yellow 1, orange 2 to 3, red 4 or more over capacity a tile). That is the crossing between band S and bands X and Y that the design review flagged. About 850 nets cross SRAM0's rows: the 320 window bits, the 128 calibrated words, the broadcast for bands X and Y and the buffered control. Over the macro only TopMetal1 runs upright. Moving the BIST collar and relaxing Metal2 in the margins (8,078 with the old TopMetal1 setting) did not remove it. The vertical resource across SRAM0 is about 30% short at W = 10, and the detours cost 3 ns at global route, which no setting of this flow removes. It needs a narrower crossing (W = 8, or calibration placed beyond SRAM0) or wider side margins.
+``make sector-gpl-ci`` passed its checks from an empty build folder, with the seven chains stitched. ``signoff run --early`` on the placed database passes lock, sdc, constrained and exceptions (23,098 timed endpoints), and the project's target check passes on utilization, keep-outs, pin sides, orientation, chains and layers.
 
 Not checked
 -----------
 
-* The clock tree, hold repair, detailed routing, parasitics and IR drop were not run. Hold is -0.69 ns at the fast corner with ideal clocks, on the SRAMs' data inputs (library hold time 0.93 ns at slow).
-* The timing views from ``make sector-abstract`` come from the placed database with ideal clocks, so their clock to output and setup are estimates until a routed block replaces them.
-* ``signoff run --early`` on the placed database passes lock, constrained and exceptions, and fails sdc only because the sector's configuration gives no ``[[timing.port]]`` for the budgets that the constraints state.
+* The clock tree, hold repair, detailed routing, parasitics and IR drop were not run. The grid now has eleven VDD and twelve VSS TopMetal1 straps, and its drop has not been analysed at the new width.
+* The timing views in ``build/sector/views`` come from the placed database with ideal clocks, so their figures are estimates until a routed block replaces them.
+* The top's floorplan still assumes 850 um sectors. Four sectors at 1006.08 um with 20 um channels need a die about 4,125 um wide, against 3,500 um in the plan.
 
-The picture ``placed.png`` shows the last placement: band S cells in blue, band X in green, band Y in purple, SRAMs in grey and the TopMetal1 straps in orange.
+The picture ``placed.png`` shows the placement: band S cells in blue, band X in green, band Y in purple, SRAMs in grey and the TopMetal1 straps in orange.

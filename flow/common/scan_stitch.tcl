@@ -1,0 +1,176 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# The first stage of a synchroniser must never end a chain, because its
+# output would then reach a port and the crossing check fails.
+set first_stage_pattern {(^|[./])meta([^A-Za-z0-9_]|$)}
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc scan_is_buffer {inst} {
+  return [string match {*_buf_*} [[$inst getMaster] getName]]
+}
+
+proc scan_clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      set iterm $clock_pin
+      continue
+    }
+    set iterm {}
+    foreach candidate [$inst getITerms] {
+      if {[$candidate getIoType] eq "INPUT" && [$candidate getSigType] eq "SIGNAL"} {
+        set iterm $candidate
+        break
+      }
+    }
+    if {$iterm eq {}} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# SCAN FLOPS BY CLOCK
+# The level names the scan port bits of each clock's chains before this
+# script is sourced, in ::scan_chain_bits (for example {clk {0 1 2}}).
+set by_clock [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  incr flop_count
+  set root [scan_clock_root [$inst findITerm CLK]]
+  if {![dict exists $::scan_chain_bits $root]} {
+    utl::error FLW 950 "scan flop [$inst getName] is clocked from '$root', which has no chains"
+  }
+  dict lappend by_clock $root $inst
+}
+
+# SCAN ENABLE
+# Taken after the port buffer when there is one.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_loads [$enable_net getITerms]
+if {[llength $enable_loads] == 1 && [scan_is_buffer [[lindex $enable_loads 0] getInst]]} {
+  set enable_net [[[[lindex $enable_loads 0] getInst] findITerm X] getNet]
+}
+
+# ORDER BY LOCATION
+# Flops are taken in stripes 37.8 um high (ten rows), west to east and east
+# to west in turn, from the south edge up. Each chain is then a run of
+# whole stripes, so its links stay short.
+set stripe [expr {round(37.8 * $dbu)}]
+set chain_lengths {}
+dict for {clock flops} $by_clock {
+  set keyed {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$y / $stripe}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered [lsort -integer -index 1 $keyed]
+  set ordered [lmap item [lsort -integer -index 0 $ordered] {lindex $item 2}]
+
+  set bits [dict get $::scan_chain_bits $clock]
+  set chains [llength $bits]
+  set length [expr {int(ceil([llength $ordered] / double($chains)))}]
+  if {$length > 500} {
+    utl::error FLW 951 "$clock has [llength $ordered] scan flops, more than $chains chains of 500"
+  }
+
+  # STITCHING
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set bit [lindex $bits $chain]
+    set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    if {![llength $members]} {
+      utl::error FLW 952 "chain scan_in\[$bit\] of $clock has no flops"
+    }
+
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![regexp $first_stage_pattern [[lindex $members $index] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      utl::error FLW 953 "chain scan_in\[$bit\] holds only synchroniser first stages"
+    }
+    if {$index != $last} {
+      set swap [lindex $members $index]
+      lset members $index [lindex $members $last]
+      lset members $last $swap
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$bit\]"]
+    set link [$scan_in getNet]
+    if {$link eq "NULL"} {
+      set link [odb::dbNet_create $block "scan_in\[$bit\]"]
+      $scan_in connect $link
+    }
+    foreach inst $members {
+      foreach {pin net} [list SCD $link SCE $enable_net] {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $net
+      }
+      set link [[$inst findITerm Q] getNet]
+    }
+
+    # SCAN OUTPUT
+    # The RTL ties each scan_out low. The tie cell behind the port buffer
+    # is removed and its loads go to the last flop's output.
+    set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+    set driver [scan_driver $net]
+    while {$driver ne "NULL" && [scan_is_buffer [$driver getInst]] && [[$driver getInst] findITerm A] ne "NULL"} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [scan_driver $net]
+    }
+    if {$driver ne "NULL"} {
+      set tie [$driver getInst]
+      if {![string match {*tie*} [[$tie getMaster] getName]]} {
+        utl::error FLW 954 "scan_out\[$bit\] is driven by [$tie getName], not by a tie cell"
+      }
+      odb::dbInst_destroy $tie
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $link
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $link
+    }
+    odb::dbNet_destroy $net
+
+    lappend chain_lengths [llength $members]
+    utl::info FLW 955 "chain $bit on $clock: [llength $members] flops, scan_in\[$bit\] to scan_out\[$bit\]"
+  }
+}
+utl::info FLW 956 "$flop_count scan flops in [llength $chain_lengths] chains, longest [tcl::mathfunc::max {*}$chain_lengths]"
