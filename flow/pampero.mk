@@ -33,3 +33,9 @@ pampero-check-targets:
 
 check-targets-selftest:
 	bash tests/cases/check_targets/run.sh
+
+# PLACED TIMING AND GLOBAL ROUTE
+.PHONY: pampero-groute
+
+pampero-groute: pampero-place
+	$(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pampero/placed_report.tcl RUN_LOG_NAME_STEM=5_pampero_groute

@@ -15,6 +15,8 @@ CHAIN_LIMIT = 500
 EDGE_TOLERANCE = 2.0
 TOP_SOUTH_ORDER = ["s0_strip", "s1_strip", "clu", "res", "s2_strip", "s3_strip"]
 TOP_WEST = re.compile(r"^(clk|rst_n|ring_\w+|scan_\w+|test_mode)(\[\d+\])?$")
+# The first flop of every synchroniser is named meta in the RTL
+SYNC_FIRST_STAGE = re.compile(r"(^|[./])meta([^A-Za-z0-9_]|$)")
 
 
 class Unreadable(Exception):
@@ -439,6 +441,24 @@ def check_scan(report, design, masters, no_scan):
                     pending.extend(net_of.get((source, p)) for p in inputs_of(source))
         return roots
 
+    # Loads of a net, looking through the buffer trees that it drives
+    def reach(net):
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
+                if instance != "PIN" and instance not in scan_flops and len(inputs_of(instance)) == 1 \
+                        and len(outputs_of(instance)) == 1:
+                    pending.append(net_of.get((instance, outputs_of(instance)[0])))
+                else:
+                    found.append((instance, pin))
+        return found
+
     chains = sorted((name for name in design["pins"] if name.startswith("scan_in")), key=bit)
     for port in chains:
         flops = []
@@ -448,31 +468,26 @@ def check_scan(report, design, masters, no_scan):
         steps = 0
         while net is not None and steps < 100000:
             steps += 1
-            nexts = loads.get(net, [])
+            nexts = reach(net)
             flop = next(((i, p) for i, p in nexts if p == "SCD" and i in scan_flops), None)
-            if flop:
+            if flop and flop[0] not in flops:
                 flops.append(flop[0])
                 roots |= clock_roots(flop[0])
                 net = net_of.get((flop[0], "Q"))
                 continue
-            port_end = next((p for i, p in nexts if i == "PIN"), None)
-            macro_end = next(((i, p) for i, p in nexts if i != "PIN" and masters[design["components"][i]["master"]]
-                              ["class"].startswith("BLOCK")), None)
-            buffer = next((i for i, p in nexts if i != "PIN" and len(inputs_of(i)) == 1
-                           and len(outputs_of(i)) == 1), None)
-            if port_end:
-                end = port_end
-                break
-            if macro_end:
+            ports = sorted((p for i, p in nexts if i == "PIN"), key=lambda p: not p.startswith("scan_out"))
+            macro_end = next(((i, p) for i, p in nexts if i != "PIN" and p.startswith("scan_in") and
+                              masters[design["components"][i]["master"]]["class"].startswith("BLOCK")), None)
+            if ports:
+                end = ports[0]
+            elif macro_end:
                 end = f"{macro_end[0]}/{macro_end[1]} (its own chain is checked at its level)"
-                break
-            if buffer:
-                net = net_of.get((buffer, outputs_of(buffer)[0]))
-                continue
             break
         mixed = {"clk", "ring_clk"} <= roots
-        report.item(len(flops) <= CHAIN_LIMIT and not mixed and end != "unconnected",
-                    f"scan chain {port}: {len(flops)} flops, clocks {' '.join(sorted(roots)) or 'none'}, ends at {end}")
+        on_sync = bool(flops) and bool(SYNC_FIRST_STAGE.search(flops[-1]))
+        report.item(len(flops) <= CHAIN_LIMIT and not mixed and end != "unconnected" and not on_sync,
+                    f"scan chain {port}: {len(flops)} flops, clocks {' '.join(sorted(roots)) or 'none'}, ends at {end}"
+                    + (f" after {flops[-1]}, a synchroniser's first stage" if on_sync else ""))
 
 
 def check_layers(report, design, config):

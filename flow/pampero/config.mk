@@ -36,17 +36,13 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The sector abstract is 850.08 x 1651.86 um.
-# Width: the sector pitch is 850.08 um plus a 20 um channel, rounded up to the
-# 0.48 um track grid (870.24 um). Three pitches, one sector and two 19.6 um side
-# margins give 2610.72 + 850.08 + 39.2 = 3500 um.
-# Height: the top band is 270.06 um (tables of 191.34 um stand 60.48 um above
-# the south edge and end at 251.82 um, 18.24 um under the sectors' pin edge),
-# the sector 1651.86 um and the north margin 30 um, so 1951.92 um. The outline
-# is 1.79:1, the nearest to 2:1 that 20 um channels allow with this sector.
-# Rows are kept in the top band only (rows.tcl).
-export DIE_AREA = 0 0 3500 1951.92
-export CORE_AREA = 2.4 3.78 3497.28 1946.7
+# The die follows the sector abstract (outline.tcl). The band height and the
+# table position are derived in floorplan.tcl. Rows are kept in the top band
+# only (rows.tcl).
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export TOP_BAND_HEIGHT = 450
+export SECTOR_CHANNEL = 20
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_replace.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -59,8 +55,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
+# Routability-driven placement inflated the band's cells and spread the peak
+# logic over the whole die width, so only timing drives the placer.
 export PLACE_DENSITY = 0.60
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_checks.tcl
+export GPL_ROUTABILITY_DRIVEN = 0
+export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE

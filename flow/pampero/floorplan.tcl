@@ -32,8 +32,8 @@ if { [llength $sectors] != 4 } {
 }
 lassign [master_size [lindex $sectors 0]] sector_width sector_height
 
-set band_height 270.0
-set channel 20.0
+set band_height $::env(TOP_BAND_HEIGHT)
+set channel $::env(SECTOR_CHANNEL)
 set sector_pitch [snap [expr {$sector_width + $channel}] 0.48]
 set side_margin [expr {($die_width - 3 * $sector_pitch - $sector_width) / 2}]
 set north_margin [expr {$die_height - $band_height - $sector_height}]
@@ -52,20 +52,35 @@ foreach name $sectors {
 }
 
 # TABLES
-# Table 0 west and table 1 east of the centre logic, pins down, 60 um above the
-# south edge so that the result registers and pins fit under them.
+# Table 0 stands west and table 1 east of the centre logic, pins down, under
+# the pin rows of sectors 1 and 2. With the 1006.08 um sector, 246 window pins
+# of sector 1 stand over table 0 and 237 pins of sector 2 (windows and part of
+# the broadcast) over table 1. Only Metal5 and TopMetal1 cross a table, so
+# those wires turn in the corridor between the table and the sector. At 37.8
+# um above the south edge, a table (191.34 um) ends at 229.14 um, which leaves
+# a 221 um corridor under a 450 um band. That is 525 tracks of 0.42 um on each
+# of Metal3 and Metal5, or 787 after the global-route reserves of 35% and 15%,
+# for those wires, the 320 merge outputs that pass each table and the register
+# bus to the sectors. The 37.8 um below a table hold the result registers and
+# 90 tracks a layer.
+# The centre logic needs about 700 um of the band at the placement density, so
+# the tables stand 700 um apart and little of it is left on the far side of a
+# table. The centre merge stage and, under it, the crossing control are placed
+# between them (registers.tcl).
 set tables [instances_of RM_IHPSG13_1P_512x16_c2_bm_bist]
 if { [llength $tables] != 2 } {
   utl::error FLW 903 "expected two table macros, found [llength $tables]: $tables"
 }
 lassign [master_size [lindex $tables 0]] table_width table_height
-set centre_gap 240.0
-set table_y [snap 60.0 3.78]
+set centre_gap 700.0
+set table_y 37.8
 set centre_x [expr {$die_width / 2}]
 place_inst -name [lindex $tables 0] -orientation R0 -status FIRM \
   -origin [list [snap [expr {$centre_x - $centre_gap / 2 - $table_width}] 0.48] $table_y]
 place_inst -name [lindex $tables 1] -orientation R0 -status FIRM \
   -origin [list [snap [expr {$centre_x + $centre_gap / 2}] 0.48] $table_y]
-if { $table_y + $table_height > $sector_y - 10.0 } {
-  utl::error FLW 904 "tables reach [expr {$table_y + $table_height}] um, too close to the sectors at $sector_y um"
+set corridor [expr {$sector_y - $table_y - $table_height}]
+if { $corridor < 80.0 } {
+  utl::error FLW 904 "the corridor above the tables is [format %.2f $corridor] um, less than 80 um"
 }
+utl::info FLW 908 [format "band %.2f um, tables at %.2f um, corridor %.2f um" $sector_y $table_y $corridor]

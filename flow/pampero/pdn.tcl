@@ -64,18 +64,40 @@ set end_space [expr {$end_strap > 5.0 ? $strap_space : 2.0}]
 set end_pair_height [expr {2 * $end_strap + $end_space}]
 set end_pair_y [expr {$sector_y + 0.5}]
 set north_pair_y [expr {$sector_top - 0.5 - $end_pair_height}]
+
+# North VDD pins of every sector
+set north_vdd_pins {}
+foreach inst $sectors {
+  set origin [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  foreach mpin [[[$inst getMaster] findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMax] == [[$inst getMaster] getHeight] } {
+        lappend north_vdd_pins [expr {$origin + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+}
+
 set ::tap_gaps {}
 foreach fraction {0.1667 0.5 0.8333} {
   # pdngen trims a cut strap back to its last via, so the two nets' taps stand
-  # 100 um apart to keep each clear of the other's gap.
+  # 100 um apart to keep each clear of the other's gap. The north VDD strap
+  # has vias only on the sectors' pins, 85 um apart, so its tap moves onto
+  # the nearest VDD pin.
   set centre [expr {round($die_width * $fraction)}]
   set vdd_x [expr {$centre - 50.0}]
   set vss_x [expr {$centre + 50.0}]
+  set north_vdd_x ""
+  foreach x $north_vdd_pins {
+    if { $north_vdd_x eq "" || abs($x - $vdd_x) < abs($north_vdd_x - $vdd_x) } {
+      set north_vdd_x $x
+    }
+  }
   set south_top [expr {$south_pair_y + $pair_height}]
   set north_bottom [expr {$north_pair_y + $end_strap + $end_space}]
   lappend ::tap_gaps [list VDD $vdd_x 0 $south_top $south_pair_y [expr {$south_pair_y + $strap}]]
   lappend ::tap_gaps [list VSS $vss_x 0 [expr {$south_pair_y + $strap}] {} {}]
-  lappend ::tap_gaps [list VDD $vdd_x $north_bottom $die_height {} {}]
+  lappend ::tap_gaps [list VDD $north_vdd_x $north_bottom $die_height {} {}]
   lappend ::tap_gaps [list VSS $vss_x $north_pair_y $die_height $north_bottom [expr {$north_bottom + $end_strap}]]
 }
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]

@@ -69,18 +69,38 @@ proc place_south_group { ports centre } {
   }
 }
 
+# A strip group under a table moves outward until it clears the table by
+# 10 um, because its wires can only pass the table on Metal5 and TopMetal1.
+proc clear_of_tables { ports centre } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set half [expr {([llength $ports] - 1) * 0.96 / 2 + 10.0}]
+  set die_centre [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x16_c2_bm_bist" } {
+      continue
+    }
+    set low [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set high [expr {[[$inst getBBox] xMax] / double($dbu)}]
+    if { $centre + $half > $low && $centre - $half < $high } {
+      set centre [expr {$centre < $die_centre ? $low - $half : $high + $half}]
+    }
+  }
+  return $centre
+}
+
 # SOUTH EDGE
 # Order west to east is fixed by the link receivers and the result serializer.
 foreach index {0 1} {
-  place_south_group [ordered_ports [list s${index}_strip_data s${index}_strip_valid s${index}_strip_first]] \
-    [strip_centre $index]
+  set ports [ordered_ports [list s${index}_strip_data s${index}_strip_valid s${index}_strip_first]]
+  place_south_group $ports [clear_of_tables $ports [strip_centre $index]]
 }
 set cluster_ports [ordered_ports {clu_data clu_bx clu_valid clu_first clu_bcr}]
 set result_ports [ordered_ports {res_data res_valid}]
 place_south_group [concat $cluster_ports $result_ports] [expr {$die_width / 2}]
 foreach index {2 3} {
-  place_south_group [ordered_ports [list s${index}_strip_data s${index}_strip_valid s${index}_strip_first]] \
-    [strip_centre $index]
+  set ports [ordered_ports [list s${index}_strip_data s${index}_strip_valid s${index}_strip_first]]
+  place_south_group $ports [clear_of_tables $ports [strip_centre $index]]
 }
 
 # WEST EDGE

@@ -84,3 +84,52 @@ place_stage u_merge_east $east_x0 [expr {$east_x0 + $window_high - $window_low}]
 set gap_low [expr {double([lindex $tables 0 2]) / $dbu + 12.0}]
 set gap_high [expr {double([lindex $tables 1 0]) / $dbu - 12.0}]
 place_stage u_merge_centre $gap_low $gap_high [expr {double([lindex $tables 0 3]) / $dbu}]
+
+# CROSSING CONTROL AND BROADCAST
+# The read address is computed from clu_bx in the cycle it arrives, which
+# leaves 3.9 ns after the 4.2 ns input delay. The crossing control and the
+# broadcast registers are therefore placed over the cluster pins, in every
+# other column, so that the address logic can sit between them. The cluster
+# pin registers are left to the placer, which keeps them at their pins.
+set control_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [[$inst getMaster] isSequential] &&
+       ([string match u_xing.* $name] || [string match u_cluster.bc_* $name]) } {
+    lappend control_flops [list $name $inst]
+  }
+}
+if { $control_flops eq "" } {
+  utl::error FLW 909 "no crossing control or broadcast registers found"
+}
+set control_flops [lsort -dictionary -index 0 $control_flops]
+
+set cluster_low ""
+set cluster_high ""
+foreach bterm [$block getBTerms] {
+  if { [string match clu_* [$bterm getName]] } {
+    set x [expr {double([[[lindex [$bterm getBPins] 0] getBBox] xMin]) / $dbu}]
+    if { $cluster_low eq "" || $x < $cluster_low } {
+      set cluster_low $x
+    }
+    if { $cluster_high eq "" || $x > $cluster_high } {
+      set cluster_high $x
+    }
+  }
+}
+set cluster_centre [expr {($cluster_low + $cluster_high) / 2}]
+
+set flop_width [expr {double([[[lindex $control_flops 0 1] getMaster] getWidth]) / $dbu + $site_width}]
+set columns [expr {min(8, int(($gap_high - $gap_low + $flop_width) / (2 * $flop_width)))}]
+set span [expr {(2 * $columns - 1) * $flop_width}]
+set x_low [expr {max($gap_low, min($gap_high - $span, $cluster_centre - $span / 2))}]
+set k 0
+foreach flop $control_flops {
+  set row [expr {2 + $k / $columns}]    ;# two rows kept for the port buffers
+  set x [expr {round(($x_low + 2 * ($k % $columns) * $flop_width) / $site_width) * $site_width}]
+  set y [expr {$core_bottom + $row * $row_height}]
+  place_inst -name [lindex $flop 0] -location [list $x $y] \
+    -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
+  incr k
+}
+utl::info FLW 910 "crossing control and broadcast: $k registers in [expr {($k + $columns - 1) / $columns}] rows over the cluster pins"

@@ -29,6 +29,9 @@ expect_failure result_pin_west "^FAIL pin sides: .*res_valid\[0\] on west, wante
   --config $cases/pampero.mk --def $cases/result_pin_west.def --lef $lefs --no-scan
 expect_failure scan_not_checked "^FAIL scan chains were not checked" \
   --config $cases/pampero.mk --def $cases/clean_outline.def --lef $lefs
+expect_failure chain_on_synchroniser "^FAIL scan chain scan_in\[35\]: 2 flops.*a synchroniser's first stage" \
+  --config $cases/pampero.mk --def $cases/chain_on_synchroniser.def \
+  --lef $lefs $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 expect_failure missing_def "^FAIL cannot read" \
   --config $cases/pampero.mk --def $cases/missing.def --lef $lefs
 expect_failure missing_lef "^FAIL no LEF for masters RM_IHPSG13_1P_512x16_c2_bm_bist, sector" \
