@@ -58,20 +58,20 @@ First review
      - Band S held inputs, calibration, staging, registers, cut and outputs, about 198,000 to 268,000 um2 of cells in 255,000 um2 (86% to 105%), while bands X and Y sat near 30%. The per-tile decap and spare rules could not be met there.
      - serious
      - Staging, write data, crossing buffers, buffer select and window cut moved to bands X and Y. Band heights come from a per-band area table, each band near 53% at the start and never over 65%.
-     - Per-band area table at first synthesis, sector placement and global route (``runs/sector-place``)
-     - open
+     - Per-band area table and band utilization in ``runs/sector-place`` (52.9, 52.8 and 52.4% at the floorplan), ``scripts/check_targets.py``
+     - closed at placement
    * - R8
      - Tables 60 um above the die edge reached y = 251.3 um, into sectors starting at y = 250 um. Only Metal5 crossed the tables, about 650 tracks for about 656 wires at W = 8 and 784 at W = 10.
      - serious
      - Windows are ORed S0 with S1 and S2 with S3 before the centre. Table 0 stands west and table 1 east of the centre logic. The top band is 270 um high, and the track budget at the table cuts is worked for W = 10.
-     - Top placement and global route (``runs/pampero-place``)
-     - open
+     - Top placement with no macro overlap, top global route (``runs/pampero-place``)
+     - open: 47 overflow beside table 0
    * - R9
      - About 630 wires between band S and bands X/Y pass SRAM0, against about 470 usable Metal2 and Metal4 tracks in the two side margins.
      - moderate
      - TopMetal1 over the macros is the main vertical resource (about 300 tracks a macro), with the TopMetal1 power straps pitched to leave it. Bands X and Y share the bus of calibrated strips.
-     - Sector placement and global route (``runs/sector-place``)
-     - open
+     - Sector global route (``runs/sector-place``), zero overflow after F1
+     - closed at global route
 
 These items were worked through as well and found sound: the SRAM read path (about 0.7 ns of setup slack at the slow corner with 5% derate and 250 ps uncertainty), the table read (about 1 ns), the I/O budgets, the ring depth of 170 slots, the scan chain counts and the drop along the top's north TopMetal2 straps (about 4 to 6 mV of the top's 12 mV).
 
@@ -126,3 +126,37 @@ Second review
      - closed on RTL
 
 The rules behind C1 to C6 are stated in the Pampero-PID interface, sections "Strip streams", "Crossing counter and clu_bcr", "Peaks and bins" and "Resets". Later work that changes the architecture gets the same review, and its findings are added here.
+
+Findings from the runs
+----------------------
+
+These came out of the runs, not out of a review. F1 and F2 change the floorplan and are due the same review as the plan, which has not been held yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 14 4
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - With 82 um side margins beside the SRAM column (an 850 um sector), about 850 nets crossed SRAM0's rows on about 616 usable vertical tracks, and the sector's global route overflowed by 8,897.
+     - serious
+     - The sector is 1006.08 um wide with 160.3 um margins (1,043 tracks), and Metal3 keeps 60% of its tracks.
+     - Sector global route (``runs/sector-place``)
+     - closed at global route
+   * - F2
+     - Tables under the sectors' window pins left an 18 um corridor, and the top's global route overflowed by 88,688.
+     - serious
+     - The top band is 450 um, the tables stand 37.8 um above the die edge and 700 um apart, and the die follows the sector's abstract.
+     - Top global route (``runs/pampero-place``)
+     - open: 47 overflow beside table 0
+   * - F3
+     - A frame cut short by a new ``clu_first`` in its cycle 1 made the next frame refill the crossing buffer that the frame before was still being cut from, so its third pair read mixed words.
+     - serious
+     - A frame takes the buffer that the last frame with all three words read did not use.
+     - ``test=frames``
+     - closed on RTL

@@ -1,7 +1,7 @@
 Pampero-PID integration notes
 =============================
 
-Pampero-PID is delivered as one hard block, ``pampero``, of about 3500 x 1750 um in IHP SG13G2. It holds four hardened ``sector`` partitions and the top logic, with 18 SRAM macros in all. Strip streams, clusters and results use the south edge, and the register ring, clocks and test pins use the west edge. Behaviour at the ports and the register map are defined in the Pampero-PID interface.
+Pampero-PID is delivered as one hard block, ``pampero``, of about 4125 x 2109 um in IHP SG13G2. It holds four hardened ``sector`` partitions and the top logic, with 18 SRAM macros in all. Strip streams, clusters and results use the south edge, and the register ring, clocks and test pins use the west edge. Behaviour at the ports and the register map are defined in the Pampero-PID interface.
 
 Clocks, resets and port timing
 ------------------------------
@@ -38,7 +38,7 @@ South edge, west to east: ``s0_strip``, ``s1_strip``, ``clu``, ``res``, ``s2_str
 
 Signals inside the block use Metal1 to TopMetal1. TopMetal2 carries the block's power straps and taps only. No chip wiring may cross the block. Chip TopMetal2 lines that run beside the block's straps must keep 5 um from them where either is wider than 5 um over more than 50 um (TM2.bR).
 
-Each rail (VDD and VSS) has six TopMetal2 taps, three on the north edge and three on the south edge, at about x = 583, 1750 and 2917 um from the west edge. All twelve taps must be connected. The static drop inside the block is kept within the specification's 2% at 1.25 times the full-occupancy power, measured from these taps. The chip's drop up to the taps comes on top of it.
+Each rail (VDD and VSS) has six TopMetal2 taps, three on the north edge and three on the south edge, at about one sixth, one half and five sixths of the die width from the west edge. All twelve taps must be connected. The static drop inside the block is kept within the specification's 2% at 1.25 times the full-occupancy power, measured from these taps. The chip's drop up to the taps comes on top of it.
 
 Hand-off views
 --------------

@@ -34,7 +34,7 @@ clocks, resets, ring        6     W     beside the top band
 ``scan_*``, ``test_mode``   74    W     beside the top band
 ==========================  ====  ====  ===================================
 
-The south edge carries 614 pins in the order above, which is the pin order of the link receivers and the result serializer. Over 3500 um this is an average pitch of 5.7 um, and one pin layer is enough.
+The south edge carries 614 pins in the order above, which is the pin order of the link receivers and the result serializer. Over 4125 um this is an average pitch of 6.7 um.
 
 Units
 -----
@@ -202,40 +202,40 @@ From its south edge up, a sector holds:
 
 Band X faces the pin edges of SRAM0 and SRAM1, and band Y those of SRAM2 and SRAM3. SRAM1 and SRAM2 meet back to back.
 
-The sizes follow from the macros:
+The sizes follow from the macros and from the wiring that crosses SRAM0:
 
-* Width is the macro width plus two side margins, 685.49 + 2 x 82.25 = 850 um. The margins carry the band S to band X/Y wiring on Metal2 and Metal4, and its repeaters.
-* The four macros stack to 4 x 219.77 = 879.08 um, which leaves 1450 - 879.08 = 570.92 um of a 1450 um sector.
-* We keep about 20 um for the halo between SRAM1 and SRAM2 and the north strip. The bands then share 550.92 um, or 850 x 550.92 = 468,300 um2.
-* At 53% utilization this holds 248,200 um2 of standard cells. The Pampero-PID design review (R7) puts the sector logic at 198,000 to 268,000 um2. At the upper end the bands need 268,000 / (0.53 x 850) = 595 um and the sector grows by about 45 um.
-* Bands X and Y are at least 80 um high, the distance between facing pin edges.
+* About 850 nets cross SRAM0's rows: 320 window bits down, 128 write-word bits up, the broadcast for bands X and Y and their control. Over a macro only TopMetal1 runs upright, and with its straps out and the router's reduction about 165 of its tracks can be used. The side margins give 2.74 usable tracks a micron (Metal2 0.73, Metal4 1.77, TopMetal1 0.24).
+* With margins of 82 um (an 850 um sector, the plan's first estimate) the margins gave 616 tracks and global routing overflowed over SRAM0. With margins of 160.3 um they give 1,043 tracks, and the crossing takes about 81% of them. The sector is therefore 685.49 + 2 x 160.3 = 1006.08 um wide, with the SRAM column centred.
+* The four macros stack to 4 x 219.77 = 879.08 um. The bands are whole rows, sized from the cell area of the first synthesis with scan flops in, so that each starts near 53%. The sector is 1629.18 um high.
+* Bands X and Y are at least 80 um high, the distance between facing pin edges. They are 158 um and 170 um.
 
-Each band's height is its cell area divided by 0.53 x 850 um. Each band starts near 53% and none may exceed 65% before repair. The table below and the final band heights are filled in from the first synthesis.
+Each band starts near 53% and none may exceed 65% before repair. Utilization is cell area over the band's full-width rectangle at the floorplan, and over its rows after placement (sector placement, second iteration, in runs/sector-place):
 
-==========  ==============================  ==============================  ==============================
-Band        Cell area (um2)                 Height (um)                     Utilization
-==========  ==============================  ==============================  ==============================
-S           from the first synthesis        from the first synthesis        from the first synthesis
-X           from the first synthesis        from the first synthesis        from the first synthesis
-Y           from the first synthesis        from the first synthesis        from the first synthesis
-==========  ==============================  ==============================  ==============================
+======  ==========================================  ====  ===============  ============  ===============
+Band    Contents                                    Rows  Cell area (um2)  Floorplan     After placement
+======  ==========================================  ====  ===============  ============  ===============
+S       strip input, calibration, gain registers,   106   211,116          52.9%         52.3%
+        write staging, broadcast inputs
+X       plane X read, buffers and cut, BIST collar  43    85,484           52.8%         56.1%
+Y       plane Y read, buffers and cut               41    80,864           52.4%         55.2%
+======  ==========================================  ====  ===============  ============  ===============
 
-The buses between band S and bands X/Y are the calibrated strips going up (128 bits a cycle, tapped by band X on its way to band Y), the windows coming down (160 bits from each band at W = 10) and about 60 address and control wires. About 630 wires pass SRAM0. They run on TopMetal1 over the macros (685.49 / 2.28 = 300 tracks before straps) and on Metal2 and Metal4 in the side margins (about 470 usable tracks). The sector's TopMetal1 power straps are pitched to leave most of the tracks over the macros free.
+Calibration and write staging sit in band S, and the BIST collar in band X, which takes its 128 compare bits and the BIST ports of all four SRAMs off the SRAM0 crossing. The sector's TopMetal1 power straps are pitched to leave most of the tracks over the macros free.
 
 Top and die
 ~~~~~~~~~~~
 
-The die is about 3500 x 1750 um, a ratio of 2:1:
+The die follows from the sector's abstract, which the top's floorplan script reads, so it is about 4125 x 2109 um, a ratio of 1.96:1:
 
-* Width is 4 x 850 for the sectors, 3 x 20 for the channels between them and 20 at each side, giving 3500 um. The channels are plain, within the specification's 30 um.
-* Height is 270 for the top band, 1450 for the sectors and 30 for the north margin, giving 1750 um.
-* The sectors stand on the top band at y = 270 um, ``u_sector0`` at x = 20 um and the others at a pitch of 870 um.
+* Width is 4 x 1006.08 for the sectors, 3 x 20.16 for the plain channels between them (within the specification's 30 um) and 20 at each side, which gives 4124.80 um, or 4125.12 um on the 0.48 um grid.
+* Height is 449.82 for the top band, 1629.18 for the sectors and 30 for the north margin, which gives 2109.00 um.
+* The sectors stand on the top band at a pitch of 1026.24 um.
 
-The top band runs along the whole south edge. West to east it holds the ring, register bridge and BIST sequencer, the west merge stage under S0 and S1, then at the centre the cluster input, final merge, peak and lookup logic, with table 0 west of it and table 1 east of it, then the east merge stage under S2 and S3. The tables stand 60 um above the die edge and reach y = 60 + 191.34 = 251.34 um, which leaves 18.66 um below the sectors. The result registers and pins sit between and below the tables.
+The top band runs along the whole south edge. It holds the west merge stage under S0 and S1, at the centre the cluster input, final merge, peak and lookup logic with table 0 west of it and table 1 east of it, and the east merge stage under S2 and S3. The ring, bridge, register file and BIST sequencer are placed by the tool. The tables stand 37.8 um above the die edge and 700 um apart, and reach y = 37.8 + 191.34 = 229.14 um. The band is taller than its 13.8% cell utilization needs because the sectors' window pins above the tables need a corridor: at 330 um the top's global route overflowed by 24,412, at 400 um by 2,465, and at 450 um by 47. The corridor of 220.7 um gives 525 tracks on each of Metal3 and Metal5 for about 250 window pins of a sector and the 320 merge outputs of a side.
 
-Only Metal5 crosses a table, with 191.34 / 0.48 = 398 tracks less its straps. Metal3 and Metal5 add (60 + 18.66) / 0.48 = 164 tracks each beside a table, and a table cut offers about 720 horizontal tracks less straps. After the west and east merge stages, 256 window bits a side cross a cut at W = 8 and 320 at W = 10. The broadcast, register and BIST buses add about 150.
+Only Metal5 crosses a table, with 191.34 / 0.48 = 398 tracks less its straps, and TopMetal1 runs upright over it.
 
-A sector routes on all signal layers up to TopMetal1, and no top-level signal can cross it. The west pins are therefore placed within the lowest 270 um of the west edge, beside the top band and the ring and BIST logic.
+A sector routes on all signal layers up to TopMetal1, and no top-level signal can cross it. The west pins are therefore placed within the top band's part of the west edge.
 
 Power
 -----
@@ -253,9 +253,9 @@ top        1.0%       12 mV              TopMetal2 straps along the north margin
                                          top band grid on Metal5 and TopMetal1
 =========  =========  =================  =============================================================
 
-A sector draws about 47 mW for its four macros and its share of the logic, which is about 40 mA at 1.2 V. Its supply pins are the TopMetal1 straps at its north and south ends, and the analysis of the sector therefore includes the vertical TopMetal1 drop. With 50 um of TopMetal1 a rail across the sector (0.021 ohm/sq) a 1450 um strap fed from both ends has 0.021 x 1450 / 50 = 0.61 ohm. A load spread along it drops 40 mA x 0.61 / 8 = 3.0 mV at the middle, which leaves 4.2 mV for Metal5, the vias and the rails.
+A sector draws about 47 mW for its four macros and its share of the logic, which is about 40 mA at 1.2 V. Its supply pins are the TopMetal1 straps at its north and south ends, and the analysis of the sector therefore includes the vertical TopMetal1 drop. With 50 um of TopMetal1 a rail across the sector (0.021 ohm/sq) a 1629 um strap fed from both ends has 0.021 x 1629 / 50 = 0.68 ohm. A load spread along it drops 40 mA x 0.68 / 8 = 3.4 mV at the middle, which leaves 3.8 mV for Metal5, the vias and the rails. The drop has not been analysed on a layout yet.
 
-TopMetal2 carries power only. Each rail has six taps, three on each long edge at about x = 583, 1750 and 2917 um (W/6, W/2 and 5W/6). Where a TopMetal2 line wider than 5 um runs beside another for more than 50 um, the two stay at least 5 um apart (TM2.bR). This holds in straps and rings too, and a project script measures it on the final layout.
+TopMetal2 carries power only. Each rail has six taps, three on each long edge at about W/6, W/2 and 5W/6 of the die width. Where a TopMetal2 line wider than 5 um runs beside another for more than 50 um, the two stay at least 5 um apart (TM2.bR). This holds in straps and rings too, and a project script measures it on the final layout.
 
 Test
 ----
