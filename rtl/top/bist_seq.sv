@@ -14,7 +14,7 @@ module bist_seq (
   output logic       bist_clear
 );
 
-  // Idle cycles around each change of bist_en. The lead also lets the strip
+  // Idle cycles around each change of bist_en. The lead-in also lets the strip
   // writes already in the sectors drain, and the exit covers every collar's
   // own register and guard before the written count may run again.
   localparam logic [3:0] LEAD_CYCLES = 4'd8;
