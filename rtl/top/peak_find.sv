@@ -24,7 +24,9 @@ module peak_find
   end
 
   // PEAK FLAGS
-  // A plateau counts once, at its lowest index, when both of its sides are lower.
+  // A plateau counts once, at its lowest index, when both of its sides are
+  // lower. The fall past a plateau is found for every strip at once rather
+  // than by a chain along the window.
   logic [WIN-1:0] rise;
   logic [WIN-1:0] fall;
   logic [WIN-1:0] flat;
@@ -46,9 +48,14 @@ module peak_find
         flat[i] = strip[i] == strip[i+1];
       end
     end
-    drop[WIN-1] = fall[WIN-1];
-    for (int i = WIN - 2; i >= 0; i--) begin
-      drop[i] = fall[i] || (flat[i] && drop[i+1]);
+    for (int i = 0; i < WIN; i++) begin
+      logic level_run;
+      drop[i] = 1'b0;
+      level_run = 1'b1;
+      for (int j = i; j < WIN; j++) begin
+        drop[i] = drop[i] | (level_run & fall[j]);
+        level_run = level_run & flat[j];
+      end
     end
     for (int i = 0; i < WIN; i++) begin
       peak[i] = strip[i] >= threshold && rise[i] && drop[i];
@@ -56,21 +63,31 @@ module peak_find
   end
 
   // PEAK COUNT
+  // Saturating at three, added as a tree of pairs.
+  localparam int COUNT_LEAVES = 1 << INDEX_BITS;
+
   logic [1:0] count;
 
   always_comb begin
-    count = 2'd0;
-    for (int i = 0; i < WIN; i++) begin
-      if (peak[i] && count != 2'd3) begin
-        count = count + 2'd1;
+    logic [1:0] partial [COUNT_LEAVES];
+    for (int i = 0; i < COUNT_LEAVES; i++) begin
+      partial[i] = (i < WIN) ? {1'b0, peak[i]} : 2'd0;
+    end
+    for (int width = COUNT_LEAVES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        logic [2:0] sum;
+        sum = {1'b0, partial[2*i]} + {1'b0, partial[2*i+1]};
+        partial[i] = (sum > 3'd3) ? 2'd3 : sum[1:0];
       end
     end
+    count = partial[0];
   end
 
   // RANKING
-  // beats[i][j] is 1 when strip i ranks above strip j, ties to the lower index.
+  // beats[i][j] is 1 when strip i ranks above strip j, ties to the lower
+  // index. The highest peak beats every other peak, so the second is the
+  // peak that no other peak but the highest beats.
   logic [WIN-1:0] beats [WIN];
-  logic [WIN-1:0] beaten_by [WIN];
   logic [WIN-1:0] highest;
   logic [WIN-1:0] second;
 
@@ -85,50 +102,60 @@ module peak_find
       end
     end
     for (int i = 0; i < WIN; i++) begin
+      highest[i] = peak[i];
       for (int j = 0; j < WIN; j++) begin
-        beaten_by[i][j] = i != j && peak[j] && beats[j][i];
+        if (i != j && peak[j] && beats[j][i]) begin
+          highest[i] = 1'b0;
+        end
       end
-      highest[i] = peak[i] && beaten_by[i] == '0;
-      second[i] = peak[i] && beaten_by[i] != '0 && (beaten_by[i] & (beaten_by[i] - 1'b1)) == '0;
+    end
+    for (int i = 0; i < WIN; i++) begin
+      second[i] = peak[i] && !highest[i];
+      for (int j = 0; j < WIN; j++) begin
+        if (i != j && peak[j] && !highest[j] && beats[j][i]) begin
+          second[i] = 1'b0;
+        end
+      end
     end
   end
 
   // SELECTION
-  logic [7:0]            high_energy;
-  logic [7:0]            second_energy;
-  logic [INDEX_BITS-1:0] high_index;
-  logic [INDEX_BITS-1:0] second_index;
-  logic [INDEX_BITS-1:0] distance;
-  logic [1:0]            sep;
+  logic [7:0] high_energy;
+  logic [7:0] second_energy;
 
   always_comb begin
     high_energy = 8'd0;
     second_energy = 8'd0;
-    high_index = '0;
-    second_index = '0;
     for (int i = 0; i < WIN; i++) begin
       if (highest[i]) begin
         high_energy = high_energy | strip[i];
-        high_index = high_index | INDEX_BITS'(i);
       end
       if (second[i]) begin
         second_energy = second_energy | strip[i];
-        second_index = second_index | INDEX_BITS'(i);
       end
     end
   end
 
-  assign distance = high_index > second_index ? high_index - second_index : second_index - high_index;
+  // SEPARATION BIN
+  // Taken straight from the two one-hot flags: bin 1 at a distance of 3,
+  // bin 2 at 4 or 5, bin 3 from 6, and bin 0 nearer or without a second.
+  logic [1:0] sep;
 
   always_comb begin
-    if (second == '0 || distance <= INDEX_BITS'(2)) begin
-      sep = 2'd0;
-    end else if (distance == INDEX_BITS'(3)) begin
-      sep = 2'd1;
-    end else if (distance <= INDEX_BITS'(5)) begin
-      sep = 2'd2;
-    end else begin
-      sep = 2'd3;
+    sep = 2'd0;
+    for (int i = 0; i < WIN; i++) begin
+      for (int j = 0; j < WIN; j++) begin
+        int distance;
+        distance = (i > j) ? i - j : j - i;
+        if (highest[i] && second[j]) begin
+          if (distance == 3 || distance >= 6) begin
+            sep[0] = 1'b1;
+          end
+          if (distance >= 4) begin
+            sep[1] = 1'b1;
+          end
+        end
+      end
     end
   end
 
