@@ -16,10 +16,10 @@ cases:
 
 # FUNCTION (RTL bench through the sign-off command)
 function:
-	signoff run signoff/pampero.toml --only lock,design,bench,mutants -j 4 --out build/signoff/pampero.function
+	signoff run signoff/pampero.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/pampero.function
 
 function-sector:
-	signoff run signoff/sector.toml --only lock,design,bench,mutants -j 4 --out build/signoff/sector.function
+	signoff run signoff/sector.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/sector.function
 
 # EARLY CONSTRAINT CHECKS
 # The sector is judged on its globally placed database, the top on its netlist.
@@ -40,6 +40,19 @@ early-pampero:
 check-targets:
 	python3 scripts/check_targets.py --config flow/sector/config.mk --odb $(SECTOR_GPL_ODB)
 
+# SIGN-OFF
+# The whole sign-off of each level, the sector first, since the top's levels
+# check reads the sector's verdict.
+.PHONY: signoff signoff-sector signoff-pampero
+
+signoff: signoff-sector signoff-pampero
+
+signoff-sector: sector-final
+	signoff run signoff/sector.toml -j 8 --out build/signoff/sector
+
+signoff-pampero: pampero-final
+	signoff run signoff/pampero.toml -j 8 --out build/signoff/pampero
+
 # CI
 test ci:
 	bash scripts/ci_test.sh
@@ -50,3 +63,4 @@ clean:
 -include flow/sector.mk
 -include flow/pampero.mk
 -include flow/checks.mk
+-include flow/flat_timing.mk

@@ -36,6 +36,7 @@ step model make model-test
 # OWN CHECKS
 step own-checks-selftest make own-checks-selftest
 step reset-sim make reset-sim
+step flat-timing-selftest make flat-timing-selftest
 
 # FUNCTION
 step function-pampero make function
@@ -45,7 +46,9 @@ step function-sector make function-sector
 step sector-gpl make sector-gpl-ci
 
 # TOP SYNTHESIS
-step pampero-synth make pampero-synth
+# The top is synthesised against the placed sector's views here; the routed
+# views take the whole sector flow, which CI leaves to make signoff.
+step pampero-synth make pampero-synth SECTOR_VIEW_SOURCE=sector-abstract-placed
 
 # EARLY CONSTRAINT CHECKS
 step early-sector make early-sector

@@ -1,0 +1,36 @@
+# FLAT TIMING
+# Both levels' sign-off outputs, timed as one netlist. FLAT_PLACED=1 takes
+# placed or early outputs instead: clocks stay ideal, and a missing SPEF or
+# report.json is allowed and reported.
+SECTOR_SIGNOFF ?= build/signoff/sector
+PAMPERO_SIGNOFF ?= build/signoff/pampero
+FLAT_TIMING_WORK ?= $(CURDIR)/build/flat_timing
+FLAT_TIMING_JOBS ?= 2
+FLAT_PLACED ?=
+FLAT_TIMING = python3 scripts/flat_timing/flat_timing.py
+
+.PHONY: flat-timing flat-timing-selftest
+
+flat-timing:
+	$(FLAT_TIMING) --sector $(SECTOR_SIGNOFF) --top $(PAMPERO_SIGNOFF) --work $(FLAT_TIMING_WORK) \
+	  --jobs $(FLAT_TIMING_JOBS) $(if $(FLAT_PLACED),--placed)
+
+# SELFTEST
+# The case's top connects bc_rd_first, which its sector netlist calls
+# bc_read_first, and neither level has parasitics.
+FLAT_CASES = tests/cases/flat_timing
+FLAT_SELFTEST_WORK = $(CURDIR)/build/flat_timing_selftest
+flat_expect = log=$(FLAT_SELFTEST_WORK)/$(1).log; \
+  if $(FLAT_TIMING) --work $(FLAT_SELFTEST_WORK)/$(1) $(3) >$$log 2>&1; then result=pass; else result=fail; fi; \
+  if [ $$result = fail ] && grep -q '$(2)' $$log; then echo "$(1): fails as expected"; \
+  else echo "$(1): expected a failure with '$(2)', got $$result"; tail -n 20 $$log; exit 1; fi
+
+flat-timing-selftest:
+	@rm -rf $(FLAT_SELFTEST_WORK) && mkdir -p $(FLAT_SELFTEST_WORK)
+	@$(call flat_expect,missing_spef,^FLAT TIMING FAIL: missing pampero parasitics: .*/parasitics/slow_1p08V_125C.spef$$,\
+	  --sector $(FLAT_CASES)/sector --top $(FLAT_CASES)/pampero)
+	@$(call flat_expect,port_mismatch,^FLAT TIMING FAIL: link: .*instance u_sector0 port bc_rd_first not found,\
+	  --sector $(FLAT_CASES)/sector --top $(FLAT_CASES)/pampero --placed)
+	@$(call flat_expect,no_sector_module,^FLAT TIMING FAIL: link: .*module sector not found for instance u_sector0,\
+	  --sector $(FLAT_CASES)/pampero --top $(FLAT_CASES)/pampero --placed)
+	@echo "FLAT TIMING SELFTEST PASS"
