@@ -1,5 +1,5 @@
 # TOP LEVEL FLOW
-PAMPERO_WORK = $(CURDIR)/build/pampero
+PAMPERO_WORK ?= $(CURDIR)/build/pampero
 PAMPERO_CORES ?= 4
 PAMPERO_ORFS = env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/pampero/config.mk \
@@ -10,8 +10,10 @@ PAMPERO_SECTOR_VIEWS = $(addprefix $(CURDIR)/build/sector/views/, \
 .PHONY: pampero-sector-views pampero-synth pampero-floorplan pampero-place
 
 # The sector abstract is built once, by its own flow, when any view is missing.
+SECTOR_VIEW_SOURCE ?= sector-abstract
+
 pampero-sector-views:
-	@if ! ls $(PAMPERO_SECTOR_VIEWS) >/dev/null 2>&1; then $(MAKE) sector-abstract; fi
+	@if ! ls $(PAMPERO_SECTOR_VIEWS) >/dev/null 2>&1; then $(MAKE) $(SECTOR_VIEW_SOURCE); fi
 
 pampero-synth: pampero-sector-views
 	$(PAMPERO_ORFS) synth
@@ -39,3 +41,20 @@ check-targets-selftest:
 
 pampero-groute: pampero-place
 	$(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pampero/placed_report.tcl RUN_LOG_NAME_STEM=5_pampero_groute
+
+# CLOCK TREE TO GDS
+# Each target restarts from the stage before it, as ORFS keeps every stage's
+# database. pampero-grt is where routing changes are judged.
+.PHONY: pampero-cts pampero-grt pampero-route pampero-final
+
+pampero-cts: pampero-place
+	$(PAMPERO_ORFS) cts
+
+pampero-grt: pampero-cts
+	$(PAMPERO_ORFS) grt
+
+pampero-route: pampero-grt
+	$(PAMPERO_ORFS) route
+
+pampero-final: pampero-route
+	$(PAMPERO_ORFS) finish

@@ -10,8 +10,8 @@ SECTOR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(SECTOR_WORK) \
   NUM_CORES=$(SECTOR_CORES)
 
-.PHONY: sector-synth sector-floorplan sector-place sector-abstract sector-gpl-ci sector-congestion \
-  sector-placed-netlist sector-scan-flush
+.PHONY: sector-synth sector-floorplan sector-place sector-cts sector-grt sector-route sector-final \
+  sector-abstract sector-gpl-ci sector-congestion sector-placed-netlist sector-scan-flush
 
 sector-synth:
 	$(SECTOR_ORFS) synth
@@ -22,16 +22,39 @@ sector-floorplan:
 sector-place:
 	$(SECTOR_ORFS) place
 
+sector-cts:
+	$(SECTOR_ORFS) cts
+
+sector-grt:
+	$(SECTOR_ORFS) $(SECTOR_RESULTS)/5_1_grt.odb
+
+sector-route:
+	$(SECTOR_ORFS) route
+
+sector-final:
+	$(SECTOR_ORFS) finish
+
 # Each corner's view is written in a session of its own. With several corners
 # loaded, write_timing_model gives the fast view the slow clock to output,
 # which would hide hold misses at the top.
-sector-abstract: sector-place
-	mkdir -p $(SECTOR_VIEWS)
+# The routed views serve the top's flow. CI's short run of the top takes
+# views of the placed sector instead (sector-abstract-placed), which have
+# the same pins and size but ideal clocks.
+SECTOR_ABSTRACT = \
+	mkdir -p $(SECTOR_VIEWS); \
 	for corner in slow fast typ; do \
-	  $(SECTOR_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(SECTOR_ORFS) ABSTRACT_SOURCE=$(1) CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(SECTOR_RESULTS)/sector_$$corner.lib $(SECTOR_VIEWS)/sector_$$corner.lib || exit 1; \
-	done
+	done; \
 	cp $(SECTOR_RESULTS)/sector.lef $(SECTOR_VIEWS)/sector.lef
+
+.PHONY: sector-abstract-placed
+
+sector-abstract: sector-final
+	$(call SECTOR_ABSTRACT,6_final)
+
+sector-abstract-placed: sector-place
+	$(call SECTOR_ABSTRACT,3_place)
 
 # CI stops at global placement, where the checks in flow/sector/checks.tcl run.
 sector-gpl-ci:
