@@ -1,7 +1,7 @@
 Pampero-PID integration notes
 =============================
 
-Pampero-PID is delivered as one hard block, ``pampero``, of about 4125 x 2109 um in IHP SG13G2. It holds four hardened ``sector`` partitions and the top logic, with 18 SRAM macros in all. Strip streams, clusters and results use the south edge, and the register ring, clocks and test pins use the west edge. Behaviour at the ports and the register map are defined in the Pampero-PID interface.
+Pampero-PID is delivered as one hard block, ``pampero``, of about 4125 x 2209 um in IHP SG13G2. It holds four hardened ``sector`` partitions and the top logic, with 18 SRAM macros in all. Strip streams, clusters and results use the south edge, and the register ring, clocks and test pins use the west edge. Behaviour at the ports and the register map are defined in the Pampero-PID interface.
 
 Clocks, resets and port timing
 ------------------------------

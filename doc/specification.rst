@@ -225,13 +225,13 @@ Calibration and write staging sit in band S, and the BIST collar in band X, whic
 Top and die
 ~~~~~~~~~~~
 
-The die follows from the sector's abstract, which the top's floorplan script reads, so it is about 4125 x 2109 um, a ratio of 1.96:1:
+The die follows from the sector's abstract, which the top's floorplan script reads, so it is about 4125 x 2209 um, a ratio of 1.87:1:
 
 * Width is 4 x 1006.08 for the sectors, 3 x 20.16 for the plain channels between them (within the specification's 30 um) and 20 at each side, which gives 4124.80 um, or 4125.12 um on the 0.48 um grid.
-* Height is 449.82 for the top band, 1629.18 for the sectors and 30 for the north margin, which gives 2109.00 um.
+* Height is 550.20 for the top band, 1629.18 for the sectors and 30 for the north margin, which gives 2209.38 um.
 * The sectors stand on the top band at a pitch of 1026.24 um.
 
-The top band runs along the whole south edge. It holds the west merge stage under S0 and S1, at the centre the cluster input, final merge, peak and lookup logic with table 0 west of it and table 1 east of it, and the east merge stage under S2 and S3. The ring, bridge, register file and BIST sequencer are placed by the tool. The tables stand 37.8 um above the die edge and 700 um apart, and reach y = 37.8 + 191.34 = 229.14 um. The band is taller than its 13.8% cell utilization needs because the sectors' window pins above the tables need a corridor: at 330 um the top's global route overflowed by 24,412, at 400 um by 2,465, and at 450 um by 47. The corridor of 220.7 um gives 525 tracks on each of Metal3 and Metal5 for about 250 window pins of a sector and the 320 merge outputs of a side.
+The top band runs along the whole south edge. It holds the west merge stage under S0 and S1, at the centre the cluster input, final merge, peak and lookup logic with table 0 west of it and table 1 east of it, and the east merge stage under S2 and S3. The ring, bridge, register file and BIST sequencer are placed by the tool. The tables stand 37.8 um above the die edge and 700 um apart, and reach y = 37.8 + 191.34 = 229.14 um. The band is taller than its cell utilization needs because the sectors' window pins above the tables need a corridor. At placement the top's global route overflowed by 24,412 at 330 um, by 2,465 at 400 um and by 47 at 450 um. With the clock tree, decap and the diodes at the sector edges in place, 450 um still left 121 tiles over table 0 one track short, so the band is 550 um. The corridor of 321 um gives 764 tracks on each of Metal3 and Metal5 for about 250 window pins of a sector and the 320 merge outputs of a side.
 
 Only Metal5 crosses a table, with 191.34 / 0.48 = 398 tracks less its straps, and TopMetal1 runs upright over it.
 

@@ -3,9 +3,22 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/pampero/orfs/results/ihp-sg13g2/pampero/base/1_2_yosys.v"
-odb = "build/pampero/orfs/results/ihp-sg13g2/pampero/base/6_final.odb"
-gds = "build/pampero/orfs/results/ihp-sg13g2/pampero/base/6_final.gds"
+synth = "build/pampero/results/ihp-sg13g2/pampero/base/1_2_yosys.v"
+odb = "build/pampero/results/ihp-sg13g2/pampero/base/6_final.odb"
+gds = "build/pampero/results/ihp-sg13g2/pampero/base/6_final.gds"
+
+# POWER
+# Each rail is fed only at its six TopMetal2 taps, three on each long edge,
+# at the middle of each tap stub 2 um inside the die.
+[power]
+sources.VDD = [
+  ["TopMetal2", 638.0, 2.0], ["TopMetal2", 2013.0, 2.0], ["TopMetal2", 3387.0, 2.0],
+  ["TopMetal2", 597.46, 2107.0], ["TopMetal2", 1963.7, 2107.0], ["TopMetal2", 3421.18, 2107.0],
+]
+sources.VSS = [
+  ["TopMetal2", 738.0, 2.0], ["TopMetal2", 2113.0, 2.0], ["TopMetal2", 3487.0, 2.0],
+  ["TopMetal2", 738.0, 2107.0], ["TopMetal2", 2113.0, 2107.0], ["TopMetal2", 3487.0, 2107.0],
+]
 
 # PORT BUDGETS
 # Scan ports get a quarter of the shift period; the data ports keep their

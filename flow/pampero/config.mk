@@ -11,8 +11,8 @@ TABLE = RM_IHPSG13_1P_512x16_c2_bm_bist
 # The sector's placed abstract comes from its own flow (make sector-abstract).
 SECTOR_VIEW_DIR ?= $(PROJECT_DIR)/build/sector/views
 SECTOR_LEF = $(SECTOR_VIEW_DIR)/sector.lef
-SECTOR_SLOW_LIB = $(SECTOR_VIEW_DIR)/sector_slow.lib
-SECTOR_FAST_LIB = $(SECTOR_VIEW_DIR)/sector_fast.lib
+export SECTOR_SLOW_LIB = $(SECTOR_VIEW_DIR)/sector_slow.lib
+export SECTOR_FAST_LIB = $(SECTOR_VIEW_DIR)/sector_fast.lib
 SECTOR_TYP_LIB = $(firstword $(wildcard $(SECTOR_VIEW_DIR)/sector_typ.lib) $(SECTOR_SLOW_LIB))
 
 # SYNTHESIS
@@ -40,7 +40,7 @@ export CORNERS = slow fast
 # table position are derived in floorplan.tcl. Rows are kept in the top band
 # only (rows.tcl).
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
-export TOP_BAND_HEIGHT = 450
+export TOP_BAND_HEIGHT = 550
 export SECTOR_CHANNEL = 20
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_replace.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/make_tracks.tcl
@@ -59,14 +59,41 @@ export MAX_ROUTING_LAYER = TopMetal1
 # logic over the whole die width, so only timing drives the placer.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export COMMON_FLOW_DIR = $(PROJECT_DIR)/flow/common
+export SCAN_STITCH_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too. The sector trunk, the
+# tables' clock pins and the balance against the sector view are scripted
+# around the tree builder (cts_pre.tcl, cts_post.tcl), which then reads
+# the SDC again and repairs.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# Diodes at the sector edges go in first (antennas.tcl), then the reserves.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+# Antenna repair at global route reroutes its diodes' nets through the
+# congestion loop, which took the sector over 25 minutes, so antennas are
+# repaired after detailed routing only.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Timing is repaired after the clock tree. The repair at global route left
+# five tiles one track short in its incremental reroute, which stops the
+# flow, so it is skipped.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
+
+# DETAILED ROUTE AND FILL
+# Decap goes in after the tree, so the fillers are plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1

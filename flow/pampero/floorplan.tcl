@@ -58,10 +58,11 @@ foreach name $sectors {
 # the broadcast) over table 1. Only Metal5 and TopMetal1 cross a table, so
 # those wires turn in the corridor between the table and the sector. At 37.8
 # um above the south edge, a table (191.34 um) ends at 229.14 um, which leaves
-# a 221 um corridor under a 450 um band. That is 525 tracks of 0.42 um on each
-# of Metal3 and Metal5, or 787 after the global-route reserves of 35% and 15%,
-# for those wires, the 320 merge outputs that pass each table and the register
-# bus to the sectors. The 37.8 um below a table hold the result registers and
+# a 321 um corridor under a 550 um band. That is 764 tracks of 0.42 um on each
+# of Metal3 and Metal5, or 1,146 after the global-route reserves of 35% and
+# 15%, for those wires, the 320 merge outputs that pass each table and the
+# register bus to the sectors. A 450 um band left 121 tiles over table 0 one
+# track short once the clock tree, decap and diodes were in. The 37.8 um below a table hold the result registers and
 # 90 tracks a layer.
 # The centre logic needs about 700 um of the band at the placement density, so
 # the tables stand 700 um apart and little of it is left on the far side of a

@@ -114,6 +114,29 @@ foreach gap $::tap_gaps {
     [expr {round(($x + $tap_width / 2 + $strap_space) * $dbu)}] [expr {round(($cut1 - 1.0) * $dbu)}]]
 }
 
+# STACK GAPS BESIDE THE TABLES
+# Every window and merge wire that passes a table turns into the corridor
+# above it or the strip below it, and there the via stacks from TopMetal1 to
+# the Metal1 rails took a quarter of the Metal3 and Metal5 tracks in each
+# strap column. These blockages keep pdngen from dropping stacks in those two
+# areas. The rows there are fed along Metal1 from the next straps out.
+set keep_out 10.0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x16_c2_bm_bist" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_low [expr {round([$box xMin] - $keep_out * $dbu)}]
+  set x_high [expr {round([$box xMax] + $keep_out * $dbu)}]
+  set spans [list [list [$core yMin] [$box yMin]] [list [$box yMax] [$first_box yMin]]]
+  foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach span $spans {
+      lappend ::gap_blockages [odb::dbObstruction_create $block $layer $x_low [lindex $span 0] $x_high [lindex $span 1]]
+    }
+  }
+}
+
 # TOP BAND AND CHANNEL GRID
 # TopMetal1 pairs repeat sixteen times a sector pitch with one pair centred in
 # every channel and side margin. Those pairs run the full height and join the

@@ -15,7 +15,7 @@ report_checks -scenes slow -path_delay max -group_path_count 5 -endpoint_path_co
 
 # GLOBAL ROUTE
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname $::env(FASTROUTE_TCL)] global_route.tcl]
 global_route -congestion_iterations 15 -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_pampero_congestion.rpt
 

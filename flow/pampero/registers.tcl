@@ -20,8 +20,9 @@ proc placed_box { master_name } {
 # spreads them over the whole band, so their registers are placed here. Each
 # stage is packed column by column in bit order, which keeps every bit close
 # to the sector pins that feed it. The macro placer refuses fixed cells, so
-# this runs after it. Columns are one site wider than the flop, so that the
-# resizer can take the drive-2 flop (13.44 um) without an overlap.
+# this runs after it. Columns are 30% wider than the flop, so that the
+# resizer can take the drive-2 flop (13.44 um) without an overlap and each
+# tile keeps room for its decap and spare cells.
 proc place_stage { stage x_low x_high y_top } {
   upvar block block dbu dbu site_width site_width row_height row_height core_bottom core_bottom
   set flops {}
@@ -35,7 +36,8 @@ proc place_stage { stage x_low x_high y_top } {
     utl::error FLW 906 "no registers found for $stage"
   }
   set flops [lsort -integer -index 0 $flops]
-  set width [expr {double([[[lindex $flops 0 1] getMaster] getWidth]) / $dbu + $site_width}]
+  set flop_width [expr {double([[[lindex $flops 0 1] getMaster] getWidth]) / $dbu}]
+  set width [expr {round((1.3 * $flop_width + $site_width) / $site_width) * $site_width}]
   set columns [expr {int(($x_high - $x_low) / $width)}]
   set rows [expr {int(ceil(double([llength $flops]) / $columns))}]
   set top_row [expr {int(floor(($y_top - $core_bottom) / $row_height))}]

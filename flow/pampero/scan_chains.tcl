@@ -4,3 +4,6 @@
 # straight through on scan_in[7K+6:7K].
 set ::scan_chain_bits {clk {28 29 30 31 32 33 34} ring_clk {35}}
 source $::env(SCAN_STITCH_TCL)
+
+# SPARES
+source [file join $::env(COMMON_FLOW_DIR) spares.tcl]

@@ -61,11 +61,32 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.03
 export SECTOR_FLOW_DIR = $(SECTOR_FLOW)
 export SCAN_STITCH_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
 export POST_GLOBAL_PLACE_TCL = $(SECTOR_FLOW)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(SECTOR_FLOW)/band_members.tcl
 export POST_DETAIL_PLACE_TCL = $(SECTOR_FLOW)/detail_place_post.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too. The SDC is read again
+# after the tree, ahead of repair, so SKIP_CTS_REPAIR_TIMING leaves the
+# flow's own repair out.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SECTOR_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(SECTOR_FLOW)/cts_post.tcl
 
 # ROUTING
 # The placed sector needs 45 of the global router's extra iterations to
 # clear its overflow, more than the flow's default of 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/global_route_pre.tcl
+# Antenna repair at global route rerouted its 200 diodes' nets for over 25
+# minutes without ending, so antennas are repaired after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# FILL
+# Decap is placed after the tree (cts_post.tcl), so fill is fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1

@@ -3,5 +3,8 @@
 set ::scan_chain_bits {clk {0 1 2 3 4 5 6}}
 source $::env(SCAN_STITCH_TCL)
 
+# SPARES
+source [file join $::env(COMMON_FLOW_DIR) spares.tcl]
+
 # PLACEMENT CHECKS
 source [file join $::env(SECTOR_FLOW_DIR) checks.tcl]

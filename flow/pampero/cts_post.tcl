@@ -1,0 +1,322 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc micron { value } {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A placed buffer from the net in to a new net, which it returns
+proc add_buffer { master_name name x y in_net } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [micron $x] [micron $y]
+  $inst setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block ${name}_out]
+  $out_net setSigType CLOCK
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm X] connect $out_net
+  return $out_net
+}
+
+# Repeaters at most spacing apart along an L-shaped run, horizontal first,
+# and the end buffer at the far corner
+proc buffer_run { in_net from to prefix end_master } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set length [expr {$dx + $dy}]
+  set repeaters [expr {max(0, int(ceil($length / $::trunk_spacing)) - 1)}]
+  set net $in_net
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    set s [expr {$k * $length / ($repeaters + 1)}]
+    if { $s <= $dx } {
+      set x [expr {$x0 + ($x1 > $x0 ? $s : -$s)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($s - $dx)}]
+    }
+    set net [add_buffer sg13g2_buf_8 ${prefix}_$k $x $y $net]
+  }
+  return [add_buffer $end_master ${prefix}_end $x1 $y1 $net]
+}
+
+# Late rising arrival of clk at a pin for one corner, in seconds
+proc clock_arrival { pin corner } {
+  sta::worst_slack_cmd max
+  set latest ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> path_corner] } {
+      continue
+    }
+    if { $path_corner eq $corner && ($latest eq "" || [$path arrival] > $latest) } {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc register_mean { corner } {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if { [[[$pin instance] cell] name] in {sector RM_IHPSG13_1P_512x16_c2_bm_bist} } {
+      continue
+    }
+    set arrival [clock_arrival $pin $corner]
+    if { $arrival ne "" } {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc sector_mean { corner } {
+  set total 0.0
+  foreach name $::sector_names {
+    set total [expr {$total + [clock_arrival [get_pins $name/clk] $corner]}]
+  }
+  return [expr {$total / [llength $::sector_names]}]
+}
+
+# Clock tree latency that the sector's own view gives, in seconds
+proc sector_insertion { path } {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  if { $start >= 0 } {
+    set start [string first max_clock_tree_path $text $start]
+  }
+  if { $start < 0 || ![regexp -start $start {cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $text -> value] } {
+    utl::error FLW 931 "$path gives no max_clock_tree_path on the clk pin"
+  }
+  if { ![regexp {time_unit\s*:\s*"1ns"} $text] } {
+    utl::error FLW 932 "$path is not in ns"
+  }
+  return [expr {$value * 1e-9}]
+}
+
+set_propagated_clock [all_clocks]
+set clk_net [[$block findBTerm clk] getNet]
+set clk_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clk_pin_y [expr {double([$clk_pin_box yMin] + [$clk_pin_box yMax]) / 2 / $dbu}]
+
+# SECTOR TRUNK
+# The four sector clock pins sit on the sectors' south edges, one sector
+# pitch apart. From the west pin a trunk runs up the west margin and east
+# across the corridor over the tables to the point between sectors 1 and 2,
+# then splits twice, so that every sector sees the same run of wire and
+# buffers. The leaf buffer is wide because the sector pin is a large load.
+set ::trunk_spacing 400.0
+set ::sector_names {}
+set sector_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sector" } {
+    continue
+  }
+  set pin_box [[lindex [[[$inst getMaster] findMTerm clk] getMPins] 0] getBBox]
+  set origin [$inst getBBox]
+  lappend sector_pins [list [$inst getName] \
+    [expr {double([$origin xMin] + ([$pin_box xMin] + [$pin_box xMax]) / 2) / $dbu}] \
+    [expr {double([$origin yMin]) / $dbu}]]
+}
+set sector_pins [lsort -real -index 1 $sector_pins]
+foreach pin $sector_pins {
+  lappend ::sector_names [lindex $pin 0]
+}
+if { [llength $sector_pins] != 4 } {
+  utl::error FLW 933 "expected four sector clock pins, found [llength $sector_pins]"
+}
+set sector_y [lindex $sector_pins 0 2]
+set table_top 0.0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x16_c2_bm_bist" } {
+    set table_top [expr {max($table_top, double([[$inst getBBox] yMax]) / $dbu)}]
+  }
+}
+set trunk_y [expr {($table_top + $sector_y) / 2}]
+set leaf_y [expr {$sector_y - 14.0}]
+set centre_x [expr {([lindex $sector_pins 1 1] + [lindex $sector_pins 2 1]) / 2}]
+set west_x [expr {([lindex $sector_pins 0 1] + [lindex $sector_pins 1 1]) / 2}]
+set east_x [expr {([lindex $sector_pins 2 1] + [lindex $sector_pins 3 1]) / 2}]
+
+set root_x 12.0
+set root_net [add_buffer sg13g2_buf_8 clk_sector_root $root_x $clk_pin_y $clk_net]
+set sector_root [$block findInst clk_sector_root]
+set up_net [buffer_run $root_net [list $root_x $clk_pin_y] [list $root_x $trunk_y] clk_sector_up sg13g2_buf_8]
+set centre_net [buffer_run $up_net [list $root_x $trunk_y] [list $centre_x $trunk_y] clk_sector_centre sg13g2_buf_8]
+set half_nets [list \
+  [buffer_run $centre_net [list $centre_x $trunk_y] [list $west_x $trunk_y] clk_sector_west sg13g2_buf_8] \
+  [buffer_run $centre_net [list $centre_x $trunk_y] [list $east_x $trunk_y] clk_sector_east sg13g2_buf_8]]
+foreach pin $sector_pins half [list 0 0 1 1] branch_x [list $west_x $west_x $east_x $east_x] {
+  lassign $pin name pin_x
+  set leaf_net [buffer_run [lindex $half_nets $half] [list $branch_x $trunk_y] [list $pin_x $leaf_y] \
+    clk_[string map {u_ {}} $name] sg13g2_buf_16]
+  [[$block findInst $name] findITerm clk] connect $leaf_net
+}
+
+# TABLES BESIDE THEIR CAPTURE FLOPS
+# Each table's clock pins get a buffer of their own, a sibling of the leaf
+# buffer that clocks most of the flops on its DOUT pins, so that the read
+# path sees no skew of the tree.
+foreach held $::held_clock_pins {
+  lassign $held name pin_name
+  dict lappend table_pins $name $pin_name
+}
+foreach name [dict keys $table_pins] {
+  set inst [$block findInst $name]
+  if { [[$inst getMaster] getName] eq "sector" } {
+    continue
+  }
+  set leaf_count [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL" } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set clock_pin [[$load getInst] findITerm CLK]
+      if { $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" } {
+        dict incr leaf_count [[$clock_pin getNet] getName]
+      }
+    }
+  }
+  if { [dict size $leaf_count] == 0 } {
+    utl::error FLW 934 "no capture flop found on the DOUT pins of $name"
+  }
+  set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaf_count] 0]
+  set leaf_net [$block findNet $leaf]
+  set leaf_driver ""
+  foreach iterm [$leaf_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu - 8.0}]
+  if { $leaf_driver ne "" && [string match sg13g2_buf_* [[$leaf_driver getMaster] getName]] } {
+    set parent [[$leaf_driver findITerm A] getNet]
+    set table_net [add_buffer [[$leaf_driver getMaster] getName] clk_table_[$inst getId] $x $y $parent]
+  } else {
+    set table_net $leaf_net
+  }
+  foreach pin_name [dict get $table_pins $name] {
+    [$inst findITerm $pin_name] connect $table_net
+  }
+  utl::info FLW 935 "$name clocked beside its capture flops on $leaf"
+}
+
+# BALANCE AGAINST THE SECTOR VIEW
+# The sector's view gives the latency of its own tree. Buffers go in at the
+# root of the core tree until the top's registers see the clock that much
+# later than the sector pins, so that both levels' flops see about the same
+# edge. Should the top's registers be later already, the sector trunk is
+# delayed instead.
+proc add_delay { count later_side } {
+  set block [ord::get_db_block]
+  set clk_net [[$block findBTerm clk] getNet]
+  set sector_root [$block findInst clk_sector_root]
+  for {set k 0} {$k < $count} {incr k} {
+    set index [incr ::delay_count]
+    set delay_net [odb::dbNet_create $block clk_delay_${index}_out]
+    $delay_net setSigType CLOCK
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_delay_$index]
+    $delay setLocation [micron [expr {4.0 + 2.0 * ($index % 8)}]] [micron [expr {$::clk_pin_y + 4.0 * ($index / 8)}]]
+    $delay setPlacementStatus PLACED
+    foreach iterm [$clk_net getITerms] {
+      set on_trunk [expr {[$iterm getInst] eq $sector_root}]
+      if { [$iterm isInputSignal] && ($later_side eq "sectors") == $on_trunk } {
+        $iterm disconnect
+        $iterm connect $delay_net
+      }
+    }
+    [$delay findITerm A] connect $clk_net
+    [$delay findITerm X] connect $delay_net
+  }
+}
+
+proc deficit {} {
+  estimate_parasitics -placement
+  return [expr {[sector_mean slow] + $::insertion_slow - [register_mean slow]}]
+}
+
+# Each round adds the buffers that the last round's step per buffer asks
+# for. The first buffer drives the whole tree and is slower than the rest,
+# so the step is measured again every round.
+set ::insertion_slow [sector_insertion $::env(SECTOR_SLOW_LIB)]
+set insertion_fast [sector_insertion $::env(SECTOR_FAST_LIB)]
+set ::clk_pin_y $clk_pin_y
+set ::delay_count 0
+set first [deficit]
+set side [expr {$first > 0 ? "registers" : "sectors"}]
+set remaining [expr {abs($first)}]
+set added 1
+add_delay 1 $side
+for {set round 0} {$round < 4} {incr round} {
+  set left [expr {[deficit] * ($side eq "registers" ? 1 : -1)}]
+  set step [expr {($remaining - $left) / $added}]
+  utl::info FLW 939 [format "balance round %d: %d buffers, %.3f ns left, %.3f ns a buffer" \
+    $round $::delay_count [expr {$left * 1e9}] [expr {$step * 1e9}]]
+  if { $step <= 0 || $left < $step / 2 } {
+    break
+  }
+  set added [expr {int(round($left / $step))}]
+  set remaining $left
+  add_delay $added $side
+}
+detailed_placement
+estimate_parasitics -placement
+foreach corner {slow fast} insertion [list $::insertion_slow $insertion_fast] {
+  set arrivals {}
+  foreach name $::sector_names {
+    lappend arrivals [format %.3f [expr {[clock_arrival [get_pins $name/clk] $corner] * 1e9}]]
+  }
+  utl::info FLW 936 [format "%s: sector pins at %s ns, view latency %.3f ns, top registers at %.3f ns mean" \
+    $corner [join $arrivals " "] [expr {$insertion * 1e9}] [expr {[register_mean $corner] * 1e9}]]
+}
+utl::info FLW 937 "$::delay_count delay buffers ahead of the [expr {$side eq {registers} ? {core tree} : {sector trunk}}]"
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC counts its port budgets from the mean clock arrival once the tree
+# is built, so it is read again before repair.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REBUFFER CHAINS
+# Setup repair at placement strings rebuffer cells in series on side paths,
+# and later repair fails on them. Chains of four or more are taken out
+# (rebuffer_chains.tcl) before the tree's repair and again after it.
+source [file join [file dirname $::env(POST_CTS_TCL)] rebuffer_chains.tcl]
+
+estimate_parasitics -placement
+repair_timing_helper
+
+# Repair here strings rebuffer cells in series too. They are taken out and
+# setup is repaired again by sizing alone, then hold once more.
+source [file join [file dirname $::env(POST_CTS_TCL)] rebuffer_chains.tcl]
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+# DECAP
+source [file join $::env(COMMON_FLOW_DIR) decap.tcl]
+detailed_placement
+utl::info FLW 938 "placement violations after decap: [check_placement -verbose]"
+
+# TIMING AFTER THE TREE
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_skew -digits 3
