@@ -13,11 +13,11 @@ gds = "build/pampero/results/ihp-sg13g2/pampero/base/6_final.gds"
 [power]
 sources.VDD = [
   ["TopMetal2", 638.0, 2.0], ["TopMetal2", 2013.0, 2.0], ["TopMetal2", 3387.0, 2.0],
-  ["TopMetal2", 597.46, 2107.0], ["TopMetal2", 1963.7, 2107.0], ["TopMetal2", 3421.18, 2107.0],
+  ["TopMetal2", 597.46, 2207.38], ["TopMetal2", 1963.7, 2207.38], ["TopMetal2", 3421.18, 2207.38],
 ]
 sources.VSS = [
   ["TopMetal2", 738.0, 2.0], ["TopMetal2", 2113.0, 2.0], ["TopMetal2", 3487.0, 2.0],
-  ["TopMetal2", 738.0, 2107.0], ["TopMetal2", 2113.0, 2107.0], ["TopMetal2", 3487.0, 2107.0],
+  ["TopMetal2", 738.0, 2207.38], ["TopMetal2", 2113.0, 2207.38], ["TopMetal2", 3487.0, 2207.38],
 ]
 
 # PORT BUDGETS
