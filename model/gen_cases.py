@@ -6,8 +6,8 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from pampero_model import (CTRL, EBIN_THR, EBIN_THR_RESET, FRAME_ABORT, LATENCY, PEAK_THR, PERFORMED,
-                           PLANE_STRIPS, RANGE_MISS, SECTOR_STRIPS, SECTORS, STATUS, TABLE_WORDS, WIN,
+from pampero_model import (CTRL, EBIN_THR, EBIN_THR_RESET, FRAME_ABORT, GAIN_RESET, LATENCY, PEAK_THR,
+                           PERFORMED, PLANE_STRIPS, RANGE_MISS, SECTOR_STRIPS, SECTORS, STATUS, TABLE_WORDS, WIN,
                            Inputs, Pampero, Strip, bytes_beat, calibrate, cluster_address, cluster_word,
                            cut_window, sector_reg, sector_status, table_reg)
 
@@ -779,6 +779,90 @@ def strips():
     return case
 
 
+# SUB-THRESHOLD STRIPS
+# With the peak threshold at 1, a strip that its own threshold cuts must read exactly 0, because any
+# other value would stand as a peak between zeros. In each section every strip of sector 0 is cut
+# but up to three passing strips a tile, and sections are added until some window changes its
+# table address whenever the cut strips of one calibration lane, or of all sixteen, read as any
+# single bit.
+CUT_PEAK_THRESHOLD = 1
+CUT_TILES = range(tile_of(23) + 1)
+ALL_LANES = 16
+
+
+def cut_lane(plane, strip):
+    # Lane 4s + j carries byte j of every word of SRAM s
+    return 4 * (2 * plane + strip // 12) + strip % 4
+
+
+def cut_sections(rng, settings):
+    sections = []
+    while len(sections) < 4 or missed_cut_lanes(sections, settings):
+        assert len(sections) < 16, missed_cut_lanes(sections, settings)
+        raws = [[0] * PLANE_STRIPS, [0] * PLANE_STRIPS]
+        for plane in range(2):
+            for tile in CUT_TILES:
+                strips = range(WIN * tile, min(24, WIN * tile + WIN))
+                passing = rng.sample(strips, rng.randint(0, 3))
+                for strip in strips:
+                    gain, threshold = cut_calibration(settings, plane, strip)
+                    wanted = [raw for raw in range(256)
+                              if (calibrate(raw, gain, threshold) > 0) == (strip in passing)]
+                    raws[plane][strip] = rng.choice(wanted)
+        words = [cluster_word(rng.randrange(1024), tile_position(tile), tile_position(tile))
+                 for tile in CUT_TILES]
+        sections.append((raws[0], raws[1], words))
+    return sections
+
+
+def cut_calibration(settings, plane, strip):
+    setting = settings[strip + 24 * plane] if strip < 24 else GAIN_RESET
+    return setting & 0xFF, setting >> 8
+
+
+def missed_cut_lanes(sections, settings):
+    missed = {(lane, bit) for lane in list(range(16)) + [ALL_LANES] for bit in range(8)}
+    for raws_x, raws_y, words in sections:
+        planes = []
+        cut = []
+        for plane, raws in enumerate((raws_x, raws_y)):
+            calibrations = [cut_calibration(settings, plane, strip) for strip in range(PLANE_STRIPS)]
+            planes.append([calibrate(raw, *calibrations[strip]) for strip, raw in enumerate(raws)])
+            cut.append([strip for strip in range(24) if is_cut(raws[strip], *calibrations[strip])])
+        for word in words:
+            address = tile_address(*planes, word, CUT_PEAK_THRESHOLD, EBIN_THR_RESET)
+            for lane, bit in list(missed):
+                changed = [list(planes[0]), list(planes[1])]
+                for plane in range(2):
+                    for strip in cut[plane]:
+                        if lane in (ALL_LANES, cut_lane(plane, strip)):
+                            changed[plane][strip] = 1 << bit
+                if tile_address(*changed, word, CUT_PEAK_THRESHOLD, EBIN_THR_RESET) != address:
+                    missed.discard((lane, bit))
+    return missed
+
+
+def is_cut(raw, gain, threshold):
+    return min(255, (raw * gain) >> 7) < threshold
+
+
+def thresholds():
+    case = Case("thresholds", 16)
+    rng = case.rng
+    bcr = 3
+    case.line(bcr).bcr = 1
+
+    # Gains of 1.0 and more, so every threshold can be met
+    settings = [rng.randint(1, 255) << 8 | rng.randint(0x80, 0xFF) for _ in range(SECTOR_STRIPS)]
+    case.settings.append((PEAK_THR, CUT_PEAK_THRESHOLD))
+    case.settings += [(sector_reg(0, n), settings[n]) for n in range(SECTOR_STRIPS)]
+
+    put_tiled(case, bcr, 0, cut_sections(rng, settings), repeat=2)
+
+    case.finish()
+    return case
+
+
 # CLUSTER FRAMES
 
 def frames():
@@ -863,7 +947,7 @@ def frames():
     return case
 
 
-CASES = [workload, range_case, windows, strips, frames]
+CASES = [workload, range_case, windows, strips, thresholds, frames]
 
 
 def main():

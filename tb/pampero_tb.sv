@@ -21,6 +21,7 @@ module pampero_tb;
   localparam logic [1:0] REFUSED    = 2'b11;
 
   localparam int LATENCY      = 13;
+  localparam int WIN          = 10;
   localparam int ANSWER_LIMIT = 40;        // ring cycles from the last bit to the reply
   localparam int FORWARD_LIMIT = 4;
   localparam int MAX_LINES    = 8192;
@@ -182,6 +183,7 @@ module pampero_tb;
   int core_high_edges = 0;
   bit run_state = 1'b0;
   logic [9:0] ebin_threshold = 10'd256;
+  int peak_threshold = 16;
   logic [15:0] table_value [2][512];
   bit table_known [2][512];
   bit counter_running = 1'b0;
@@ -189,6 +191,7 @@ module pampero_tb;
   int crossing = 0;
   int written_count = 0;
   bit written_known = 1'b1;
+  bit written_lower = 1'b0;                // written_count is only a lower bound
   int last_bcr_cycle = -1;
   int range_miss_count = 0;
   int frame_abort_count = 0;
@@ -220,11 +223,12 @@ module pampero_tb;
   int frame_position = 0;
   bit frame_in_range = 1'b0;
   bit frame_predictable = 1'b0;
-  bit frame_zero_windows = 1'b0;
+  int frame_base [6];                      // table address less ebin, or -1 when not predicted
   int frame_cluster_count = 0;
   int frame_cluster_cycle [6];
   int frame_cluster_lane [6];
   logic [23:0] frame_cluster_word [6];
+  int frame_cluster_base [6];
 
   // FIGURES
   bit measure = 1'b0;
@@ -264,8 +268,84 @@ module pampero_tb;
   int directed_position = -1;
   logic [7:0] directed_tag = '0;
   logic [23:0] directed_words [6];
-  bit directed_zero = 1'b0;               // every window of the frame is known to be 0
+  int directed_base [6];                   // table address less ebin, or -1 when not predicted
   bit directed_start = 1'b0;
+
+  // STRIP PATTERNS
+  // A pattern is sent with gain 1.0 and threshold 0, so it is also what the ring buffer stores.
+  logic [7:0] pattern [4][48];             // sector, strip n
+  bit pattern_flow = 1'b0;
+  int pattern_crossing = -1;               // only in this crossing, zero strips in the others
+  logic [7:0] ring_view [2][96];           // plane, global strip: what the next windows are cut from
+
+  // PEAKS AND BINS
+  function automatic logic [WIN*8-1:0] cut_window(int plane, int position);
+    logic [WIN*8-1:0] window;
+    int strip;
+    window = '0;
+    if (position < 96) begin
+      for (int index = 0; index < WIN; index++) begin
+        strip = position - WIN / 2 + index;
+        if (strip >= 0 && strip < 96)
+          window[8 * index +: 8] = ring_view[plane][strip];
+      end
+    end
+    return window;
+  endfunction
+
+  function automatic void plane_bins(input logic [WIN*8-1:0] window, output int count, output int second,
+                                     output int separation_bin, output int asymmetry_bin);
+    int level [WIN + 1];
+    int highest;
+    int next;
+    int run_end;
+    int separation;
+    int a;
+    int b;
+    for (int index = 0; index <= WIN; index++)
+      level[index] = index < WIN ? int'(window[8 * index +: 8]) : 0;
+
+    // Peaks in index order, keeping the two highest with ties to the lower index
+    count = 0;
+    highest = -1;
+    next = -1;
+    for (int index = 0; index < WIN; index++) begin
+      if (level[index] < peak_threshold || level[index] <= (index > 0 ? level[index - 1] : 0))
+        continue;
+      run_end = index;
+      while (run_end < WIN && level[run_end] == level[index])
+        run_end++;
+      if (level[run_end] >= level[index])
+        continue;
+      count++;
+      if (highest < 0 || level[index] > level[highest]) begin
+        next = highest;
+        highest = index;
+      end else if (next < 0 || level[index] > level[next]) begin
+        next = index;
+      end
+    end
+
+    second = next < 0 ? 0 : level[next];
+    separation = next < 0 ? 0 : (highest > next ? highest - next : next - highest);
+    separation_bin = separation <= 2 ? 0 : separation == 3 ? 1 : separation <= 5 ? 2 : 3;
+    a = count == 0 ? 0 : 4 * (level[highest] - second);
+    b = count == 0 ? 0 : level[highest] + second;
+    asymmetry_bin = count == 0 ? 0 : int'(a >= b) + int'(a >= 2 * b) + int'(a >= 3 * b);
+    if (count > 3)
+      count = 3;
+  endfunction
+
+  // Table address less ebin of a cluster whose windows are cut from ring_view
+  function automatic int window_base(logic [23:0] word);
+    int count_x, second_x, separation_x, asymmetry_x;
+    int count_y, second_y, separation_y, asymmetry_y;
+    plane_bins(cut_window(0, int'(word[6:0])), count_x, second_x, separation_x, asymmetry_x);
+    plane_bins(cut_window(1, int'(word[13:7])), count_y, second_y, separation_y, asymmetry_y);
+    if (second_y > second_x)
+      return count_x << 7 | count_y << 5 | separation_y << 3 | asymmetry_y << 1;
+    return count_x << 7 | count_y << 5 | separation_x << 3 | asymmetry_x << 1;
+  endfunction
 
   // CASE PLAYBACK
   logic [16:0] config_words [MAX_CONFIG];
@@ -300,6 +380,7 @@ module pampero_tb;
       crossing = 0;
       written_count = 0;
       written_known = 1'b1;
+      written_lower = 1'b0;
       return;
     end
     if (!accepted)
@@ -312,6 +393,7 @@ module pampero_tb;
       crossing = 0;
       written_count = 1;
       written_known = 1'b1;
+      written_lower = 1'b0;
       last_bcr_cycle = cycle;
     end else if (counter_running) begin
       if (counter_phase == 2) begin
@@ -334,7 +416,14 @@ module pampero_tb;
       phase = idle_phase;
     end
     for (int sector = 0; sector < 4; sector++) begin
-      if (strips_flow) begin
+      if (pattern_flow) begin
+        strip_data[sector] = '0;
+        if (pattern_crossing < 0 || (counter_running && crossing == pattern_crossing))
+          for (int index = 0; index < 16; index++)
+            strip_data[sector][8 * index +: 8] = pattern[sector][16 * phase + index];
+        strip_valid[sector] = 1'b1;
+        strip_first[sector] = phase == 0;
+      end else if (strips_flow) begin
         for (int word = 0; word < 4; word++)
           strip_data[sector][32 * word +: 32] = random_word();
         strip_valid[sector] = random_below(16) < strip_valid_rate;
@@ -400,6 +489,7 @@ module pampero_tb;
         frame_cluster_cycle[frame_cluster_count] = cycle;
         frame_cluster_lane[frame_cluster_count] = lane;
         frame_cluster_word[frame_cluster_count] = clu_data[24 * lane +: 24];
+        frame_cluster_base[frame_cluster_count] = frame_base[2 * frame_position + lane];
         frame_cluster_count++;
       end
     end
@@ -412,11 +502,12 @@ module pampero_tb;
     frame_position = 0;
     frame_cluster_count = 0;
     frame_in_range = counter_running && lateness >= 2 && lateness <= 160 && lateness < written_count;
-    frame_zero_windows = directed_start && directed_zero;
+    foreach (frame_base[index])
+      frame_base[index] = directed_start ? directed_base[index] : -1;
 
     // Data are predicted only well clear of the range limits, where a cycle of doubt cannot matter.
     frame_predictable = !counter_running || lateness < 2 || lateness >= 165
-                        || (written_known && lateness >= written_count + 2)
+                        || (written_known && !written_lower && lateness >= written_count + 2)
                         || (written_known && lateness >= 3 && lateness <= 158 && lateness + 2 < written_count);
     if (measure && traffic_first < 0 && last_bcr_cycle >= 0)
       traffic_first = cycle;
@@ -426,6 +517,8 @@ module pampero_tb;
     int target;
     int lane;
     logic ebin;
+    int base;
+    logic [8:0] address;
     frame_number++;
     if (!frame_predictable)
       counts_known = 1'b0;
@@ -440,6 +533,8 @@ module pampero_tb;
       target = frame_cluster_cycle[index] + LATENCY;
       lane = frame_cluster_lane[index];
       ebin = frame_cluster_word[index][23:14] >= ebin_threshold;
+      base = frame_in_range ? frame_cluster_base[index] : 0;
+      address = 9'(base) | 9'(ebin);
       if (run_state && measure) begin
         pending_cycle[lane].push_back(frame_cluster_cycle[index]);
         pending_frame[lane].push_back(frame_number);
@@ -448,8 +543,8 @@ module pampero_tb;
         continue;
       if (!run_state)
         expect_result(target, lane, EXACT, 1'b0, '0);
-      else if (frame_predictable && (!frame_in_range || frame_zero_windows) && table_known[lane][{8'd0, ebin}])
-        expect_result(target, lane, EXACT, 1'b1, table_value[lane][{8'd0, ebin}]);
+      else if (frame_predictable && base >= 0 && table_known[lane][address])
+        expect_result(target, lane, EXACT, 1'b1, table_value[lane][address]);
       else
         expect_result(target, lane, VALID_ONLY, 1'b1, '0);
     end
@@ -675,6 +770,8 @@ module pampero_tb;
       run_state = data[0];
     else if (address == EBIN_THR)
       ebin_threshold = data[9:0];
+    else if (address == PEAK_THR)
+      peak_threshold = int'(data[7:0]);
     else if (address == RANGE_MISS)
       range_miss_count = 0;
     else if (address == FRAME_ABORT)
@@ -741,6 +838,7 @@ module pampero_tb;
   function automatic void forget_core_state();
     run_state = 1'b0;
     ebin_threshold = 10'd256;
+    peak_threshold = 16;
     foreach (table_known[number, word])
       table_known[number][word] = 1'b0;
     range_miss_count = 0;
@@ -925,11 +1023,72 @@ module pampero_tb;
     at_mid();
     foreach (directed_words[index])
       directed_words[index] = {10'(random_word()), 7'(random_below(96)), xpos};
+    foreach (directed_base[index])
+      directed_base[index] = zero_windows ? 0 : -1;
     directed_tag = tag;
-    directed_zero = zero_windows;
     directed_position = 0;
     wait_cycles(3);
   endtask
+
+  // GROUP FRAMES
+  // Two frames whose twelve clusters sit at the centres of the 12-strip groups that the SRAMs
+  // hold, so that every macro of every sector is seen in both planes.
+  logic [23:0] group_words [2][6];
+
+  task automatic choose_group_words();
+    int x_group;
+    int y_group;
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int index = 0; index < 6; index++) begin
+        x_group = (6 * frame + index) % 8;
+        y_group = (6 * frame + index + 3) % 8;
+        group_words[frame][index] = {10'(random_word()), 7'(12 * y_group + 6), 7'(12 * x_group + 6)};
+      end
+    end
+  endtask
+
+  // Sent from the next cycle on, with the expected addresses taken from ring_view. The tag is
+  // given, or else taken at the lateness given.
+  task automatic send_group_frame(int frame, int lateness, int tag = -1);
+    at_mid();
+    foreach (directed_words[index]) begin
+      directed_words[index] = group_words[frame][index];
+      directed_base[index] = window_base(group_words[frame][index]);
+    end
+    directed_tag = tag >= 0 ? 8'(tag) : 8'(crossing - lateness);
+    directed_position = 0;
+    wait_cycles(3);
+  endtask
+
+  // Table words for the group frames, each holding its own address
+  task automatic load_group_tables();
+    logic [8:0] address;
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int index = 0; index < 6; index++) begin
+        address = 9'(window_base(group_words[frame][index]))
+                  | 9'(group_words[frame][index][23:14] >= ebin_threshold);
+        if (!table_known[index % 2][address])
+          ring_write(table_word(index % 2, int'(address)), 16'h8000 | 16'(index % 2) << 12 | 16'(address));
+      end
+    end
+  endtask
+
+  // ring_view as stored from the pattern
+  function automatic void view_stored();
+    for (int sector = 0; sector < 4; sector++)
+      for (int plane = 0; plane < 2; plane++)
+        for (int strip = 0; strip < 24; strip++)
+          ring_view[plane][24 * sector + strip] = pattern[sector][24 * plane + strip];
+  endfunction
+
+  // ring_view when every macro holds word 2 of a stored pattern crossing on its outputs, so that
+  // all three words of a group read as strips 8 to 11
+  function automatic void view_held();
+    for (int sector = 0; sector < 4; sector++)
+      for (int plane = 0; plane < 2; plane++)
+        for (int strip = 0; strip < 24; strip++)
+          ring_view[plane][24 * sector + strip] = pattern[sector][24 * plane + 12 * (strip / 12) + 8 + strip % 4];
+  endfunction
 
   // The crossing number and written count in XING must fit some cycle of the access.
   task automatic check_xing();
@@ -1131,6 +1290,11 @@ module pampero_tb;
           ring_read(sector_status(sector), 16'h0000);
         end
       end
+
+      // A clear of sector 0's clean status is its last access before it misaligns, so a clear
+      // that stayed active would hide the error.
+      if (pass == 0)
+        ring_write(sector_status(0), 16'h0001);
     end
   endtask
 
@@ -1147,46 +1311,28 @@ module pampero_tb;
       fail("BIST still busy after 40 polls");
     if (value !== expected)
       fail($sformatf("STATUS after BIST: expected %h, got %h", expected, value));
+
+    // The written count restarted when bist_busy fell, at the latest before this read's reply
+    written_count = 0;
+    written_lower = 1'b1;
   endtask
 
-  // In test mode no SRAM is enabled, so the crossing buffers take the data that the ring buffer
-  // last put out. Both frames see zero windows: the first reads a crossing of invalid beats,
-  // and the second reads random strips with test_mode held over its ring-buffer reads only,
-  // because the table lookups would be blocked as well.
-  task automatic test_mode_reads();
-    int zero_tag;
-    int data_tag;
-    for (int number = 0; number < 2; number++)
-      for (int word = 0; word < 2; word++)
-        ring_write(table_word(number, word), 16'h5000 + 16'h0100 * 16'(number) + 16'(word));
-    ring_write(CTRL, 16'h0001);
-
-    at_mid();
-    strips_flow = 1'b0;
-    start_counter();
-    wait_cycles(3 * 8);
-    zero_tag = crossing - 4;
-    at_mid();
-    strips_flow = 1'b1;
-    wait_cycles(3 * 8);
-    data_tag = crossing - 4;
-
-    send_frame(8'(zero_tag), 7'd90, 1'b1);
-    wait_cycles(LATENCY + 1);
-    test_mode = 1'b1;
-    send_frame(8'(data_tag), 7'd90, 1'b1);
-    wait_cycles(3);
-    test_mode = 1'b0;
-    wait_cycles(LATENCY + 4);
-    strips_flow = 1'b0;
-    ring_write(CTRL, 16'h0000);
-  endtask
+  // A 12-strip group has peaks in words 0 and 2 of its SRAM. The cluster at its centre then sees
+  // two peaks as stored, three with word 2 repeated and none with zeros, whatever the other plane.
+  function automatic void group_pattern();
+    logic [7:0] group [12];
+    group = '{8'd0, 8'd0, 8'd0, 8'd160, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd200, 8'd0};
+    foreach (pattern[sector, strip])
+      pattern[sector][strip] = group[strip % 12];
+  endfunction
 
   task automatic test_bist();
     int bcr_line;
     power_on();
+    group_pattern();
+    choose_group_words();
     at_mid();
-    strips_flow = 1'b1;
+    pattern_flow = 1'b1;
     start_counter();
 
     // Refused with run = 1
@@ -1196,16 +1342,51 @@ module pampero_tb;
     ring_read(STATUS, 16'h0010);
     ring_write(CTRL, 16'h0000);
 
-    // March in test mode, where no macro is enabled, so every macro fails
+    // Pattern read back from every slot's worth of crossings, which leaves word 2 on every macro
+    view_stored();
+    load_group_tables();
+    view_held();
+    load_group_tables();
+    ring_write(CTRL, 16'h0001);
+    while (written_count < 175)
+      at_mid();
+    view_stored();
+    send_group_frame(0, 5);
+    send_group_frame(1, 5);
+    wait_cycles(LATENCY + 4);
+    ring_write(CTRL, 16'h0000);
+
+    // March in test mode, where no macro is enabled, so every macro fails and none is written
     at_mid();
     test_mode = 1'b1;
     ring_write(CTRL, 16'h0002);
-    written_known = 1'b0;
     poll_bist(16'h001E);
     for (int sector = 0; sector < 4; sector++)
       ring_read(sector_status(sector), 16'h00F0);
+    ring_write(CTRL, 16'h0001);
+
+    // Frames cut in test mode see the word that each macro put out last, from before the March.
+    // test_mode is held over their ring-buffer reads only, because it blocks the table lookups too.
+    view_held();
+    for (int frame = 0; frame < 2; frame++) begin
+      at_mid();
+      test_mode = 1'b1;
+      send_group_frame(frame, 5);
+      wait_cycles(3);
+      test_mode = 1'b0;
+      wait_cycles(LATENCY + 1);
+    end
+
+    // Crossings that fell in test mode after the March still hold the pattern from before it
     at_mid();
+    test_mode = 1'b1;
+    wait_cycles(30);
     test_mode = 1'b0;
+    view_stored();
+    send_group_frame(0, 6);
+    send_group_frame(1, 6);
+    wait_cycles(LATENCY + 4);
+    ring_write(CTRL, 16'h0000);
 
     // Full March with strips flowing, which also clears the fail bits
     ring_write(CTRL, 16'h0002);
@@ -1220,9 +1401,6 @@ module pampero_tb;
     for (int sector = 0; sector < 4; sector++)
       ring_read(sector_status(sector), 16'h0000);
 
-    // Frames read in test mode
-    test_mode_reads();
-
     // Reload and replay a case from its own clu_bcr
     load_case("windows");
     apply_config();
@@ -1236,7 +1414,7 @@ module pampero_tb;
     at_mid();
     if ((cycle + 2 - last_bcr_cycle) % 768 == 0)
       wait_cycles(1);
-    strips_flow = 1'b0;
+    pattern_flow = 1'b0;
     play_lines(bcr_line);
     compare_status(16'h0002);
   endtask
@@ -1347,6 +1525,44 @@ module pampero_tb;
     ring_read(PEAK_THR, 16'h005A);
   endtask
 
+  // Every slot is first written with zeros. One crossing then carries strips in word 1 of each SRAM
+  // only, and rst_n falls in the cycle whose ending edge would write that word, so the slot keeps
+  // its zeros. Test mode holds the crossings after the restart unwritten, so the frames read the
+  // cut-short slot as it stands.
+  task automatic reset_during_write();
+    int target;
+    foreach (pattern[sector, strip])
+      pattern[sector][strip] = strip % 12 == 5 ? 8'd120 : 8'd0;
+    choose_group_words();
+    at_mid();
+    strips_flow = 1'b0;
+    pattern_flow = 1'b1;
+    pattern_crossing = 172;
+    start_counter();
+    target = last_bcr_cycle + 3 * 172 + 7;
+    while (cycle < target)
+      at_mid();
+    core_reset_assert();
+    core_reset_release();
+    pattern_flow = 1'b0;
+    pattern_crossing = -1;
+
+    foreach (ring_view[plane, strip])
+      ring_view[plane][strip] = 8'd0;
+    load_group_tables();
+    ring_write(CTRL, 16'h0001);
+    at_mid();
+    test_mode = 1'b1;
+    start_counter();
+    while (crossing < 7)
+      at_mid();
+    test_mode = 1'b0;
+    send_group_frame(0, 0, 2);
+    send_group_frame(1, 0, 2);
+    wait_cycles(LATENCY + 4);
+    ring_write(CTRL, 16'h0000);
+  endtask
+
   task automatic test_core_reset();
     int hit_cycle;
     power_on();
@@ -1398,6 +1614,7 @@ module pampero_tb;
     ring_write(EBIN_THR, 16'h0123);
     ring_read(EBIN_THR, 16'h0123);
 
+    reset_during_write();
     sweep_core_reset();
 
     // Tables reloaded, case replayed
@@ -1621,6 +1838,10 @@ module pampero_tb;
       "range", "windows", "strips", "frames": begin
         power_on();
         play_case(test_name);
+        if (test_name == "windows") begin
+          core_reset_pulse();
+          play_case("thresholds");
+        end
       end
       "ring": test_ring();
       "bist": test_bist();
