@@ -31,6 +31,17 @@ sector-grt:
 sector-route:
 	$(SECTOR_ORFS) route
 
+# Antennas are repaired on the routed database, with every cell held, and
+# the stages after routing are then redone. It is not yet part of
+# sector-final: its reroute had not converged after 20 minutes (233
+# violations left).
+.PHONY: sector-antenna-eco
+
+sector-antenna-eco: sector-route
+	if [ ! $(SECTOR_RESULTS)/5_2_antenna_eco.done -nt $(SECTOR_RESULTS)/5_2_route.odb ]; then \
+	  $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sector/antenna_eco.tcl RUN_LOG_NAME_STEM=5_2_antenna_eco \
+	  && touch $(SECTOR_RESULTS)/5_2_antenna_eco.done; fi
+
 sector-final:
 	$(SECTOR_ORFS) finish
 

@@ -28,7 +28,9 @@ export REMOVE_ABC_BUFFERS = 1
 
 # MACRO VIEWS
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TABLE).lef $(SECTOR_LEF)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TABLE).gds
+# The sector's layout comes from its own flow's final GDS, SRAMs included.
+SECTOR_GDS ?= $(PROJECT_DIR)/build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TABLE).gds $(SECTOR_GDS)
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TABLE)_typ_1p20V_25C.lib $(SECTOR_TYP_LIB)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TABLE)_slow_1p08V_125C.lib $(SECTOR_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TABLE)_fast_1p32V_m55C.lib $(SECTOR_FAST_LIB)
@@ -59,6 +61,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 # logic over the whole die width, so only timing drives the placer.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+# The merge stages' tiles are packed with registers, so the legaliser pushes
+# part of their decap and spares into the next tile. The top asks for more
+# than the 8% and 2% that every tile must keep.
+export DECAP_SHARE = 0.13
+export SPARE_SHARE = 0.04
 export COMMON_FLOW_DIR = $(PROJECT_DIR)/flow/common
 export SCAN_STITCH_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
@@ -88,6 +95,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # five tiles one track short in its incremental reroute, which stops the
 # flow, so it is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# DETAILED ROUTE
+# Two rounds of antenna repair after detailed routing; each reroutes the
+# nets its diodes touch.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.03

@@ -83,8 +83,12 @@ export POST_CTS_TCL = $(SECTOR_FLOW)/cts_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/global_route_pre.tcl
 # Antenna repair at global route rerouted its 200 diodes' nets for over 25
-# minutes without ending, so antennas are repaired after detailed routing.
+# minutes without ending. After detailed routing, 494 diodes for 317 nets
+# moved enough cells that the router was still at 238 violations after 40
+# minutes, where the first pass had reached none in 20. Antennas are
+# therefore left to an ECO on the routed database.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FILL
 # Decap is placed after the tree (cts_post.tcl), so fill is fill cells only.
