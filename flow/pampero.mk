@@ -58,3 +58,26 @@ pampero-route: pampero-grt
 
 pampero-final: pampero-route
 	$(PAMPERO_ORFS) finish
+
+# OWN CHECKS OF THE ROUTED TOP
+# The top's final netlist with the sector's is shifted through all 36
+# chains and simulated in four states from reset. Decap and spares per tile,
+# TM2.bR on the GDS and the floorplan and scan targets follow. Each runs even
+# when an earlier one fails.
+PAMPERO_FINAL = $(PAMPERO_WORK)/results/ihp-sg13g2/pampero/base/6_final
+CHIP_NETLIST = $(CURDIR)/build/checks/chip_final.v
+
+.PHONY: pampero-own-checks
+
+pampero-own-checks:
+	mkdir -p $(dir $(CHIP_NETLIST))
+	cat $(PAMPERO_FINAL).v $(SECTOR_RESULTS)/6_final.v > $(CHIP_NETLIST)
+	status=0; \
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(CHIP_NETLIST) TOP=pampero \
+	  SCAN_FLUSH_WORK=$(CURDIR)/build/checks/scan_final || status=1; \
+	$(MAKE) --no-print-directory reset-sim NETLIST=$(CHIP_NETLIST) \
+	  RESET_SIM_WORK=$(CURDIR)/build/checks/reset_final || status=1; \
+	python3 scripts/check_tiles.py $(PAMPERO_FINAL).odb || status=1; \
+	$(MAKE) --no-print-directory check-tm2 GDS=$(PAMPERO_FINAL).gds || status=1; \
+	python3 scripts/check_targets.py --config flow/pampero/config.mk --odb $(PAMPERO_FINAL).odb || status=1; \
+	exit $$status

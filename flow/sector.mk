@@ -96,3 +96,18 @@ sector-placed-netlist: sector-place
 sector-scan-flush: sector-placed-netlist
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(SECTOR_PLACED_V) TOP=sector \
 	  SCAN_FLUSH_WORK=$(CURDIR)/build/sector/scan_flush
+
+# OWN CHECKS OF THE ROUTED SECTOR
+# Scan flush through the final netlist, decap and spares per tile, and the
+# floorplan and scan targets. Each runs even when an earlier one fails.
+SECTOR_FINAL = $(SECTOR_RESULTS)/6_final
+
+.PHONY: sector-own-checks
+
+sector-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(SECTOR_FINAL).v TOP=sector \
+	  SCAN_FLUSH_WORK=$(CURDIR)/build/sector/scan_flush_final SCAN_HIGH=scan_en,test_mode,rst_n || status=1; \
+	python3 scripts/check_tiles.py $(SECTOR_FINAL).odb || status=1; \
+	python3 scripts/check_targets.py --config flow/sector/config.mk --odb $(SECTOR_FINAL).odb || status=1; \
+	exit $$status

@@ -81,3 +81,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# CROSSINGS
+# rst_n and ring_rst_n are asynchronous pins (interface, Resets). The core
+# reset is asserted at once and released through u_core_reset_sync, then the
+# trunk and leaf stages, which rst_n also clears.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.held", "reset_trunk", "reset_leaf*"]
+reason = "asynchronous core reset pin, released by a two-stage synchroniser and two tree stages on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.held"]
+reason = "asynchronous ring reset pin, released by a two-stage synchroniser on ring_clk"
+
+# Each side of the register bridge takes the other side's reset through a
+# reset synchroniser of its own clock.
+[[crossing]]
+scheme = "reset"
+from = ["reset_leaf[0]", "u_ring_reset_sync.held"]
+reason = "the core reset into the ring side and the ring reset into the core side of the register bridge, each released by a reset synchroniser"
+
+# Four-phase handshake of the register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.answer_ack"]
+reason = "request and acknowledge flags of the bridge's four-phase handshake, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.access_addr", "u_bridge.access_wdata", "u_bridge.access_write"]
+reason = "the ring side holds the access from before the request rises until the acknowledge returns, and the core side uses it only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_rdata", "u_bridge.answer_status"]
+reason = "the core side loads the answer one cycle before the acknowledge rises and holds it until the request falls, and the ring side captures it on the synchronised acknowledge"

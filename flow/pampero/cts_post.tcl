@@ -6,6 +6,33 @@ proc micron { value } {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# The capture flops may sit behind a clock gate, whose enable must not gate
+# the table. Up the buffers from the net, the input of the first clock gate
+# is taken instead, or the net itself when none is met.
+proc ungated_net { net } {
+  set up $net
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$up getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return $net
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match *lgcp* $master] } {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if { ![string match sg13g2_buf_* $master] } {
+      return $net
+    }
+    set up [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 # A placed buffer from the net in to a new net, which it returns
 proc add_buffer { master_name name x y in_net } {
   set block [ord::get_db_block]
@@ -182,7 +209,18 @@ foreach name [dict keys $table_pins] {
     if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL" } {
       continue
     }
+    # Repair can leave a buffer between DOUT and its flop.
+    set loads [$net getITerms]
     foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if { [string match *_buf_* [[$load_inst getMaster] getName]] } {
+        set buffered [[$load_inst findITerm X] getNet]
+        if { $buffered ne "NULL" } {
+          lappend loads {*}[$buffered getITerms]
+        }
+      }
+    }
+    foreach load $loads {
       set clock_pin [[$load getInst] findITerm CLK]
       if { $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" } {
         dict incr leaf_count [[$clock_pin getNet] getName]
@@ -204,15 +242,15 @@ foreach name [dict keys $table_pins] {
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set y [expr {double([$box yMin]) / $dbu - 8.0}]
   if { $leaf_driver ne "" && [string match sg13g2_buf_* [[$leaf_driver getMaster] getName]] } {
-    set parent [[$leaf_driver findITerm A] getNet]
+    set parent [ungated_net [[$leaf_driver findITerm A] getNet]]
     set table_net [add_buffer [[$leaf_driver getMaster] getName] clk_table_[$inst getId] $x $y $parent]
   } else {
-    set table_net $leaf_net
+    set table_net [ungated_net $leaf_net]
   }
   foreach pin_name [dict get $table_pins $name] {
     [$inst findITerm $pin_name] connect $table_net
   }
-  utl::info FLW 935 "$name clocked beside its capture flops on $leaf"
+  utl::info FLW 935 "$name clocked beside its capture flops, from [$table_net getName]"
 }
 
 # BALANCE AGAINST THE SECTOR VIEW

@@ -2,42 +2,46 @@
 
 Pampero-PID is the preshower photon/pi0 discriminator block of a forward calorimeter Level-1 trigger chip, in IHP SG13G2 at 120 MHz. For each crystal cluster it cuts a window of preshower strips in both planes from a ring buffer of the last 170 crossings, counts the peaks in each profile, bins the separation and the energy asymmetry of the two highest peaks, and reads a 16-bit discriminant from a table. It takes one crossing every three cycles with no backpressure. The top level `pampero` holds four copies of the hardened partition `sector` (four two-port 512x32 SRAMs each) and two 512x16 discriminant tables.
 
-![Top level after placement](runs/pampero-place/placement.png)
+![Top level, routed](runs/pampero-route/layout.png)
 
-The picture is the top level after placement (runs/pampero-place, second iteration).
+The picture is the routed top level drawn from its GDS (runs/pampero-route): four sectors with their SRAMs over the top band, the two tables in the band.
 
 ## State
 
-The RTL, the reference model, the testbench and both levels' flows through placement are in place. The design is **not signed off**: clock trees, routing, GDS and the full `signoff` run at each level have not been done yet. RTL freeze has not been declared.
+Both levels have been taken from RTL to a filled GDS, and the whole `signoff` run has been made once at each level in every mode. The design is **not signed off**: the failures of that first pass are the closure work that follows, and each is listed in `signoff/pending` with its figure (runs/signoff.rst). RTL freeze has not been declared, because the sector's port paths and clock tree may still ask for RTL changes.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Cycles per crossing | at most 3 | 3.0 | bench `test=workload` |
 | Latency, cluster to result | at most 14 cycles | 13 | bench `test=workload` |
 | Bench runs on RTL | all pass | 11 of 11 (top and sector configurations) | `make function`, `make function-sector` |
+| Coverage of the RTL | 90% of lines and branches | 99.1% and 98.8% (sector run) | sign-off `coverage` |
 | Mutants, top level | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | `make function` |
-| Mutants, sector level | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | `make function-sector` |
-| Sector cells (planned 17,000, ceiling 34,000) | | 21,251 without ABC buffers | runs/sector-place |
-| Top cells (planned 13,000, ceiling 26,000) | | 11,628 without ABC buffers | runs/pampero-place |
-| Sector band utilization at start | near 53%, at most 65% | 52.9 / 52.8 / 52.4% (S / X / Y) | runs/sector-place |
-| Sector placed WNS at slow, func | no worse than -0.42 ns | +0.08 ns | runs/sector-place |
-| Top placed WNS at slow, func | no worse than -0.42 ns | -0.157 ns | runs/pampero-place |
-| Sector global-route overflow | 0 | 0 | runs/sector-place |
-| Top global-route overflow | 0 | 47, beside table 0 | runs/pampero-place |
-| Sector scan chains | at most 500 flops | 7 chains, 440 at most, flush passes | runs/sector-place |
-| Outline | about 2:1 | 4125.12 x 2109.00 um (1.96:1) | runs/pampero-place |
-| Setup and hold after the clock tree, IR drop, DRC, LVS, antennas, fill, decap and spares | sign-off | not run yet | |
+| Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `make function-sector` |
+| Gate-level bench, sector | all pass | pass (final netlist) | sign-off `gatesim`, sector |
+| Gate-level bench, top | all pass | 11 of 22 fail on the final netlist: tables read 0xffff (see open items) | sign-off `gatesim`, top |
+| Sector cells (planned 17,000) | | 20,895 synthesised, 29,034 in the final database with decap, spares, tree and repair | runs/sector-route |
+| Sector utilization per band, final | at most 65% | S 62.5%, X 67.8%, Y 64.3% | runs/sector-route |
+| Sector setup and hold | 0 ns | -1.831 ns setup (func, slow), -0.055 ns hold (fast) | runs/signoff.rst |
+| Top setup and hold | 0 ns | -0.862 ns setup (func, slow), -0.241 ns hold (slow) | runs/signoff.rst |
+| Sector DRC, LVS, antennas | none | 6 density rules, LVS clean, 317 antenna nets | runs/signoff.rst |
+| Sector IR drop | 0.6% | 0.27% (3.2 mV) at 22.2 mW | runs/signoff.rst |
+| Global route overflow | 0 | 0 at both levels | runs/sector-route, runs/pampero-route |
+| Scan | chains of at most 500 flops | 36 chains, 452 at most, all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
+| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.31% and 1.78% (5 tiles short); top 5.94% and 1.72% (2 tiles each short) | `check_tiles.py` |
+| TM2.bR | 5 um | pass | `make check-tm2` |
+| Outline | about 2:1 | 4125.12 x 2209.38 um (1.87:1) | doc/specification.rst |
 
-Figures are from the runs named, on commits 6907ab4 (sector flow) and 5a43f72 (top flow); the bench and mutant figures are from the function runs on the RTL of those commits. Timing figures are placement estimates with ideal clocks, and the SRAM views used are the kit's Liberty.
+The sector figures are from its sign-off run on the layout of commit 6580e85, the top figures from the top's run on the layout of commit 6580e85 with the final sector views. Timing figures are sign-off's, with extracted parasitics.
 
 Open items:
 
-- The full `signoff` run has not been made at either level, so no check beyond lock, design, bench, mutants and the early constraint checks has a verdict.
-- The sector's timing at global route reads -2.70 ns on the window-cut selects, whose fanout crosses the 996 um band. The fix planned is copies of the select registers for each bank in the RTL.
-- The top's global route leaves 47 overflow beside table 0, and its timing at global route reads -0.735 ns on the peak-finding paths, not yet repaired.
-- The sector-level mutation score is below the bar (listed in `signoff/pending` with its figure and the survivors' causes).
-- The timing views of the sector come from its placed database with ideal clocks.
-- The outline grew from the plan's 3500 x 1750 um: the sector is 1006.08 um wide so that the wiring across SRAM0 routes (see doc/specification.rst, Floorplan).
+- The top's gate-level bench fails on the routed netlist of that run, because the top's clock script hung both tables' clock pins behind the collar's clock gate, so the tables were clocked only while the gate was on. `flow/pampero/cts_post.tcl` now takes the gate's ungated input instead; the rerun of the top with that fix is recorded in runs/pampero-route, but the full sign-off has not been repeated on it.
+- The sector's tree clocks its ungated registers up to 1.5 ns before those behind its 82 clock gates. The port budgets count from the mean arrival, so the `bc_pos` inputs miss setup by 1.83 ns and the window outputs by 0.85 ns.
+- Antenna faults in the sector are not repaired (317 nets): the repair after routing did not converge in the time given to it.
+- The sector's metal density is under the kit's global minimum on Metal1 to Metal4, band X ends above the 65% limit, and five sector tiles and two top tiles keep too few spares.
+- The top misses setup on the table reads into the register file (-0.86 ns) and hold at the tables' inputs (-0.24 ns); its LVS and the rtl check have open items (runs/signoff.rst).
+- The flat timing script has not yet been run on the final outputs of both levels.
 
 ## Layout of the repository
 
@@ -62,6 +66,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
     make test
 
-It runs the model's unit tests, the selftests of the own checks, the four-state reset simulation, `signoff run --only lock,design,bench,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. A run from a clean clone took about 25 minutes (12 passed, 0 failed), most of it the two mutation runs.
+It runs the model's unit tests, the selftests of the own checks and of the flat timing script, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. A run from a clean clone took 26.5 minutes (13 passed, 0 failed, commit 6580e85), most of it the two mutation runs.
 
-Other targets: `make sector-place`, `make sector-abstract`, `make pampero-place`, `make reset-sim`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model).
+The whole build and sign-off is `make signoff`: the sector flow to GDS (`make sector-final`, about 45 minutes on eight threads), its views (`make sector-abstract`), the top flow to GDS (`make pampero-final`, about 40 minutes on six), then `signoff run` on each level (about 25 and 40 minutes). The own checks of the routed levels are `make sector-own-checks` and `make pampero-own-checks`, and `make flat-timing` times both levels flat from their sign-off outputs. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model).
