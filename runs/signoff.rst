@@ -53,3 +53,39 @@ The worst setup paths are ``bc_pos`` inputs into the window-cut select copies an
 The whole run took about 25 minutes on six threads. Mutants (23 minutes) and DRC (20 minutes) were the longest checks.
 
 The project's own checks on the same database: the scan flush passes through all seven chains of ``6_final.v`` (452 flops at most), decap is 8.31% in the worst 100 um tile, spares fall under 2% in five 150 um tiles (1.78% at worst), and band X ends at 67.8% against the 65% limit (``make sector-own-checks``).
+
+Top
+---
+
+The first full run of the top (``signoff run signoff/pampero.toml``) was made on a layout whose clock script had hung both tables behind the collar's clock gate. Its gate-level bench read 0xffff from both tables (11 of 22 runs failed), equiv and rtl found the tables' clock pins differing from the synthesised netlist, and the power workload failed for the same reason. ``cts_post.tcl`` was fixed, the top rerun from placement, and the checks below were repeated on the rerun (``-D work=`` pointing at its folder). That run's ``drc`` and ``lvs`` on the first layout had not finished when this record was written, and the full run has not been repeated on the rerun.
+
+=============  =======  ===========================================================
+Check          Verdict  Figure, on the rerun with the table fix
+=============  =======  ===========================================================
+equiv          pass     6 of 6
+gatesim        pass     22 of 22 (11 runs on the synthesised and final netlists)
+crossings      pass     with the clock and reset crossings listed
+placement,     pass
+grid
+antenna        fail     5 nets, ratio 606 at worst, after two rounds of repair
+slack          fail     setup -0.783 ns (func and bist, slow), hold -0.030 ns (fast)
+electrical     fail     863 fF on ``u_regs.cfg_en``, 13 diode pins over the slew limit
+power, ir      fail     the workload ran ``ring_clk`` at 40 ns, against 100 ns in
+                        ``func``; the power run now asks the bench for 100 ns
+=============  =======  ===========================================================
+
+Slack by mode and corner on the rerun, in ns:
+
+=====  ==============  ==============  ==============  ==============
+Mode   Setup, slow     Hold, slow      Setup, fast     Hold, fast
+=====  ==============  ==============  ==============  ==============
+func   -0.783          +0.001          +2.083          -0.030
+shift  +2.256          +0.001          +6.119          -0.030
+bist   -0.783          +0.001          +2.083          -0.030
+=====  ==============  ==============  ==============  ==============
+
+The worst setup paths run from ``clu_bx`` into the crossing control's read address. The tree puts the top's registers 5.3 ns after ``clk`` to match the routed sector's own 2.66 ns, so the cluster inputs' budget now ends earlier in the cycle than at placement. On the first layout the table reads into the register file missed setup by 0.86 ns and the table inputs hold by 0.24 ns; with the tables on the ungated clock both are met.
+
+The project's own checks on the rerun: decap under 8% in two 100 um tiles (5.99% at worst) and spares under 2% in two 150 um tiles (1.75%), both where the merge stages meet the sectors' edge. On the first layout, TM2.bR passed, all 36 chains flushed through the final netlists, and the four-state reset simulation found ``scan_out`` unknown after reset, because chains end on flops without a reset.
+
+Flat timing (``make flat-timing``) has not been run on the final outputs yet.

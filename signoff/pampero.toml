@@ -2,15 +2,21 @@ include = "signoff/pampero.limits.toml"
 design = "design.json"
 patience = 4
 
+# The top flow's work folder; -D work=... judges a run made elsewhere.
+[vars]
+work = "build/pampero"
+
 [files]
-synth = "build/pampero/results/ihp-sg13g2/pampero/base/1_2_yosys.v"
-odb = "build/pampero/results/ihp-sg13g2/pampero/base/6_final.odb"
-gds = "build/pampero/results/ihp-sg13g2/pampero/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/pampero/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/pampero/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/pampero/base/6_final.gds"
 
 # POWER
-# Each rail is fed only at its six TopMetal2 taps, three on each long edge,
-# at the middle of each tap stub 2 um inside the die.
+# The workload runs the register ring at its sign-off period. Each rail is
+# fed only at its six TopMetal2 taps, three on each long edge, at the middle
+# of each tap stub 2 um inside the die.
 [power]
+workload = "test=workload +ring_period_ns=100"
 sources.VDD = [
   ["TopMetal2", 638.0, 2.0], ["TopMetal2", 2013.0, 2.0], ["TopMetal2", 3387.0, 2.0],
   ["TopMetal2", 597.46, 2207.38], ["TopMetal2", 1963.7, 2207.38], ["TopMetal2", 3421.18, 2207.38],

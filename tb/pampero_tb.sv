@@ -1798,6 +1798,11 @@ module pampero_tb;
     // Case and BIST runs send their configuration at the scan shift rate to save time
     ring_period_ns = test_name inside {"workload", "range", "windows", "strips", "frames", "bist"} ? 40.0 : 100.0;
 
+    // The power run asks for the sign-off ring period instead
+    if ($value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
+      $display("ring_clk period %0.1f ns", ring_period_ns);
+    end
+
     period_ps = int'(period_ns * 1000.0);
     drive_ns = period_ns / 4.0;
     mid_ns = period_ns / 2.0;

@@ -51,16 +51,18 @@ Results
 ==========================================  ==========================  ==========================
 Figure                                      Final run with sign-off     Rerun with the table fix
 ==========================================  ==========================  ==========================
-Global route overflow                       0                           see below
-Detailed route violations                   0                           see below
-Antenna nets left by the flow               3                           see below
-Decap, worst 100 um tile                    5.94% (2 tiles under 8%)    see below
-Spares, worst 150 um tile                   1.72% (2 tiles under 2%)    see below
+Global route overflow                       0                           0
+Detailed route violations                   0                           0
+Antenna nets left by the flow               3                           5
+Decap, worst 100 um tile                    5.94% (2 tiles under 8%)    5.99% (2 tiles under 8%)
+Spares, worst 150 um tile                   1.72% (2 tiles under 2%)    1.75% (2 tiles under 2%)
 TM2.bR                                      pass                        not run
 Scan flush, 36 chains with the sector       pass, 452 flops at most     not run
 Four-state reset, final netlists            scan_out unknown, all other not run
                                             outputs known
-``make pampero-final`` on six threads       37 minutes                  see below
+Gate-level bench (sign-off gatesim)         11 of 22 fail: tables       22 of 22 pass
+                                            read 0xffff
+``make pampero-final`` on six threads       37 minutes                  40 minutes
 ==========================================  ==========================  ==========================
 
 The four-state reset simulation of the final netlists finds ``scan_out`` unknown after reset, because several chains end on flops without a reset. Every other output is known. The chains should end on flops with a reset.

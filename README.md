@@ -19,12 +19,13 @@ Both levels have been taken from RTL to a filled GDS, and the whole `signoff` ru
 | Mutants, top level | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | `make function` |
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `make function-sector` |
 | Gate-level bench, sector | all pass | pass (final netlist) | sign-off `gatesim`, sector |
-| Gate-level bench, top | all pass | 11 of 22 fail on the final netlist: tables read 0xffff (see open items) | sign-off `gatesim`, top |
+| Gate-level bench, top | all pass | 22 of 22 on the rerun with the table-clock fix (11 of 22 failed before it) | sign-off `gatesim`, top |
 | Sector cells (planned 17,000) | | 20,895 synthesised, 29,034 in the final database with decap, spares, tree and repair | runs/sector-route |
 | Sector utilization per band, final | at most 65% | S 62.5%, X 67.8%, Y 64.3% | runs/sector-route |
 | Sector setup and hold | 0 ns | -1.831 ns setup (func, slow), -0.055 ns hold (fast) | runs/signoff.rst |
-| Top setup and hold | 0 ns | -0.862 ns setup (func, slow), -0.241 ns hold (slow) | runs/signoff.rst |
+| Top setup and hold | 0 ns | -0.783 ns setup (func, slow), -0.030 ns hold (fast) | runs/signoff.rst |
 | Sector DRC, LVS, antennas | none | 6 density rules, LVS clean, 317 antenna nets | runs/signoff.rst |
+| Top antennas | none | 5 nets | runs/signoff.rst |
 | Sector IR drop | 0.6% | 0.27% (3.2 mV) at 22.2 mW | runs/signoff.rst |
 | Global route overflow | 0 | 0 at both levels | runs/sector-route, runs/pampero-route |
 | Scan | chains of at most 500 flops | 36 chains, 452 at most, all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
@@ -32,15 +33,15 @@ Both levels have been taken from RTL to a filled GDS, and the whole `signoff` ru
 | TM2.bR | 5 um | pass | `make check-tm2` |
 | Outline | about 2:1 | 4125.12 x 2209.38 um (1.87:1) | doc/specification.rst |
 
-The sector figures are from its sign-off run on the layout of commit 6580e85, the top figures from the top's run on the layout of commit 6580e85 with the final sector views. Timing figures are sign-off's, with extracted parasitics.
+The sector figures are from its sign-off run on the layout of commit 6580e85. The top figures are from sign-off checks on the top's rerun with the table-clock fix, whose flow is that of this commit, against the routed sector's views. Timing figures are sign-off's, with extracted parasitics.
 
 Open items:
 
-- The top's gate-level bench fails on the routed netlist of that run, because the top's clock script hung both tables' clock pins behind the collar's clock gate, so the tables were clocked only while the gate was on. `flow/pampero/cts_post.tcl` now takes the gate's ungated input instead; the rerun of the top with that fix is recorded in runs/pampero-route, but the full sign-off has not been repeated on it.
+- The first full run of the top's sign-off found both tables clocked behind the collar's clock gate (gatesim, equiv, rtl and power failed). `flow/pampero/cts_post.tcl` now takes the gate's ungated input, and the rerun passes gatesim and equiv, but the full sign-off (drc, lvs, rtl among them) has not been repeated on it. The top's power run now asks the bench for the sign-off ring period and has not been rerun.
 - The sector's tree clocks its ungated registers up to 1.5 ns before those behind its 82 clock gates. The port budgets count from the mean arrival, so the `bc_pos` inputs miss setup by 1.83 ns and the window outputs by 0.85 ns.
 - Antenna faults in the sector are not repaired (317 nets): the repair after routing did not converge in the time given to it.
 - The sector's metal density is under the kit's global minimum on Metal1 to Metal4, band X ends above the 65% limit, and five sector tiles and two top tiles keep too few spares.
-- The top misses setup on the table reads into the register file (-0.86 ns) and hold at the tables' inputs (-0.24 ns); its LVS and the rtl check have open items (runs/signoff.rst).
+- The top misses setup from `clu_bx` into the crossing control by 0.78 ns and hold by 0.03 ns, and keeps 5 antenna nets and some capacitance misses. The four-state reset simulation of the final netlists finds `scan_out` unknown after reset, because chains end on flops without a reset.
 - The flat timing script has not yet been run on the final outputs of both levels.
 
 ## Layout of the repository
