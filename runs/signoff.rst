@@ -57,7 +57,7 @@ The project's own checks on the same database: the scan flush passes through all
 Top
 ---
 
-The first full run of the top (``signoff run signoff/pampero.toml``) was made on a layout whose clock script had hung both tables behind the collar's clock gate. Its gate-level bench read 0xffff from both tables (11 of 22 runs failed), equiv and rtl found the tables' clock pins differing from the synthesised netlist, and the power workload failed for the same reason. ``cts_post.tcl`` was fixed, the top rerun from placement, and the checks below were repeated on the rerun (``-D work=`` pointing at its folder). That run's ``drc`` and ``lvs`` on the first layout had not finished when this record was written, and the full run has not been repeated on the rerun.
+The first full run of the top (``signoff run signoff/pampero.toml``) was made on a layout whose clock script had hung both tables behind the collar's clock gate. Its gate-level bench read 0xffff from both tables (11 of 22 runs failed), equiv and rtl found the tables' clock pins differing from the synthesised netlist, and the power workload failed for the same reason. ``cts_post.tcl`` was fixed, the top rerun from placement, and the checks below were repeated on the rerun (``-D work=`` pointing at its folder). That run's ``drc`` on the first layout had not finished when this record was written, ``lvs`` on the rerun had not either, and the full run has not been repeated on the rerun.
 
 =============  =======  ===========================================================
 Check          Verdict  Figure, on the rerun with the table fix
@@ -70,8 +70,13 @@ grid
 antenna        fail     5 nets, ratio 606 at worst, after two rounds of repair
 slack          fail     setup -0.783 ns (func and bist, slow), hold -0.030 ns (fast)
 electrical     fail     863 fF on ``u_regs.cfg_en``, 13 diode pins over the slew limit
-power, ir      fail     the workload ran ``ring_clk`` at 40 ns, against 100 ns in
-                        ``func``; the power run now asks the bench for 100 ns
+power          pass     102.4 mW, after the power run asked the bench for the
+                        sign-off ring period (it had run ``ring_clk`` at 40 ns)
+ir             fail     VDD drop 1.79% (21.5 mV at sector 2, at most 1%), fed at the
+                        six taps a rail
+rtl, clocks,   pass
+routing
+
 =============  =======  ===========================================================
 
 Slack by mode and corner on the rerun, in ns:

@@ -27,6 +27,7 @@ Both levels have been taken from RTL to a filled GDS, and the whole `signoff` ru
 | Sector DRC, LVS, antennas | none | 6 density rules, LVS clean, 317 antenna nets | runs/signoff.rst |
 | Top antennas | none | 5 nets | runs/signoff.rst |
 | Sector IR drop | 0.6% | 0.27% (3.2 mV) at 22.2 mW | runs/signoff.rst |
+| Top IR drop | 1.0% | 1.79% on VDD (21.5 mV at sector 2) at 102.4 mW | runs/signoff.rst |
 | Global route overflow | 0 | 0 at both levels | runs/sector-route, runs/pampero-route |
 | Scan | chains of at most 500 flops | 36 chains, 452 at most, all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
 | Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.31% and 1.78% (5 tiles short); top 5.94% and 1.72% (2 tiles each short) | `check_tiles.py` |
@@ -37,10 +38,11 @@ The sector figures are from its sign-off run on the layout of commit 6580e85. Th
 
 Open items:
 
-- The first full run of the top's sign-off found both tables clocked behind the collar's clock gate (gatesim, equiv, rtl and power failed). `flow/pampero/cts_post.tcl` now takes the gate's ungated input, and the rerun passes gatesim and equiv, but the full sign-off (drc, lvs, rtl among them) has not been repeated on it. The top's power run now asks the bench for the sign-off ring period and has not been rerun.
+- The first full run of the top's sign-off found both tables clocked behind the collar's clock gate (gatesim, equiv, rtl and power failed). `flow/pampero/cts_post.tcl` now takes the gate's ungated input, and the rerun passes gatesim and equiv, and rtl, but the full sign-off (drc and lvs among them) has not been repeated on it.
 - The sector's tree clocks its ungated registers up to 1.5 ns before those behind its 82 clock gates. The port budgets count from the mean arrival, so the `bc_pos` inputs miss setup by 1.83 ns and the window outputs by 0.85 ns.
 - Antenna faults in the sector are not repaired (317 nets): the repair after routing did not converge in the time given to it.
 - The sector's metal density is under the kit's global minimum on Metal1 to Metal4, band X ends above the 65% limit, and five sector tiles and two top tiles keep too few spares.
+- The top's static drop on VDD is 1.79% against 1% with its six taps a rail.
 - The top misses setup from `clu_bx` into the crossing control by 0.78 ns and hold by 0.03 ns, and keeps 5 antenna nets and some capacitance misses. The four-state reset simulation of the final netlists finds `scan_out` unknown after reset, because chains end on flops without a reset.
 - The flat timing script has not yet been run on the final outputs of both levels.
 
