@@ -57,7 +57,7 @@ The project's own checks on the same database: the scan flush passes through all
 Top
 ---
 
-The first full run of the top (``signoff run signoff/pampero.toml``) was made on a layout whose clock script had hung both tables behind the collar's clock gate. Its gate-level bench read 0xffff from both tables (11 of 22 runs failed), equiv and rtl found the tables' clock pins differing from the synthesised netlist, and the power workload failed for the same reason. ``cts_post.tcl`` was fixed, the top rerun from placement, and the checks below were repeated on the rerun (``-D work=`` pointing at its folder). That run's ``drc`` on the first layout had not finished when this record was written, ``lvs`` on the rerun had not either, and the full run has not been repeated on the rerun.
+The first full run of the top (``signoff run signoff/pampero.toml``) was made on a layout whose clock script had hung both tables behind the collar's clock gate. Its gate-level bench read 0xffff from both tables (11 of 22 runs failed), equiv and rtl found the tables' clock pins differing from the synthesised netlist, and the power workload failed for the same reason. ``cts_post.tcl`` was fixed, the top rerun from placement, and the checks below were repeated on the rerun (``-D work=`` pointing at its folder). That run's ``drc`` on the first layout had not finished when this record was written, and the full run has not been repeated on the rerun.
 
 =============  =======  ===========================================================
 Check          Verdict  Figure, on the rerun with the table fix
@@ -76,6 +76,9 @@ ir             fail     VDD drop 1.79% (21.5 mV at sector 2, at most 1%), fed at
                         six taps a rail
 rtl, clocks,   pass
 routing
+lvs            fail     17,258 wires touching the tables' inner Metal1 along their edges
+                        (the Metal1 rails run into both tables); the sector's own
+                        sign-off is not clean
 
 =============  =======  ===========================================================
 

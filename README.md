@@ -38,11 +38,11 @@ The sector figures are from its sign-off run on the layout of commit 6580e85. Th
 
 Open items:
 
-- The first full run of the top's sign-off found both tables clocked behind the collar's clock gate (gatesim, equiv, rtl and power failed). `flow/pampero/cts_post.tcl` now takes the gate's ungated input, and the rerun passes gatesim and equiv, and rtl, but the full sign-off (drc and lvs among them) has not been repeated on it.
+- The first full run of the top's sign-off found both tables clocked behind the collar's clock gate (gatesim, equiv, rtl and power failed). `flow/pampero/cts_post.tcl` now takes the gate's ungated input, and the rerun passes gatesim and equiv, and rtl, but the full sign-off (drc among them) has not been repeated on it.
 - The sector's tree clocks its ungated registers up to 1.5 ns before those behind its 82 clock gates. The port budgets count from the mean arrival, so the `bc_pos` inputs miss setup by 1.83 ns and the window outputs by 0.85 ns.
 - Antenna faults in the sector are not repaired (317 nets): the repair after routing did not converge in the time given to it.
 - The sector's metal density is under the kit's global minimum on Metal1 to Metal4, band X ends above the 65% limit, and five sector tiles and two top tiles keep too few spares.
-- The top's static drop on VDD is 1.79% against 1% with its six taps a rail.
+- The top's LVS finds the Metal1 rails running into both tables (17,258 touches at their edges), and its static drop on VDD is 1.79% against 1% with its six taps a rail.
 - The top misses setup from `clu_bx` into the crossing control by 0.78 ns and hold by 0.03 ns, and keeps 5 antenna nets and some capacitance misses. The four-state reset simulation of the final netlists finds `scan_out` unknown after reset, because chains end on flops without a reset.
 - The flat timing script has not yet been run on the final outputs of both levels.
 
