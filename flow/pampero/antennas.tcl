@@ -145,6 +145,7 @@ dict for {key area} $cells {
   }
 }
 utl::info FLW 947 "$added spare groups added in tiles under [expr {$spare_goal * 100}]%"
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] spare_ties.tcl]
 
 # Supplies are joined before dont_touch, which global_connect skips.
 global_connect
@@ -160,3 +161,9 @@ source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] global_route.tcl]
 # The repair after global routing works with scan_en and test_mode at 0, as
 # the repair after the tree does (cts_post.tcl).
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# HOLD AT THE SECTOR PINS
+# As after the tree (cts_post.tcl), hold into the sector pins is repaired
+# with more uncertainty on their clock pins.
+set_clock_uncertainty -hold $::env(SECTOR_HOLD_UNCERTAINTY) \
+  [get_pins -of_objects [get_cells -filter "ref_name == sector" *] -filter "name == clk"]

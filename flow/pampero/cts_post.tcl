@@ -256,11 +256,19 @@ foreach name [dict keys $table_pins] {
 # FAR CLOCK SINKS
 # The tree builder hangs a few sinks far from their driver: spare flops in
 # the west margin 1 mm from a buffer of the tree's upper levels, and the
-# ring reset synchroniser 750 um from its leaf buffer. Their clock pins saw
-# up to 226 ps of slew at typical (at most 150), so each group of sinks that
-# stands more than reach_limit from its driver gets a buffer beside it.
+# ring reset synchroniser 950 um from the ring_clk leaf buffer that also
+# clocks two bridge flops beside it. Sinks that stand more than reach_limit
+# from their driver are gathered into clusters of that radius, and each
+# cluster gets a buffer at its centre, fed through repeaters at most
+# repeater_spacing apart. One buffer at the centre of all far sinks of a net
+# left the synchroniser 540 um from it, at 302 ps of slew at typical (at
+# most 150). A far clock gate gets one strong buffer beside it and no
+# repeaters: a reach chain ahead of the centre merge stage's gate made its
+# registers launch 0.45 ns after the peak registers that they feed.
 set reach_limit [micron 150.0]
+set repeater_spacing 300.0
 set far_sinks [dict create]
+set far_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isSequential] || [$master isBlock] } {
@@ -282,26 +290,92 @@ foreach inst [$block getInsts] {
   }
   lassign [$driver getLocation] dx dy
   lassign [$inst getLocation] sx sy
-  if { abs($dx - $sx) + abs($dy - $sy) > $reach_limit } {
+  if { abs($dx - $sx) + abs($dy - $sy) <= $reach_limit } {
+    continue
+  }
+  if { [string match *lgcp* [$master getName]] } {
+    lappend far_gates $inst
+  } else {
     dict lappend far_sinks [$net getName] $inst
   }
 }
+
 # The table clocks above were rewired in the database, so the parasitics
 # are estimated again before the resizer inserts (else EST-0104).
 estimate_parasitics -placement
 set reach_count 0
+foreach inst $far_gates {
+  lassign [$inst getLocation] sx sy
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[[$inst findITerm CLK] getNet] getName]] \
+    -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] \
+    -location [list [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]] -buffer_name clk_reach_[incr reach_count]
+}
 dict for {net_name insts} $far_sinks {
-  set x 0.0
-  set y 0.0
-  set pins {}
+  set clusters {}
   foreach inst $insts {
     lassign [$inst getLocation] sx sy
-    set x [expr {$x + double($sx) / $dbu / [llength $insts]}]
-    set y [expr {$y + double($sy) / $dbu / [llength $insts]}]
-    lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    set found 0
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+      lassign [lindex $clusters $k] cx cy members
+      if { abs($cx - $sx) + abs($cy - $sy) <= $reach_limit } {
+        lset clusters $k 2 [concat $members [list $inst]]
+        set found 1
+        break
+      }
+    }
+    if { !$found } {
+      lappend clusters [list $sx $sy [list $inst]]
+    }
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -load_pins $pins \
-    -location [list $x $y] -buffer_name clk_reach_[incr reach_count]
+  set driver ""
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] dx dy
+  set dx [expr {double($dx) / $dbu}]
+  set dy [expr {double($dy) / $dbu}]
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach inst $members {
+      lassign [$inst getLocation] sx sy
+      set x [expr {$x + double($sx) / $dbu / [llength $members]}]
+      set y [expr {$y + double($sy) / $dbu / [llength $members]}]
+      lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -load_pins $pins \
+      -location [list $x $y] -buffer_name clk_reach_[incr reach_count]
+
+    # Repeaters from the cluster back toward the driver, horizontal run first
+    set load_net [[[lindex $members 0] findITerm CLK] getNet]
+    set length [expr {abs($dx - $x) + abs($dy - $y)}]
+    set repeaters [expr {max(0, int(ceil($length / $repeater_spacing)) - 1)}]
+    for {set k 1} {$k <= $repeaters} {incr k} {
+      set s [expr {$k * $length / ($repeaters + 1)}]
+      set run_x [expr {abs($dx - $x)}]
+      if { $s <= $run_x } {
+        set rx [expr {$x + ($dx > $x ? $s : -$s)}]
+        set ry $y
+      } else {
+        set rx $dx
+        set ry [expr {$y + ($dy > $y ? 1 : -1) * ($s - $run_x)}]
+      }
+      set load_driver ""
+      foreach iterm [$load_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set load_driver [$iterm getInst]
+        }
+      }
+      set load_pin [get_pins -of_objects [get_cells [$load_driver getName]] -filter "name == A"]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $load_pin \
+        -location [list $rx $ry] -buffer_name clk_reach_${reach_count}_repeater
+      set load_net [[$load_driver findITerm A] getNet]
+    }
+  }
 }
 utl::info FLW 944 "$reach_count buffers beside clock sinks over [expr {$reach_limit / $dbu}] um from their driver"
 
@@ -319,7 +393,10 @@ proc add_delay { count later_side } {
     set index [incr ::delay_count]
     set delay_net [odb::dbNet_create $block clk_delay_${index}_out]
     $delay_net setSigType CLOCK
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_delay_$index]
+    # The first buffer ends up last in the chain and drives the long wire to
+    # the tree, which took 404 ps of slew at slow from a drive-2 buffer.
+    set master [expr {$index == 1 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_delay_$index]
     $delay setLocation [micron [expr {4.0 + 2.0 * ($index % 8)}]] [micron [expr {$::clk_pin_y + 4.0 * ($index / 8)}]]
     $delay setPlacementStatus PLACED
     foreach iterm [$clk_net getITerms] {
@@ -458,6 +535,14 @@ source [file join [file dirname $::env(POST_CTS_TCL)] rebuffer_chains.tcl]
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 unset_case_analysis $test_pins
+
+# HOLD AT THE SECTOR PINS
+# The sector's own views give the hold time of its input pins. The register
+# file's cfg_wdata reached them 0.1 ns inside it after extraction, because
+# the core tree and the sector trunk come out unlike their estimates, so
+# their clock pins carry more hold uncertainty while the repair runs.
+set sector_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == sector" *] -filter "name == clk"]
+set_clock_uncertainty -hold $::env(SECTOR_HOLD_UNCERTAINTY) $sector_clock_pins
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

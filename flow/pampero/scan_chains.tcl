@@ -7,3 +7,4 @@ source $::env(SCAN_STITCH_TCL)
 
 # SPARES
 source [file join $::env(COMMON_FLOW_DIR) spares.tcl]
+source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] spare_ties.tcl]
