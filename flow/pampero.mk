@@ -1,6 +1,6 @@
 # TOP LEVEL FLOW
 PAMPERO_WORK ?= $(CURDIR)/build/pampero
-PAMPERO_CORES ?= 4
+PAMPERO_CORES ?= 8
 PAMPERO_ORFS = env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/pampero/config.mk \
   WORK_HOME=$(PAMPERO_WORK) NUM_CORES=$(PAMPERO_CORES)
@@ -59,6 +59,34 @@ pampero-route: pampero-grt
 
 pampero-final: pampero-route
 	$(PAMPERO_ORFS) finish
+	$(MAKE) --no-print-directory pampero-activ-fill
+
+# ACTIV FILL
+# ORFS draws no Activ filler. Filler cells away from logic are taken out
+# before the metal fill (filler_trim.tcl), and Activ filler is drawn where
+# they stood, on a copy of the final GDS. The copy is remade when the GDS,
+# the script or its options change, judged by content rather than by time
+# stamp, because ORFS rewrites the GDS on every finish.
+PAMPERO_FILLED = $(PAMPERO_WORK)/results/ihp-sg13g2/pampero/base/6_final_filled.gds
+ACTIV_FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ACTIV_FILL_ARGS ?= --top pampero --min-density 0.36 --threads 2
+ACTIV_FILL_RUN = PYTHONDONTWRITEBYTECODE=1 $(ACTIV_FILL_PYTHON) flow/pampero/activ_fill.py
+
+.PHONY: pampero-activ-fill activ-fill-selftest
+
+pampero-activ-fill:
+	{ sha1sum $(PAMPERO_FINAL).gds flow/pampero/activ_fill.py && echo "$(ACTIV_FILL_ARGS)"; } > $(PAMPERO_FILLED).inputs.new
+	if [ -f $(PAMPERO_FILLED) ] && cmp -s $(PAMPERO_FILLED).inputs.new $(PAMPERO_FILLED).inputs; then \
+	  echo "$(PAMPERO_FILLED) is up to date"; rm -f $(PAMPERO_FILLED).inputs.new; \
+	else \
+	  rm -f $(PAMPERO_FILLED) $(PAMPERO_FILLED).inputs; \
+	  $(ACTIV_FILL_RUN) $(PAMPERO_FINAL).gds $(PAMPERO_FILLED).part.gds $(ACTIV_FILL_ARGS) \
+	    || { rm -f $(PAMPERO_FILLED).part.gds $(PAMPERO_FILLED).inputs.new; exit 1; }; \
+	  mv $(PAMPERO_FILLED).part.gds $(PAMPERO_FILLED) && mv $(PAMPERO_FILLED).inputs.new $(PAMPERO_FILLED).inputs; \
+	fi
+
+activ-fill-selftest:
+	ACTIV_FILL_PYTHON="$(ACTIV_FILL_PYTHON)" bash tests/cases/activ_fill/run.sh
 
 # OWN CHECKS OF THE ROUTED TOP
 # The top's final netlist with the sector's is shifted through all 36

@@ -35,6 +35,7 @@ step model make model-test
 
 # OWN CHECKS
 step own-checks-selftest make own-checks-selftest
+step activ-fill-selftest make activ-fill-selftest
 step reset-sim make reset-sim
 step flat-timing-selftest make flat-timing-selftest
 

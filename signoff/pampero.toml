@@ -9,7 +9,7 @@ work = "build/pampero"
 [files]
 synth = "$work/results/ihp-sg13g2/pampero/base/1_2_yosys.v"
 odb = "$work/results/ihp-sg13g2/pampero/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/pampero/base/6_final.gds"
+gds = "$work/results/ihp-sg13g2/pampero/base/6_final_filled.gds"
 
 # POWER
 # The workload runs the register ring at its sign-off period. Each rail is

@@ -108,11 +108,17 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # TIMING REPAIR
-# Setup read 0.3 ns worse after extraction than after the tree, and a hold
+# The centre merge into the peak logic read 1.16 ns worse after extraction
+# than at global route, where its wires are longest against the estimate, so
+# setup is repaired to 1 ns after the tree and on the global route. A hold
 # margin of 0.03 ns left up to 30 ps of misses at the fast corner.
-export SETUP_SLACK_MARGIN = 0.5
+export SETUP_SLACK_MARGIN = 1.0
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+# Hold uncertainty on the sector clock pins during repair only: the SDC's
+# 0.05 ns and 0.35 ns for the core tree, which came out 0.26 ns earlier
+# against the sector trunk at fast after extraction than in the estimate.
+export SECTOR_HOLD_UNCERTAINTY = 0.4
 
 # DETAILED ROUTE AND FILL
 # Decap goes in after the tree, so the fillers are plain.
@@ -121,4 +127,10 @@ export USE_FILL = 1
 # The project's fill rules bring Metal1 to Metal4 to the kit's 35% global
 # density, which the platform's rules leave short of. The platform sets its
 # own rules after this file is read, hence the override.
-override export FILL_CONFIG = $(PROJECT_DIR)/flow/common/fill.json
+# The top's own copy leaves TopMetal2 unfilled. The sector view has no
+# TopMetal2 obstruction, so fill made here lands on the sector's own
+# TopMetal2 fill, merges wider than 10 um (TM2Fil.a1) and took the global
+# density to 76.8%. Without it the kit's density deck reads 46.1% (TM2.c
+# and TM2.d: 25% to 70%).
+override export FILL_CONFIG = $(TOP_FLOW_DIR)/fill.json
+export PRE_DENSITY_FILL_TCL = $(TOP_FLOW_DIR)/filler_trim.tcl
