@@ -41,10 +41,13 @@ sector-route:
 # detailed route: antenna diodes in free sites with every cell held
 # (antenna_eco.tcl). It rewrites 5_2_route.odb, so a marker newer than it
 # says it is done; a new route redoes it.
-# The second round, eco_timing.tcl (slew, capacitance, setup and hold
-# against its own extraction), is not part of the flow: its detailed route
-# met 492,480 violations in its first pass, mostly shorts on every layer,
-# and was stopped. It stays available as sector-eco-timing.
+# The second round, eco_timing.tcl, is not part of the flow. It repairs
+# slew, capacitance, setup and hold against the routed sector's own
+# extraction and routes the whole sector again from new guides, which
+# brought setup from -0.59 to -0.28 ns, but the antenna round after it
+# stopped on the router's own wires at the SRAM pins and ports (DRT-1010),
+# and with those nets cleared on a pin without access point (DRT-1231).
+# It stays available as sector-eco-timing.
 .PHONY: sector-eco sector-eco-timing
 
 SECTOR_ECO_DONE = $(SECTOR_RESULTS)/5_2_eco.done

@@ -1,48 +1,21 @@
 # POST-ROUTE TIMING AND ELECTRICAL ECO
-# Sign-off of the routed sector found setup, hold, slew and capacitance
-# misses that the repair at global route had left: its estimates differ from
-# the extraction, and its hold repair ran in the functional mode only. This
-# round works on the routed database against its own extraction (OpenRCX
-# with the platform's rules, one extraction for both corners): slew and
-# capacitance by repair_design, setup with scan_en and test_mode at 0 as
-# sign-off holds them, hold with both free so that shift paths are covered.
-# Unchanged cells are locked while the new and resized ones are legalised,
-# and only the nets whose pins changed or moved are routed again.
+# Repair at global route works from estimates, and sign-off of the routed
+# sector found setup, hold, slew and capacitance misses that the extraction
+# shows (a window-bank flop driving 330 fF on a win_data output path, clock
+# repeaters of drive 2 on 260 fF). This round repairs against the routed
+# database's own extraction and then routes the whole sector again from
+# new guides. An incremental detailed route of the changed nets alone met
+# its own wires at the SRAM pins and ports (DRT-1010) and 492,480
+# violations in its first pass.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+source [file join $::env(COMMON_FLOW_DIR) tiles.tcl]
 
-# The project's SDC counts its port budgets from the mean clock arrival once
-# the tree is built, as in cts_post.tcl. The flow's SDC of the global route
-# holds scan_en and test_mode at 0, which is undone here.
+# PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 source $::env(SECTOR_SDC)
 set_propagated_clock [all_clocks]
-set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
-
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-# SNAPSHOT
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
-}
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
@@ -51,85 +24,84 @@ write_spef $::env(RESULTS_DIR)/5_2_eco.spef
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
-# REPAIR
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $test_pins
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 0.05 -verbose
-
-# LEGALISE ONLY WHAT CHANGED
-set locked {}
+# CLOCK REPEATERS
+# repair_clock_nets sizes its repeaters to the Liberty slew limit, which
+# left 260 fF on a drive-2 repeater ahead of the strip-input registers: they
+# were clocked 0.77 ns after the mean arrival, and five clock pins saw over
+# 150 ps of slew at typical. Every repeater on a clock net is made drive 16.
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $cells_before $name]
-       && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 991 "[expr {[llength [$block getInsts]] - [llength $locked]}] new or resized cells legalised"
-
-# WIRES OF CHANGED NETS
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $cells_before $name]
-       || [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]
-       || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName] } {
-    lappend moved $name
-  }
-}
-set moved [lsort -unique $moved]
-set rerouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {(^|/)(wire|max_length)[0-9]+$} $name] || $master eq "sg13g2_buf_16" } {
     continue
   }
-  set changed [expr {![dict exists $nets_before [$net getName]]
-                     || [dict get $nets_before [$net getName]] ne [net_pins $net]}]
-  if { !$changed } {
-    foreach iterm [$net getITerms] {
-      if { [lsearch -sorted $moved [[$iterm getInst] getName]] >= 0 } {
-        set changed 1
-        break
-      }
-    }
+  set output [$inst findITerm X]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+    continue
   }
-  # The router could not read back its own wires at the SRAM pins and the
-  # sector's ports (DRT-1010, a non-orthogonal segment where the wire meets
-  # the pin), so the nets on macro pins and ports are routed again too.
-  if { !$changed && [llength [$net getBTerms]] > 0 } {
-    set changed 1
-  }
-  if { !$changed } {
-    foreach iterm [$net getITerms] {
-      if { [[[$iterm getInst] getMaster] isBlock] } {
-        set changed 1
-        break
-      }
-    }
-  }
-  if { $changed && [$net getWire] ne "NULL" } {
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+  incr resized
+}
+utl::info FLW 993 "$resized clock repeaters made drive 16"
+
+# SPARES
+# The tree, repair, decap and diodes grew one tile after the spares were
+# sized, which left it at 1.90%.
+utl::info FLW 994 "[add_spare_groups 0.024 spare_eco] spare groups added"
+
+# REPAIR
+# Setup is repaired with scan_en and test_mode at 0, as sign-off holds them,
+# and hold with both free, so that shift paths are covered too.
+repair_design -slew_margin 10 -cap_margin 10
+set test_pins [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_pins
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+unset_case_analysis $test_pins
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -max
+report_worst_slack -min
+
+# LEGALISE
+detailed_placement
+utl::info FLW 995 "placement violations after the ECO: [check_placement -verbose]"
+
+# ROUTE AGAIN
+# Every signal wire is taken out, and the sector is routed globally with
+# the layer adjustments of its global route stage (global_route_pre.tcl).
+set destroyed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  } elseif { $changed } {
-    incr rerouted
+    incr destroyed
   }
 }
-utl::info FLW 992 "$rerouted nets to route again"
-global_route -end_incremental
+utl::info FLW 996 "$destroyed signal nets to route again"
 
-# DETAILED ROUTE
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.08
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.15
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+if { ![design_is_routed] } {
+  error "sector ECO left unrouted nets"
+}
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
+
+# TIMING OF THE NEW ROUTES
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
