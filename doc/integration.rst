@@ -43,19 +43,23 @@ Each rail (VDD and VSS) has six TopMetal2 taps, three on the north edge and thre
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/release/``. They are built from the final routed databases and are never committed.
+No make target gathers the hand-off views yet. The flow and sign-off leave them in ``build/`` (never committed), and the top's LEF and Liberty are not written at all:
 
-=========  ===============================================  ==============================================
-View       File                                             Contents
-=========  ===============================================  ==============================================
-GDS        ``pampero.gds``                                  final filled layout, sectors included
-LEF        ``pampero.lef``                                  abstract with pins, obstructions and taps
-Liberty    ``pampero_slow.lib``, ``pampero_fast.lib``       timing model of the func mode at the slow
-                                                            and fast corners
-Netlist    ``pampero.v``                                    final netlist with the sector netlist
-SPEF       ``pampero_CORNER.spef``, ``sector_CORNER.spef``  parasitics of each level, slow and fast
-SDC        ``pampero_MODE.sdc``                             one file for each of func, shift and bist
-=========  ===============================================  ==============================================
+=========  ======================================================================  ==============================================
+View       File                                                                    Contents
+=========  ======================================================================  ==============================================
+GDS        ``build/pampero/results/ihp-sg13g2/pampero/base/6_final_filled.gds``    final filled layout with the Activ filler,
+                                                                                   sectors included
+Netlist    ``build/pampero/results/ihp-sg13g2/pampero/base/6_final.v`` and         final netlists of the top and the sector
+           ``build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.v``
+SPEF       ``build/signoff/pampero/parasitics/CORNER.spef`` and                    sign-off's parasitics of each level, slow,
+           ``build/signoff/sector/parasitics/CORNER.spef``                         typical and fast
+SDC        ``constraints/pampero_MODE.sdc``                                        one file for each of func, shift and bist
+LEF        not written                                                             abstract with pins, obstructions and taps
+Liberty    not written                                                             timing model of the func mode
+=========  ======================================================================  ==============================================
+
+The SDC files that the flow writes with its stages (``6_final.sdc``) carry a hold uncertainty at the sector clock pins that only the hold repair uses, so they are not hand-off views.
 
 Starting the block
 ------------------

@@ -19,9 +19,12 @@ sector-route 4, lower reserves      global route        n/r        n/r        n/
 sector-route 5, band X 47 rows      global route        +0.042     n/r        repaired        39        n/a    not recorded
 sector-route 6, Metal5 over SRAMs   GDS, sign-off       -0.486     -6.52      -0.168          0         0      507,295 um2
 sector-route 6, antenna ECO         GDS, sign-off       -0.588     -10.97     -0.175          0         0      508,623 um2
+sector-route 7, timing ECO          detailed route      -0.28      -1.71      +0.01           0         n/a    not recorded
 pampero trial, placed views         detailed route      n/r        n/r        n/r             0         n/a    not recorded
 pampero-route, second pass          GDS, sign-off       -0.577     -4.31      -0.098          0         50+    not recorded
 flat, second pass                   sign-off outputs    -0.591     -8.89      -0.182          n/a       n/a    n/a
+pampero-route, third pass           GDS, sign-off       -0.549     -2.21      -0.013          0         0+     not recorded
+flat, third pass                    sign-off outputs    -0.636     -5.37      -0.105          n/a       n/a    n/a
 ==================================  ==================  =========  =========  ==============  ========  =====  ======================
 
-The records are ``sector-place/record.rst``, ``pampero-place/README.rst``, ``sector-route/README.rst``, ``pampero-route/README.rst``, ``signoff.rst`` and ``flat-timing/README.rst``. Rows marked GDS, sign-off give sign-off figures with extracted parasitics (setup includes output ports, TNS is the worst mode's, hold is the worst of all corners), the DRC count being the kit deck's; n/r is not read. The top's DRC of the second pass counts the two density faults and the 48 TM2Fil.a1 markers of its finished decks; its extra rule sets had not finished when recorded (50+). The sector-route rows 2 to 5 stopped at global route; the one figure read at row 5 is the flow's functional setup after the tree. The pampero trial ran against the placed sector's views to check the top's flow before the routed sector was ready. The function runs (bench, mutants) are reported by ``make function`` and ``make function-sector`` and summarised in the README.
+The records are ``sector-place/record.rst``, ``pampero-place/README.rst``, ``sector-route/README.rst``, ``pampero-route/README.rst``, ``signoff.rst`` and ``flat-timing/README.rst``. Rows marked GDS, sign-off give sign-off figures with extracted parasitics (setup includes output ports, TNS is the worst mode's, hold is the worst of all corners), the DRC count being the kit deck's; n/r is not read. The top's DRC of the second pass counts the two density faults and the 48 TM2Fil.a1 markers of its finished decks; its extra rule sets had not finished when recorded (50+). In the third pass only the density deck had ended, with no markers (0+). Row 7 is the second timing ECO on the routed sector (own STA on its extraction, slow corner, ``func``); its antenna round did not route, so it is not the final layout. The sector-route rows 2 to 5 stopped at global route; the one figure read at row 5 is the flow's functional setup after the tree. The pampero trial ran against the placed sector's views to check the top's flow before the routed sector was ready. The function runs (bench, mutants) are reported by ``make function`` and ``make function-sector`` and summarised in the README.

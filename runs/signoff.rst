@@ -1,7 +1,64 @@
 Sign-off
 ========
 
-``signoff run`` was made on the routed sector (``signoff/sector.toml``) and then on the routed top (``signoff/pampero.toml``), every check, in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Neither level is signed off. Everything that fails is listed in ``signoff/pending`` with its figure, and each run's figures are kept in ``runs/signoff.csv`` (``--record``). The second full pass is recorded first; the first pass follows it.
+``signoff run`` was made on the routed sector (``signoff/sector.toml``) and then on the routed top (``signoff/pampero.toml``), every check, in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Neither level is signed off. Everything that fails is listed in ``signoff/pending`` with its figure, and each run's figures are kept in ``runs/signoff.csv`` (``--record``). The third pass, which rebuilt the top only, is recorded first, then the second full pass and the first.
+
+Third pass, top
+---------------
+
+The top was built again (runs/pampero-route, Third pass, commit 0a089dc) against the sector of the second pass, whose layout and sign-off did not change. ``signoff run signoff/pampero.toml -j 12 --record`` was made on it. Every check but ``drc`` had ended after 19 minutes. Of ``drc``, the density deck ended after 42 minutes with no markers; the kit's main deck and its extra rule sets had not finished when this record was written, so the run has no verdict yet.
+
+=============  ===========================================================
+Check          Result
+=============  ===========================================================
+lock, design,  pass
+size,
+structure,
+crossings,
+equiv, rtl
+bench,         pass; mutants 30 of 30, control 17 of 20 (as before)
+coverage,
+mutants,
+gatesim
+placement,     pass
+routing, grid,
+macros, power,
+ir             pass; drop VDD 0.38% (4.6 mV), VSS 0.31% (3.7 mV)
+parasitics     pass: the spare tie nets extract whole with a tie cell for
+               each spare cell (the pending row failed, since nothing fails
+               under it, and was removed)
+clocks         pass: the ring reset synchroniser's clock pins are inside
+               150 ps at typical (the pending row failed the same way and
+               was removed)
+antenna        open: 2 nets, ``bist_we`` on Metal4 (ratio 253.88) and
+               ``net11903`` on Metal3 (220.10), at most 200
+electrical     open: two hold buffers at 328.7 and 324.5 fF at slow (at
+               most 300)
+slack          open: setup -0.549 ns (``clu_bx`` into
+               ``u_xing.bc_rd_addr``, 9 endpoints), hold -0.013 ns (one scan
+               path into ``u_lookup.table_addr``)
+lvs            open: the top's own 11 items pass with the Activ filler and
+               the trimmed filler cells; the sector is not taken as clean
+               while its own run is not PASS
+levels         open: the sector's run is not PASS
+drc            density deck clean (Activ 37.56%, GatPoly 16.55%,
+               TopMetal2 46.09%); main deck and extra rule sets
+               not finished when recorded
+=============  ===========================================================
+
+Slack of the top by mode and corner, in ns:
+
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+Mode   Setup slow   Hold slow    Setup typ    Hold typ     Setup fast   Hold fast
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+func   -0.549       -0.013       +1.209       -0.002       +2.166       -0.003
+shift  +2.435       -0.013       +4.851       -0.002       +6.195       -0.003
+bist   -0.549       -0.013       +1.209       -0.002       +2.166       -0.003
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+
+Against the second pass, setup TNS at slow went from -4.31 to -2.21 ns and the worst hold from -0.098 to -0.013 ns. The merge-to-peak paths, the worst setup paths of the second pass, no longer lead. The cluster paths lead: the read-address registers are clocked at 5.43 ns at slow, 0.6 ns before the mean arrival of 6.03 ns that the 4.2 ns input budget counts from.
+
+The project's own checks on the new layout (``make pampero-own-checks``) pass: the scan flush through all 36 chains with the sector's netlist (452 flops at most), the four-state reset simulation, decap 9.31% and spares 3.28% in the worst tiles, TM2.bR, and the floorplan and scan targets (top band 16.1%).
 
 Second full pass
 ----------------

@@ -3,6 +3,41 @@ Flat timing of the routed levels
 
 We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
 
+Third pass
+----------
+
+Inputs: the same sector sign-off folder, and the folder of ``signoff run signoff/pampero.toml --only slack`` on the third top layout (runs/pampero-route, commit 0a089dc), made while the full run's ``drc`` was going. The command was ``make flat-timing PAMPERO_SIGNOFF=build/signoff/pampero.timing``.
+
+=====  ======  =====  ========  ========  ========  ========  ========  ========
+Mode   Corner  Check  Flat WNS  Flat TNS  Top WNS   Top TNS   Sector    Sector
+                                                              WNS       TNS
+=====  ======  =====  ========  ========  ========  ========  ========  ========
+func   slow    setup  -0.636    -5.367    -0.549    -2.212    -0.588    -10.973
+func   slow    hold   -0.105    -1.774    -0.013    -0.013    -0.175    -0.775
+func   fast    setup  +2.210    0.000     +2.166    0.000     +2.069    0.000
+func   fast    hold   -0.085    -2.531    -0.003    -0.003    -0.085    -0.632
+shift  slow    setup  +2.435    0.000     +2.435    0.000     +31.078   0.000
+shift  slow    hold   -0.105    -1.073    -0.013    -0.013    -0.175    -0.600
+shift  fast    setup  +6.195    0.000     +6.195    0.000     +33.736   0.000
+shift  fast    hold   -0.085    -1.979    -0.003    -0.003    -0.085    -0.494
+bist   slow    setup  -0.636    -5.367    -0.549    -2.212    -0.588    -10.973
+bist   slow    hold   -0.105    -1.774    -0.013    -0.013    -0.175    -0.775
+bist   fast    setup  +2.210    0.000     +2.166    0.000     +2.069    0.000
+bist   fast    hold   -0.085    -2.531    -0.003    -0.003    -0.085    -0.632
+=====  ======  =====  ========  ========  ========  ========  ========  ========
+
+Worst paths in ``func`` at the slow corner::
+
+    setup -0.636 inside top        clu_bx[3] > u_xing.bc_rd_addr[7]/D
+    setup -0.413 inside u_sectorN  u_strip_cal/saturate_index[1] > u_strip_cal/calibrated_words[42]/D  (each copy)
+    hold  -0.105 inside u_sectorN  u_strip_in/beat[26] > u_strip_in/beat[30]/SCD  (each copy)
+    hold  -0.013 inside top        u_cluster.ebin_merged[0] > u_lookup.table_addr[0]/SCD
+
+- The hold miss across the sector pins is gone: the register file's ``cfg_wdata`` now reaches ``access_data`` with +0.228 ns flat at slow (-0.182 ns in the second pass), after the top's hold repair allowed 0.4 ns at the sector clock pins.
+- The cluster-input setup paths lose about 0.09 ns flat, since the mean clock arrival that their budget counts from moves from the top's own value to 5.821 ns with the sectors' registers in it.
+- The remaining hold misses are the sector's own scan paths in the strip input, in every copy, and one scan path at the top.
+- Every session found 0 unconstrained endpoints and 0 loaded nets without full parasitics.
+
 Second pass
 -----------
 

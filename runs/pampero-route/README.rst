@@ -3,11 +3,11 @@ Top level from placement to GDS
 
 The top level is taken from synthesis to a filled GDS with ``make pampero-final`` on six threads, against the views of the routed sector (``6_final``, one corner a session). The GDS takes in the sector's own final GDS. The sector is 1006.08 x 1629.18 um, so the die is 4125.12 x 2209.38 um.
 
-The run recorded here is that of commit bb3af75, against the sector's views written before its antenna ECO round (runs/sector-route). The sector's views were then written again after that round, with the same pins and clock latencies within 3 ps (3.897 ns slow, 1.780 ns fast). Since the flow's synthesis depends on them, ``make pampero-final`` started again from synthesis once routing had ended; it was stopped, the synthesised netlist was found identical to the one the layout was built from, and the finish stages were run on the routed database alone (ORFS ``do-finish`` and ``do-gds``), which takes in the sector's new GDS. Sign-off times the top with the new views.
+The current layout is that of the third pass (commit 0a089dc, section Third pass). The sections up to Results record the second pass, commit bb3af75, against the sector's views written before its antenna ECO round (runs/sector-route). The sector's views were then written again after that round, with the same pins and clock latencies within 3 ps (3.897 ns slow, 1.780 ns fast). Since the flow's synthesis depends on them, ``make pampero-final`` started again from synthesis once routing had ended; it was stopped, the synthesised netlist was found identical to the one the layout was built from, and the finish stages were run on the routed database alone (ORFS ``do-finish`` and ``do-gds``), which takes in the sector's new GDS. Sign-off times the top with the new views.
 
 .. image:: layout.png
 
-The picture is the flow's routing view of the top's ``6_final.odb``, the sectors drawn as their abstracts.
+The picture is the flow's routing view of the third pass's ``6_final.odb``, the sectors drawn as their abstracts.
 
 Clock tree
 ----------
@@ -112,10 +112,50 @@ LVS, the top's own items                    clean (the Metal1 rails no longer to
 
 The sign-off verdicts and timing are in ``runs/signoff.rst``: setup -0.577 ns from the centre merge into the peak logic, hold -0.098 ns into the sectors' ``cfg_wdata`` pins, clock-pin slew 302 ps at typical at the ring reset synchroniser, and one spare tie net that the extraction reads as partly without parasitics.
 
+Third pass
+----------
+
+The top was built again from synthesis with ``make pampero-final`` on eight threads (commit 0a089dc), against the same sector views, after the sign-off of the second pass had named four faults of the top itself:
+
+======================================  =============================================================
+Change                                  Cause
+======================================  =============================================================
+Far clock sinks gathered in clusters    One reach buffer at the centre of all far sinks of a net left
+of 150 um, each with a buffer fed       the ring reset synchroniser 540 um from it: 302 ps of clock
+through ``sg13g2_buf_8`` repeaters      slew at typical on 6 pins
+300 um apart; a far clock gate gets
+one buffer beside it
+Hold repaired with 0.4 ns of            The register file's ``cfg_wdata`` reached the sector pins
+uncertainty on the sector clock pins    0.098 ns inside their hold time after extraction, since the
+(flow only; the SDC is unchanged)       core tree came out 0.26 ns earlier against the sector trunk
+Setup margin 1.0 ns, placement repair   The centre merge into the peak logic read 1.16 ns worse after
+in the functional mode                  extraction than at global route (-0.577 ns at sign-off)
+One tie cell for each spare cell        A tie net shared by a spare group ended on 12 pins within a few
+(``spare_ties.tcl``)                    um, and the extraction read it as partly without parasitics
+Own fill rules without TopMetal2        The top's TopMetal2 fill landed on the sectors' own, merged
+                                        wider than 10 um (48 TM2Fil.a1) and took TopMetal2 to 76.79%
+Filler cells over 10 um from logic      Activ at 31.74% (at least 35%): three quarters of the top band
+removed before the metal fill           is filler cells, with 20 to 30% Activ
+(``filler_trim.tcl``, 306,616 cells),
+Activ filler drawn in their place on a
+copy of the GDS (``activ_fill.py``)
+======================================  =============================================================
+
+The flow's own lines::
+
+    [INFO FLW-0944] 42 buffers beside clock sinks over 150 um from their driver
+    [INFO FLW-0943] 70 skew repeaters ahead of 45 cluster input registers, top registers at 6.467 ns mean
+    [INFO FLW-0949] 306616 filler cells away from logic removed
+    after: Activ 37.53%, GatPoly 16.55%
+    ACTIV FILL PASS
+
+Synthesis to GDS took 62 minutes (46 of them in detailed routing with its three antenna rounds) and the Activ fill 5. Global route had no overflow and detailed routing ended with no violations. The flow's checker left 2 nets over the antenna ratio.
+
+Sign-off of this layout (``runs/signoff.rst``) passes ``clocks`` and ``parasitics`` now, and the merge-to-peak paths no longer lead the setup list. What is left at the top itself: setup -0.549 ns from ``clu_bx`` into the crossing's read address (9 endpoints), hold -0.013 ns at slow on one scan path into the lookup's table address, two hold buffers at 329 and 325 fF (at most 300), and the 2 antenna nets. The cluster paths were -0.322 ns at global route in the second pass and -0.406 ns against a 1 ns margin in this one. In sign-off's worst path the input budget counts from the mean clock arrival (6.03 ns at slow), while ``u_xing.bc_rd_addr[7]`` is clocked at 5.43 ns, 0.6 ns before it; its logic from ``clu_bx`` takes 3.4 ns. The skew repeaters ahead of 45 cluster input registers did not reach the read-address registers after extraction.
+
 Not run or not checked
 ----------------------
 
-- The top's sign-off ``drc`` result is recorded in ``runs/signoff.rst``.
-- The far-sink buffers did not bring every clock pin under 150 ps at typical: six pins at the ring reset synchroniser read 302 ps.
-- The spare tie net ``spare_top_26_3_0_low`` that sign-off reads as partly without parasitics was not traced to its cause.
-- The top was not rebuilt from a clean folder; its finish stages were rerun on the routed database as described above.
+- The Activ filler is drawn by the project's script on the GDS, not by the flow; its own density figures are checked against the kit's deck by sign-off's ``drc``.
+- Filler cells are absent wherever no cell stands within 10 um, so those rows are not continuous in the layout; the NWell is left to the cells that remain.
+- The cluster-input setup paths and the hold, capacitance and antenna misses above were not repaired after extraction: the top has no post-route ECO round.

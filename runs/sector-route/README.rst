@@ -42,7 +42,31 @@ Post-route ECO
 
 After detailed routing the flow's checker found 192 nets over the antenna ratio, mostly on Metal4 and Metal5 (119 and 67 layer hits). ``antenna_eco.tcl`` put 244 diodes into free sites with every other cell held, and the incremental detailed route reached no violations in 27 minutes on four threads; 2 nets remain over the ratio in the flow's checker.
 
-A second round, ``eco_timing.tcl``, was written for the misses that sign-off found on the layout before the antenna round (table below): it extracts the routed sector with OpenRCX, repairs slew and capacitance, setup in the functional mode and hold with ``scan_en`` free, legalises only new and resized cells, and routes again the nets that changed. Its repair part, run alone, left setup at +0.10 ns and hold at +0.05 ns (175 hold buffers, 453 new or resized cells). Its detailed route could not read back the router's own wires where they meet the SRAM pins and the sector's ports (``DRT-1010``, a non-orthogonal segment, 19 nets). With those nets routed again as well (2,236 nets in all), the router met 492,480 violations in its first pass, mostly shorts on every layer, and the round was stopped. It is not part of the flow (``make sector-eco-timing`` runs it), so the misses below stand.
+A second round, ``eco_timing.tcl``, was written for the misses that sign-off found on the layout before the antenna round (table below). Its first version repaired against its own extraction and routed again only the nets that changed. Its detailed route could not read back the router's own wires where they meet the SRAM pins and the sector's ports (``DRT-1010``, a non-orthogonal segment, 19 nets), and with those nets routed again as well (2,236 nets in all) the router met 492,480 violations in its first pass and was stopped.
+
+Timing ECO, second version
+--------------------------
+
+The second version (commit 0a089dc) starts from the sign-off paths. The worst setup path was not deep logic but electrical: a window-bank flop of drive 1 driving 330 fF (2.08 ns of slew) into a win_data output, and the 103 late port registers sat behind a chain of clock repeaters of drive 2 (``wire10454``, 260 fF, 0.84 ns of slew) that added 1.45 ns to their branch. So the round sizes every clock repeater to drive 16 (137 cells), tops up the spares (10 groups), repairs slew, capacitance, setup (functional mode, 0.1 ns margin) and hold (0.05 ns) against OpenRCX's extraction, legalises, and then takes out every signal wire and routes the sector again from new guides. It ran from the antenna-round layout on eight threads:
+
+====================================  ==========================================
+Step                                  Result
+====================================  ==========================================
+Repair (OpenRCX extraction)           12 cells sized for setup, 110 hold buffers;
+                                      ``repair_design`` fixed almost nothing
+                                      (``EST-0027``, wire-load estimates)
+Global route, all nets                0 overflow, 7.5 minutes
+Detailed route, all nets              0 violations after 14 passes, 53 minutes
+Setup, slow, ``func`` (own STA run    -0.28 ns (win_data outputs), TNS -1.71 ns,
+on the ECO's extraction)              against -0.59 ns and -10.97 ns
+Hold, slow                            +0.01 ns (strip_data inputs)
+Slew / capacitance misses, slow       33 / 5 pins (window-bank nets with far
+                                      diodes at 3.77 ns, SRAM data and address
+                                      pins at up to 1.03 ns)
+Antenna nets (flow's checker)         118
+====================================  ==========================================
+
+The antenna round that must follow did not route. On the new wires the router again stopped at ``DRT-1010`` on 40 nets at the SRAM pin edges (y = 612.78 and 1240.26 um) and the ports (y = 0.84 um). With the 1,790 nets at the SRAM pins and ports cleared and left to their stored guides, it stopped on ``DRT-1231`` (a clock buffer pin without access point) with 166,030 violations in its first pass. The round is therefore kept out of the flow (``make sector-eco-timing``), and the sector's final layout stays the one below. Two weaknesses of the round itself are open: ``repair_design`` does not act on extracted parasitics read with ``read_spef``, so the electrical misses need explicit sizing or a repair on global-route parasitics; and any incremental route after a full route meets ``DRT-1010``, so the antenna repair would have to run inside the full route.
 
 Sign-off before and after the antenna round
 -------------------------------------------
@@ -76,7 +100,7 @@ Own checks of the final layout (``make sector-own-checks``): the scan flush pass
 Not met or not checked here
 ---------------------------
 
-* Setup and hold at the port paths and in band S (table above), and the clock-pin slew and port skew: the timing ECO that was meant to repair them did not route.
+* Setup and hold at the port paths and in band S (table above), and the clock-pin slew and port skew: the second timing ECO improves setup and hold (port skew and clock slew were not measured on it), but the antenna round after it does not route (above).
 * Two nets over the antenna ratio in the flow's checker after the ECO round (sign-off's count is in the table).
 * The spare share in one tile and the final band utilization, above.
 * The sector was not rebuilt from a clean folder at the committed thread count; its stages were run as described above.
