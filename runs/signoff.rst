@@ -6,7 +6,7 @@ Sign-off
 Third pass, top
 ---------------
 
-The top was built again (runs/pampero-route, Third pass, commit 0a089dc) against the sector of the second pass, whose layout and sign-off did not change. ``signoff run signoff/pampero.toml -j 12 --record`` was made on it. Every check but ``drc`` had ended after 19 minutes. Of ``drc``, the density deck ended after 42 minutes with no markers; at 22:33 UTC, over two hours after the step began, one of the six extra rule sets had ended with no markers and the other five were still running, so the run has no verdict yet.
+The top was built again (runs/pampero-route, Third pass, commit 0a089dc) against the sector of the second pass, whose layout and sign-off did not change. ``signoff run signoff/pampero.toml -j 12 --record`` was made on it. Every check but ``drc`` had ended after 19 minutes. Of ``drc``, the density deck ended after 42 minutes with no markers; at 22:33 UTC, over two hours after the step began, one of the six extra rule sets had ended with no markers, four were still running, and one had stopped without writing its report, so the run has no verdict yet.
 
 =============  ===========================================================
 Check          Result
