@@ -57,7 +57,25 @@ pampero-grt: pampero-cts
 pampero-route: pampero-grt
 	$(PAMPERO_ORFS) route
 
-pampero-final: pampero-route
+# POST-ROUTE ECO
+# A scripted round on the routed top (eco.tcl): against the routed top's
+# own extraction it clocks the registers that end short cluster-input paths
+# later, drives the nets over their limits harder, repairs setup and hold,
+# and routes the whole top again with antenna diodes inside that route. It
+# rewrites 5_2_route.odb, so a marker newer than it says it is done; a new
+# route redoes it.
+.PHONY: pampero-eco
+
+PAMPERO_RESULTS = $(PAMPERO_WORK)/results/ihp-sg13g2/pampero/base
+PAMPERO_ECO_DONE = $(PAMPERO_RESULTS)/5_2_eco.done
+
+pampero-eco: pampero-route
+	if [ ! $(PAMPERO_ECO_DONE) -nt $(PAMPERO_RESULTS)/5_2_route.odb ]; then \
+	  $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pampero/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  && touch $(PAMPERO_ECO_DONE); \
+	else echo "top ECO is up to date"; fi
+
+pampero-final: pampero-eco
 	$(PAMPERO_ORFS) finish
 	$(MAKE) --no-print-directory pampero-activ-fill
 

@@ -1,10 +1,14 @@
 include = "signoff/sector.limits.toml"
 design = "designs/sector.json"
 
+# The sector flow's work folder; -D work=... judges a run made elsewhere.
+[vars]
+work = "build/sector/orfs"
+
 [files]
-synth = "build/sector/orfs/results/ihp-sg13g2/sector/base/1_2_yosys.v"
-odb = "build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.odb"
-gds = "build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/sector/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/sector/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/sector/base/6_final.gds"
 
 # PORT BUDGETS
 # The sector's ports face the top's band: 4.5 ns of each cycle is left to the

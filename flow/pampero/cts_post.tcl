@@ -466,10 +466,15 @@ set_propagated_clock [all_clocks]
 # skew_threshold of slack are therefore clocked later, by repeaters ahead of
 # their clock pins, up to skew_target after the mean. Port registers may
 # stand 0.5 ns from the mean, so the target leaves 0.15 ns for routing. The
-# threshold is wide because those paths lost another 0.3 ns after routing.
+# threshold is wide because those paths lose slack after routing: 0.3 ns in
+# the second pass, and 1.14 ns in the third, from +0.59 ns at global route
+# to -0.55 ns at sign-off on the crossing's read address (u_xing.bc_rd_addr),
+# whose registers sign-off found clocked 0.6 ns before the mean. The tree's
+# estimate still puts them near the mean, so the post-route ECO (eco.tcl)
+# takes them later from the extraction.
 estimate_parasitics -placement
 set skew_target 0.35e-9
-set skew_threshold 0.6
+set skew_threshold 1.2
 set skew_step 0.1e-9
 set skew_pins [dict create]
 foreach path_end [find_timing_paths -from [get_ports clu_*] -path_delay max \

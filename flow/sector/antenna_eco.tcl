@@ -1,35 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-# HOLD THE PLACEMENT
-# Diodes go into free sites only. When the legaliser was free to move
-# neighbours, the router had to redo thousands of their wires.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-
-# PORT NETS
-# cts_post.tcl holds the nets between ports and their buffers against
-# repair; a diode may join them.
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 0
-  }
-}
+source [file join $::env(COMMON_FLOW_DIR) eco.tcl]
 
 # DIODES
+# Diodes go into free sites only, every other cell held, and port nets,
+# which cts_post.tcl holds against repair, may take one
+# (diodes_in_free_sites in flow/common/eco.tcl). When the legaliser was
+# free to move neighbours, the router had to redo thousands of their wires.
 set before [check_antennas]
-repair_antennas
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+diodes_in_free_sites
 utl::info FLW 980 "antenna repair on the routed sector: $before nets before"
 
 # ROUTE THE DIODES

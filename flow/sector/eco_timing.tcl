@@ -6,11 +6,15 @@
 # database's own extraction and then routes the whole sector again from
 # new guides. An incremental detailed route of the changed nets alone met
 # its own wires at the SRAM pins and ports (DRT-1010) and 492,480
-# violations in its first pass.
+# violations in its first pass, and so did a separate antenna round after
+# the full route: antenna diodes therefore go in inside this route, after
+# global routing and between detailed-route passes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source [file join $::env(COMMON_FLOW_DIR) tiles.tcl]
+source [file join $::env(COMMON_FLOW_DIR) eco.tcl]
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
@@ -19,12 +23,9 @@ set_propagated_clock [all_clocks]
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+extract_and_read $::env(RESULTS_DIR)/5_2_eco.spef
+set test_pins [get_ports {scan_en test_mode}]
+report_eco_timing $test_pins
 
 # CLOCK REPEATERS
 # repair_clock_nets sizes its repeaters to the Liberty slew limit, which
@@ -52,15 +53,30 @@ utl::info FLW 993 "$resized clock repeaters made drive 16"
 # sized, which left it at 1.90%.
 utl::info FLW 994 "[add_spare_groups 0.024 spare_eco] spare groups added"
 
+# ELECTRICAL MISSES AND WEAK DRIVERS
+# repair_design works from its own wire estimates (EST-0027) and left the
+# extracted slew and capacitance misses, so they are handled here from the
+# extraction (flow/common/eco.tcl). A first version that mended only the
+# misses left a flop of drive 1 on 270 fF and a buffer of drive 2 on 392 fF
+# on the way to a win_data output once the sector was routed again (-0.46
+# ns), and SRAM address and data pins over their slew limits at the fast
+# corner. So an SRAM input pin over its limit gets a sg13g2_buf_4 of its
+# own beside it, and every net over 1.2 ns of slew or 200 fF at any corner
+# (against 2.5 ns and 300 fF) is driven harder. Clock nets are left to the
+# repeater sizing above, ports' own nets to the port buffers.
+set sram_buffers [buffer_macro_pins sg13g2_buf_4 eco_sram]
+lassign [drive_harder 1.2 0.2 eco_drive] upsized buffered skipped
+utl::info FLW 997 "electrical: $sram_buffers SRAM pins buffered, $upsized drivers upsized, $buffered buffered, $skipped nets left"
+report_check_types -max_slew -max_capacitance -digits 3
+
 # REPAIR
 # Setup is repaired with scan_en and test_mode at 0, as sign-off holds them,
 # and hold with both free, so that shift paths are covered too.
 repair_design -slew_margin 10 -cap_margin 10
-set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.15
 report_worst_slack -max
 report_worst_slack -min
 
@@ -71,14 +87,7 @@ utl::info FLW 995 "placement violations after the ECO: [check_placement -verbose
 # ROUTE AGAIN
 # Every signal wire is taken out, and the sector is routed globally with
 # the layer adjustments of its global route stage (global_route_pre.tcl).
-set destroyed 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::info FLW 996 "$destroyed signal nets to route again"
+utl::info FLW 996 "[destroy_signal_wires] signal nets to route again"
 
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.45
@@ -89,19 +98,18 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-if { ![design_is_routed] } {
-  error "sector ECO left unrouted nets"
-}
+# ANTENNA DIODES
+# Diodes go into free sites with every other cell held, first on the global
+# routes with a ratio margin of 30%, then after each detailed route while
+# nets stay over the ratio, at most three times, with an incremental
+# detailed route of the same session after each (flow/common/eco.tcl).
+diodes_in_free_sites -ratio_margin 30 -iterations 5
+utl::info FLW 998 "placement violations after the diodes: [check_placement -verbose]"
+utl::info FLW 999 "antenna rounds after the detailed route: [route_with_diodes $::env(REPORTS_DIR)/5_2_eco_drc.rpt]"
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
 
 # TIMING OF THE NEW ROUTES
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+extract_and_read $::env(RESULTS_DIR)/5_2_eco.spef
+report_eco_timing $test_pins
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
