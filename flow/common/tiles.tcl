@@ -88,3 +88,31 @@ proc add_spare_groups { goal prefix } {
   }
   return $added
 }
+
+# DECAP TOP-UP
+# Each 100 um tile whose decap share is under the goal gets more
+# sg13g2_decap_8 cells, which start on the tile's own cells at a prime
+# stride and are left for the legaliser.
+proc add_decap_cells { goal prefix } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$db findMaster sg13g2_decap_8]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  lassign [tile_areas [expr {round(100.0 * $dbu)}] sg13g2_decap*] cells kept anchors
+  set added 0
+  dict for {key total} $cells {
+    set have [expr {[dict exists $kept $key] ? [dict get $kept $key] : 0.0}]
+    set count [expr {int(ceil(($goal * $total - $have) / ((1.0 - $goal) * $area)))}]
+    set spots [dict get $anchors $key]
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [lindex $spots [expr {($k * 7919) % [llength $spots]}]] x y
+      set inst [odb::dbInst_create $block $master "${prefix}_[join $key _]_$k"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+  }
+  global_connect
+  return $added
+}

@@ -14,6 +14,7 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join $::env(COMMON_FLOW_DIR) eco.tcl]
+source [file join $::env(COMMON_FLOW_DIR) tiles.tcl]
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
@@ -124,6 +125,13 @@ lassign [drive_harder 1.2 0.2 eco_hold_drive] upsized buffered skipped
 utl::info FLW 967 "after hold repair: $upsized drivers upsized, $buffered buffered, $skipped nets left"
 repair_hold
 report_eco_timing $test_pins
+
+# DECAP AND SPARES
+# The round's buffers and larger drives grow the tiles after the tree
+# stage's decap went in: a trial without this step left 15 of 91 tiles
+# under 8% decap, 0.85% at worst.
+utl::info FLW 968 "[add_decap_cells 0.10 decap_eco] decap cells added"
+utl::info FLW 969 "[add_spare_groups 0.025 spare_eco] spare groups added"
 
 # LEGALISE
 detailed_placement

@@ -80,6 +80,11 @@ repair_timing -hold -hold_margin 0.15
 report_worst_slack -max
 report_worst_slack -min
 
+# DECAP
+# The round's buffers and larger drives grow the tiles after the tree
+# stage's decap went in, as they did at the top.
+utl::info FLW 992 "[add_decap_cells 0.09 decap_eco] decap cells added"
+
 # LEGALISE
 detailed_placement
 utl::info FLW 995 "placement violations after the ECO: [check_placement -verbose]"
