@@ -63,7 +63,13 @@ pampero-route: pampero-grt
 # later, drives the nets over their limits harder, repairs setup and hold,
 # and routes the whole top again with antenna diodes inside that route. It
 # rewrites 5_2_route.odb, so a marker newer than it says it is done; a new
-# route redoes it.
+# route redoes it. It is not part of the flow: it took setup from -0.55 to
+# -0.21 ns, but the routes that it writes are not clean. Sign-off's routing
+# check found the via stacks of the re-routed nets under the minimum metal
+# area (Min Area on Metal2 to Metal4, 10,000 in each of two tiles, where
+# the report stops), which the round's own detailed route had not reported,
+# and a new detailed route of its database stops on non-orthogonal wires at
+# the ports and sector pins (DRT-1010). The sector's round shows the same.
 .PHONY: pampero-eco
 
 PAMPERO_RESULTS = $(PAMPERO_WORK)/results/ihp-sg13g2/pampero/base
@@ -75,7 +81,7 @@ pampero-eco: pampero-route
 	  && touch $(PAMPERO_ECO_DONE); \
 	else echo "top ECO is up to date"; fi
 
-pampero-final: pampero-eco
+pampero-final: pampero-route
 	$(PAMPERO_ORFS) finish
 	$(MAKE) --no-print-directory pampero-activ-fill
 

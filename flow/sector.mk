@@ -43,11 +43,14 @@ sector-route:
 # says it is done; a new route redoes it.
 # The second round, eco_timing.tcl, is not part of the flow. It repairs
 # slew, capacitance, setup and hold against the routed sector's own
-# extraction and routes the whole sector again from new guides, which
-# brought setup from -0.59 to -0.28 ns, but the antenna round after it
-# stopped on the router's own wires at the SRAM pins and ports (DRT-1010),
-# and with those nets cleared on a pin without access point (DRT-1231).
-# It stays available as sector-eco-timing.
+# extraction, drives weak drivers harder and routes the whole sector again
+# from new guides, with antenna diodes inside that route. It routes, and
+# took setup from -0.59 to -0.43 ns at sign-off, but sign-off's routing
+# check and the kit's deck found its via stacks under the minimum metal
+# area (22,057 M2.d, 4,188 M3.d and 1,776 M4.d markers) and two Metal2
+# spacing faults, which its own detailed route had not reported; hold went
+# to -0.22 ns and 19 pins still miss their slew limit. It stays available
+# as sector-eco-timing.
 .PHONY: sector-eco sector-eco-timing
 
 SECTOR_ECO_DONE = $(SECTOR_RESULTS)/5_2_eco.done
