@@ -3,28 +3,34 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner in ``func`` with ideal clocks and placement parasitics, so every figure is an estimate until the clock tree and routing exist. Hold is at the fast corner. DRC is not counted before detailed routing.
 
-==================================  ==================  =========  =========  ==============  ========  =====  ======================
-Run                                 Stage reached       WNS (ns)   TNS (ns)   Hold WNS (ns)   Overflow  DRC    Standard-cell area
-==================================  ==================  =========  =========  ==============  ========  =====  ======================
-sector-place, first iteration       global route        -0.89      -9.33      -0.69           8,897     n/a    332,800 um2 (bands)
-sector-place, second iteration      global route        +0.08      0.00       not run         0         n/a    407,500 um2 with scan
-pampero-place, first iteration      global route        -0.84      -15.02     not run         88,688    n/a    not recorded
-pampero-place, second iteration     global route        -0.157     -0.305     not run         47        n/a    not recorded
-sector-route 1, first pass          GDS, sign-off       -1.831     -68.74     -0.055          0         6      484,075 um2
-pampero-route, tables gated         GDS, sign-off       -0.862     not read   -0.241          0         n/a    not recorded
-pampero-route, table clock fixed    GDS, some checks    -0.783     not read   -0.030          0         n/a    not recorded
-sector-route 2, tree rule, SRAM0    global route        n/r        n/r        n/r             ~10,400   n/a    not recorded
-sector-route 3, rules off           global route        n/r        n/r        n/r             410       n/a    not recorded
-sector-route 4, lower reserves      global route        n/r        n/r        n/r             80        n/a    not recorded
-sector-route 5, band X 47 rows      global route        +0.042     n/r        repaired        39        n/a    not recorded
-sector-route 6, Metal5 over SRAMs   GDS, sign-off       -0.486     -6.52      -0.168          0         0      507,295 um2
-sector-route 6, antenna ECO         GDS, sign-off       -0.588     -10.97     -0.175          0         0      508,623 um2
-sector-route 7, timing ECO          detailed route      -0.28      -1.71      +0.01           0         n/a    not recorded
-pampero trial, placed views         detailed route      n/r        n/r        n/r             0         n/a    not recorded
-pampero-route, second pass          GDS, sign-off       -0.577     -4.31      -0.098          0         50+    not recorded
-flat, second pass                   sign-off outputs    -0.591     -8.89      -0.182          n/a       n/a    n/a
-pampero-route, third pass           GDS, sign-off       -0.549     -2.21      -0.013          0         0+     not recorded
-flat, third pass                    sign-off outputs    -0.636     -5.37      -0.105          n/a       n/a    n/a
-==================================  ==================  =========  =========  ==============  ========  =====  ======================
+=================================  ================  ========  ========  =============  ========  =======  =====================
+Run                                Stage reached     WNS (ns)  TNS (ns)  Hold WNS (ns)  Overflow  DRC      Standard-cell area
+=================================  ================  ========  ========  =============  ========  =======  =====================
+sector-place, first iteration      global route      -0.89     -9.33     -0.69          8,897     n/a      332,800 um2 (bands)
+sector-place, second iteration     global route      +0.08     0.00      not run        0         n/a      407,500 um2 with scan
+pampero-place, first iteration     global route      -0.84     -15.02    not run        88,688    n/a      not recorded
+pampero-place, second iteration    global route      -0.157    -0.305    not run        47        n/a      not recorded
+sector-route 1, first pass         GDS, sign-off     -1.831    -68.74    -0.055         0         6        484,075 um2
+pampero-route, tables gated        GDS, sign-off     -0.862    not read  -0.241         0         n/a      not recorded
+pampero-route, table clock fixed   GDS, some checks  -0.783    not read  -0.030         0         n/a      not recorded
+sector-route 2, tree rule, SRAM0   global route      n/r       n/r       n/r            ~10,400   n/a      not recorded
+sector-route 3, rules off          global route      n/r       n/r       n/r            410       n/a      not recorded
+sector-route 4, lower reserves     global route      n/r       n/r       n/r            80        n/a      not recorded
+sector-route 5, band X 47 rows     global route      +0.042    n/r       repaired       39        n/a      not recorded
+sector-route 6, Metal5 over SRAMs  GDS, sign-off     -0.486    -6.52     -0.168         0         0        507,295 um2
+sector-route 6, antenna ECO        GDS, sign-off     -0.588    -10.97    -0.175         0         0        508,623 um2
+sector-route 7, timing ECO         detailed route    -0.28     -1.71     +0.01          0         n/a      not recorded
+pampero trial, placed views        detailed route    n/r       n/r       n/r            0         n/a      not recorded
+pampero-route, second pass         GDS, sign-off     -0.577    -4.31     -0.098         0         50+      not recorded
+flat, second pass                  sign-off outputs  -0.591    -8.89     -0.182         n/a       n/a      n/a
+pampero-route, third pass          GDS, sign-off     -0.549    -2.21     -0.013         0         0+       not recorded
+flat, third pass                   sign-off outputs  -0.636    -5.37     -0.105         n/a       n/a      n/a
+sector-route 8, rebuilt            GDS, sign-off     -0.588    -10.97    -0.175         0         0        508,623 um2
+sector-route 9, timing ECO v3      detailed route    -0.461    -0.55     -0.056         0         n/a      not recorded
+sector-route 10, timing ECO v4     GDS, some checks  -0.431    -5.16     -0.222         0         28,023   not recorded
+pampero-route, fourth pass         GDS, sign-off     -0.545    -1.96     +0.068         0         0        not recorded
+pampero-route, fourth pass ECO     GDS, some checks  -0.208    -0.78     +0.035         0         20,000+  not recorded
+flat, fourth pass                  sign-off outputs  -0.635    -5.19     -0.105         n/a       n/a      n/a
+=================================  ================  ========  ========  =============  ========  =======  =====================
 
-The records are ``sector-place/record.rst``, ``pampero-place/README.rst``, ``sector-route/README.rst``, ``pampero-route/README.rst``, ``signoff.rst`` and ``flat-timing/README.rst``. Rows marked GDS, sign-off give sign-off figures with extracted parasitics (setup includes output ports, TNS is the worst mode's, hold is the worst of all corners), the DRC count being the kit deck's; n/r is not read. The top's DRC of the second pass counts the two density faults and the 48 TM2Fil.a1 markers of its finished decks; its extra rule sets had not finished when recorded (50+). In the third pass only the density deck had ended, with no markers (0+). Row 7 is the second timing ECO on the routed sector (own STA on its extraction, slow corner, ``func``); its antenna round did not route, so it is not the final layout. The sector-route rows 2 to 5 stopped at global route; the one figure read at row 5 is the flow's functional setup after the tree. The pampero trial ran against the placed sector's views to check the top's flow before the routed sector was ready. The function runs (bench, mutants) are reported by ``make function`` and ``make function-sector`` and summarised in the README.
+The records are ``sector-place/record.rst``, ``pampero-place/README.rst``, ``sector-route/README.rst``, ``pampero-route/README.rst``, ``signoff.rst`` and ``flat-timing/README.rst``. Rows marked GDS, sign-off give sign-off figures with extracted parasitics (setup includes output ports, TNS is the worst mode's, hold is the worst of all corners), the DRC count being the kit deck's; n/r is not read. The top's DRC of the second pass counts the two density faults and the 48 TM2Fil.a1 markers of its finished decks; its extra rule sets had not finished when recorded (50+). In the third pass only the density deck had ended, with no markers (0+). Row 7 is the second timing ECO on the routed sector (own STA on its extraction, slow corner, ``func``); its antenna round did not route, so it is not the final layout. Rows 8 to 10 and the fourth-pass rows are from the new machine: row 8 is the sector rebuilt with the committed flow (its final layout), row 9 the third version of the timing ECO (own STA on its extraction, slow, ``func``), row 10 the fourth version signed off on a copy (slack, clocks, electrical, antenna, drc, lvs, placement, routing, ir), whose drc count is the kit deck's minimum-area and spacing markers. The top's ECO row is a sign-off of slack, electrical, clocks and antenna on the layout after its round, whose routing check then found over 10,000 Min Area faults in each of two tiles (20,000+); neither ECO layout is final. The sector-route rows 2 to 5 stopped at global route; the one figure read at row 5 is the flow's functional setup after the tree. The pampero trial ran against the placed sector's views to check the top's flow before the routed sector was ready. The function runs (bench, mutants) are reported by ``make function`` and ``make function-sector`` and summarised in the README.

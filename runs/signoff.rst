@@ -1,7 +1,69 @@
 Sign-off
 ========
 
-``signoff run`` was made on the routed sector (``signoff/sector.toml``) and then on the routed top (``signoff/pampero.toml``), every check, in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Neither level is signed off. Everything that fails is listed in ``signoff/pending`` with its figure, and each run's figures are kept in ``runs/signoff.csv`` (``--record``). The third pass, which rebuilt the top only, is recorded first, then the second full pass and the first.
+``signoff run`` was made on the routed sector (``signoff/sector.toml``) and then on the routed top (``signoff/pampero.toml``), every check, in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Neither level is signed off. Everything that fails is listed in ``signoff/pending`` with its figure, and each run's figures are kept in ``runs/signoff.csv`` (``--record``). The fourth pass, a rebuild of both levels on a new machine, is recorded first, then the third pass, which rebuilt the top only, the second full pass and the first.
+
+Fourth pass
+-----------
+
+The machine was replaced, so both levels were built again from a clean folder with the committed flow (runs/sector-route, runs/pampero-route, Fourth pass). The final layouts are those that the flow of commit 86e1f08 builds: the sector unchanged in its flow, the top with the tree stage's cluster-input threshold at 1.2 ns and without the post-route ECO, whose routes are not clean.
+
+``signoff run signoff/sector.toml -j 8 --record`` on the rebuilt sector took 26 minutes and ended ``SIGNOFF OPEN`` with every figure as in the second pass below (setup -0.588 ns, hold -0.175 ns, port skew 0.770 ns, clock slew 203 ps, 29 slew and 26 capacitance pins, 2 antenna nets, DRC 0, LVS clean, IR 0.21%); ``runs/signoff.csv`` did not change.
+
+``signoff run signoff/pampero.toml -j 12 --record`` on the top took 47 minutes (beside the CI rehearsal) and ended ``SIGNOFF OPEN``: 27 checks passed, ``slack``, ``electrical`` and ``levels`` are open, all under pending rows. Its figures were recorded in ``runs/signoff.csv``. A first full run on this layout ended its ``lvs`` with a failure only because the pending row ``pampero:lvs`` had nothing under it (the sector is now taken as clean from its own run, whose drc and lvs pass); it was stopped, the row removed, and the run made again.
+
+=============  ===========================================================
+Check          Result
+=============  ===========================================================
+lock, design,  pass
+size,
+structure,
+crossings,
+equiv, rtl
+bench,         pass; mutants 30 of 30, control 17 of 20 (as before)
+coverage,
+mutants,
+gatesim
+placement,     pass
+routing, grid,
+macros, power,
+parasitics,
+clocks
+ir             pass; drop VDD 0.38% (4.55 mV), VSS 0.31% (3.77 mV)
+antenna        pass (the sector's inputs are not checked, for want of
+               antenna values in its abstract; the flow puts a diode
+               beside each)
+lvs            pass: 11 of 11, the sector a black box that passed in its
+               own run (the pending row was removed)
+drc            pass: 862 rules of the kit's main deck and extra
+               rule sets and its density deck, no markers (Activ 37.63%,
+               GatPoly 16.52%, Metal1 to TopMetal2 35.4 to 48.9%); the
+               sector, which passed its own run, and the tables are black
+               boxes
+electrical     open: five hold buffers of the global-route repair over
+               300 fF at slow (349.9 fF at worst, ``hold14703``), four
+               at typical
+slack          open: setup -0.545 ns (``clu_bx`` into
+               ``u_xing.bc_rd_addr``, 8 endpoints, TNS -1.962 ns); hold
+               met at every corner
+levels         open: the sector's run is not PASS
+=============  ===========================================================
+
+Slack of the top by mode and corner, in ns:
+
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+Mode   Setup slow   Hold slow    Setup typ    Hold typ     Setup fast   Hold fast
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+func   -0.545       +0.222       +1.184       +0.125       +2.159       +0.068
+shift  +2.520       +0.222       +4.896       +0.125       +6.219       +0.068
+bist   -0.545       +0.222       +1.184       +0.125       +2.159       +0.068
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+
+Against the third pass, the top's hold is met (-0.013 ns before), the antenna nets are gone (2 before), TNS at slow went from -2.21 to -1.96 ns, and the hold buffers over 300 fF went from two to five. The read-address registers are still clocked at 5.40 ns at slow, 0.6 ns before the register that the input budget counts from (6.00 ns).
+
+The project's own checks on this layout (``make pampero-own-checks``) pass: the scan flush through all 36 chains with the sector's netlist (452 flops at most), the four-state reset simulation, decap 9.59% and spares 3.21% in the worst tiles, TM2.bR, and the floorplan and scan targets (top band 16.1%). Those of the sector (``make sector-own-checks``) give the results of the second pass: spares 1.90% in one tile and the bands at 66.2, 68.2 and 66.0%.
+
+The post-route ECO of the top, signed off on its layout for slack, electrical, clocks and antenna only, had setup -0.208 ns (7 endpoints, TNS -0.78 ns), hold and clocks passing, one antenna net (ratio 499) and one hold buffer at 327 fF; its whole run was stopped once ``routing`` showed over 10,000 Min Area faults in each of two tiles. The sector's timing ECO, signed off on a copy (slack, clocks, electrical, antenna, drc, lvs, placement, routing, ir), had setup -0.431 ns, hold -0.222 ns, port skew 0.599 ns, 19 slew pins, no antenna net, and 28,023 drc markers (22,057 M2.d, 4,188 M3.d, 1,776 M4.d, 2 M2.b).
 
 Third pass, top
 ---------------

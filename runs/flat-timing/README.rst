@@ -3,6 +3,42 @@ Flat timing of the routed levels
 
 We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
 
+Fourth pass
+-----------
+
+Inputs: the sector sign-off folder of this pass (``build/signoff/sector``, the same layout as before, rebuilt on a new machine) and the folder of ``signoff run signoff/pampero.toml --only slack,electrical,clocks,antenna`` on the fourth top layout (runs/pampero-route, Fourth pass, without the post-route ECO), made before the full run. The command was ``make flat-timing PAMPERO_SIGNOFF=build/signoff/pampero.pre FLAT_TIMING_JOBS=3``; it took 4 minutes.
+
+=====  ======  =====  ========  ========  ========  ========  ========  ========
+Mode   Corner  Check  Flat WNS  Flat TNS  Top WNS   Top TNS   Sector    Sector
+                                                              WNS       TNS
+=====  ======  =====  ========  ========  ========  ========  ========  ========
+func   slow    setup  -0.635    -5.193    -0.545    -1.962    -0.588    -10.973
+func   slow    hold   -0.105    -1.761    +0.222    0.000     -0.175    -0.775
+func   fast    setup  +2.201    0.000     +2.159    0.000     +2.069    0.000
+func   fast    hold   -0.085    -2.527    +0.068    0.000     -0.085    -0.632
+shift  slow    setup  +2.520    0.000     +2.520    0.000     +31.078   0.000
+shift  slow    hold   -0.105    -1.061    +0.222    0.000     -0.175    -0.600
+shift  fast    setup  +6.219    0.000     +6.219    0.000     +33.736   0.000
+shift  fast    hold   -0.085    -1.975    +0.068    0.000     -0.085    -0.494
+bist   slow    setup  -0.635    -5.112    -0.545    -1.962    -0.588    -10.973
+bist   slow    hold   -0.105    -1.761    +0.222    0.000     -0.175    -0.775
+bist   fast    setup  +2.201    0.000     +2.159    0.000     +2.069    0.000
+bist   fast    hold   -0.085    -2.527    +0.068    0.000     -0.085    -0.632
+=====  ======  =====  ========  ========  ========  ========  ========  ========
+
+Worst paths in ``func`` at the slow corner::
+
+    setup -0.635 inside top        clu_bx[2] > u_xing.bc_rd_addr[7]/D
+    setup -0.413 inside u_sectorN  u_strip_cal/saturate_index[1] > u_strip_cal/calibrated_words[42]/D  (each copy)
+    hold  -0.105 inside u_sectorN  u_strip_in/beat[26] > u_strip_in/beat[30]/SCD  (each copy)
+    hold  +0.222 inside top        u_cluster.ebin_result[0] > u_merge_centre.merged[27]/SCD
+
+- No path across the sector pins misses: the worst crossing is +1.634 ns (setup, the reset leaf into a sector) flat.
+- The cluster-input setup paths lose 0.09 ns flat, as in the third pass, since the mean clock arrival moves from the top's own 5.722 ns to 5.799 ns with the sectors' registers in it.
+- The top's own hold is met in this layout; the hold misses are the sector's own scan paths in the strip input, in every copy.
+- Every session found 0 unannotated nets and 0 unconstrained endpoints.
+- A run on the top after the post-route ECO (not the final layout) read -0.413 ns flat at slow, the sector's own paths leading, and -0.313 ns on the cluster-input paths.
+
 Third pass
 ----------
 

@@ -3,11 +3,11 @@ Top level from placement to GDS
 
 The top level is taken from synthesis to a filled GDS with ``make pampero-final`` on six threads, against the views of the routed sector (``6_final``, one corner a session). The GDS takes in the sector's own final GDS. The sector is 1006.08 x 1629.18 um, so the die is 4125.12 x 2209.38 um.
 
-The current layout is that of the third pass (commit 0a089dc, section Third pass). The sections up to Results record the second pass, commit bb3af75, against the sector's views written before its antenna ECO round (runs/sector-route). The sector's views were then written again after that round, with the same pins and clock latencies within 3 ps (3.897 ns slow, 1.780 ns fast). Since the flow's synthesis depends on them, ``make pampero-final`` started again from synthesis once routing had ended; it was stopped, the synthesised netlist was found identical to the one the layout was built from, and the finish stages were run on the routed database alone (ORFS ``do-finish`` and ``do-gds``), which takes in the sector's new GDS. Sign-off times the top with the new views.
+The current layout is that of the fourth pass (section Fourth pass): the third pass's flow rebuilt on a new machine, with the tree stage's cluster-input threshold at 1.2 ns. The post-route ECO round of that section is not part of it, since its routes are not clean. The third pass is recorded in its own section (commit 0a089dc). The sections up to Results record the second pass, commit bb3af75, against the sector's views written before its antenna ECO round (runs/sector-route). The sector's views were then written again after that round, with the same pins and clock latencies within 3 ps (3.897 ns slow, 1.780 ns fast). Since the flow's synthesis depends on them, ``make pampero-final`` started again from synthesis once routing had ended; it was stopped, the synthesised netlist was found identical to the one the layout was built from, and the finish stages were run on the routed database alone (ORFS ``do-finish`` and ``do-gds``), which takes in the sector's new GDS. Sign-off times the top with the new views.
 
 .. image:: layout.png
 
-The picture is the flow's routing view of the third pass's ``6_final.odb``, the sectors drawn as their abstracts.
+The picture is the flow's routing view of the fourth pass's ``6_final.odb``, the sectors drawn as their abstracts.
 
 Clock tree
 ----------
@@ -153,9 +153,43 @@ Synthesis to GDS took 62 minutes (46 of them in detailed routing with its three 
 
 Sign-off of this layout (``runs/signoff.rst``) passes ``clocks`` and ``parasitics`` now, and the merge-to-peak paths no longer lead the setup list. What is left at the top itself: setup -0.549 ns from ``clu_bx`` into the crossing's read address (9 endpoints), hold -0.013 ns at slow on one scan path into the lookup's table address, two hold buffers at 329 and 325 fF (at most 300), and the 2 antenna nets. The cluster paths were -0.322 ns at global route in the second pass and -0.406 ns against a 1 ns margin in this one. In sign-off's worst path the input budget counts from the mean clock arrival (6.03 ns at slow), while ``u_xing.bc_rd_addr[7]`` is clocked at 5.43 ns, 0.6 ns before it; its logic from ``clu_bx`` takes 3.4 ns. The skew repeaters ahead of 45 cluster input registers did not reach the read-address registers after extraction.
 
+Fourth pass
+-----------
+
+The machine was replaced, so both levels were built again from a clean folder: the sector with ``make sector-abstract`` (38 minutes on eight threads, with the same sign-off figures as before, runs/sector-route) and the top with ``make pampero-final`` against its views (36 minutes from synthesis to the Activ fill on eight threads). The tree stage's cluster-input threshold was 1.2 ns in this build (``cts_post.tcl``). Sign-off of that layout's timing still found ``u_xing.bc_rd_addr[7]`` 0.545 ns short from ``clu_bx[2]``: its clock pin at 5.40 ns at slow behind one skew repeater, the input budget counted from a register at 6.00 ns, and 3.4 ns of logic (an input buffer, a carry chain of nand2 pairs and the final and-or gates) ahead of a setup time of 0.36 ns. Its drc passed (0 markers; the min-area markers inside the sector's cell are inside a black box that passed on its own, so they are not counted), and five hold buffers drove 306 to 350 fF.
+
+A round after detailed routing (``eco.tcl``, ``make pampero-eco``) was written for these misses. It works from the routed top's own OpenRCX extraction and routes the whole top again:
+
+=====================================  =====================================================
+Step                                   Result on this top
+=====================================  =====================================================
+Own timing before (slow, ``func``)     setup -0.457 ns, TNS -1.445 ns; hold -0.127 ns
+Cluster-input skew                     9 ``sg13g2_buf_2`` ahead of 10 registers, each kept
+                                       within 0.4 ns after the mean arrival (5.650 ns)
+Electrical and weak drivers            459 drivers upsized, 246 ``sg13g2_buf_8`` beside
+(1.2 ns, 200 fF)                       drivers; after the hold repair 267 and 226 more
+Repair                                 13 cells sized for setup (0.2 ns margin), 96 hold
+                                       buffers (0.15 ns)
+Decap and spares top-up                160 decap cells, 2 spare groups
+Global route                           0 overflow
+Detailed route, diodes                 0 violations; 34 diodes on the global routes, then
+                                       85, 6, 3 and 1 nets over the ratio after each of
+                                       the three rounds (119, 7 and 4 diodes)
+Own timing after                       setup -0.176 ns, TNS -0.368 ns; hold +0.035 ns; no
+                                       slew or capacitance miss
+=====================================  =====================================================
+
+The round took 34 minutes on eight threads, and with the finish and the Activ fill ``make pampero-final`` took 37. A first trial without the skew bound put the read-address registers 0.83 ns after the mean at slow: setup passed and hold missed by 0.017 ns at fast on a scan path into one of them, but sign-off's clocks check failed its port-register bar of 0.5 ns (they are port registers), so the bound of 0.4 ns was added. The first run with the bound left 15 of 91 decap tiles under 8% (0.85% at worst), since the new buffers and drives grew the tiles, so the top-up step was added and the round run again from the routed database; the figures above are that run's.
+
+Sign-off of the round's layout (slack, electrical, clocks and antenna) had setup -0.208 ns on the same read-address paths (7 endpoints, TNS -0.78 ns), hold and clocks passing, one antenna net (``net11727`` on Metal3, ratio 499, which the three rounds did not clear) and one hold buffer of the global-route repair at 327 fF (``hold14722``, a ``sg13g2_buf_16`` and a ``sg13g2_buf_1`` on a long wire); the flat timing on it read -0.313 ns on those paths. The project's own checks passed (decap and spares per tile, scan flush, reset simulation, TM2.bR, targets). But the whole sign-off run on it found, in ``routing``, the via stacks of the re-routed nets under the minimum metal area (Min Area on Metal2 to Metal4, 10,000 faults in each of two tiles, where the report stops), although the round's own detailed route had ended with none, and a new detailed route of its database stopped on non-orthogonal wires at the ports and sector pins (``DRT-1010``). The sector's round met the same (runs/sector-route). That run was stopped, and the round was taken out of the flow: the final top is the layout before it, whose sign-off is in ``runs/signoff.rst``.
+
+
+
 Not run or not checked
 ----------------------
 
 - The Activ filler is drawn by the project's script on the GDS, not by the flow; its own density figures are checked against the kit's deck by sign-off's ``drc``.
 - Filler cells are absent wherever no cell stands within 10 um, so those rows are not continuous in the layout; the NWell is left to the cells that remain.
-- The cluster-input setup paths and the hold, capacitance and antenna misses above were not repaired after extraction: the top has no post-route ECO round.
+- The post-route round's routes are not clean (above); why its detailed route leaves via stacks under the minimum area and writes wires that the router can't read back was not found. Routing the round's placement in the flow's own global and detailed route stages, from a database of its own, was not tried.
+- Even with the round, the cluster-input paths stayed 0.21 ns short: the skew that would close them breaks the port-register bar, so what is left is logic, the read address's carry chain from ``clu_bx``.
+- The round's weak-driver pass runs before its last hold repair, so a hold buffer's net could stay over the capacitance limit (one, at 327 fF).

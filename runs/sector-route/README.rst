@@ -1,7 +1,7 @@
 Sector from placement to GDS
 ============================
 
-The sector was taken from the RTL of commit ec12ca2 through the whole flow with ``make sector-final``: scan stitch and spares after global placement, clock tree with the ungated branch balanced, repair against the SDC read again after the tree, decap, diodes at far sinks, global route with repair, detailed route, the antenna ECO round on the routed database, fill and GDS. The timing views for the top were then written from ``6_final.odb``, one corner a session (``make sector-abstract``). The layout recorded here is that of commit 6814d26. Synthesis ran on eight threads, floorplan to global route on five, detailed route on ten, the antenna round on four and the finish on eight (``SECTOR_CORES``); a rebuild at the default of eight may differ in detail.
+The sector was taken from the RTL of commit ec12ca2 through the whole flow with ``make sector-final``: scan stitch and spares after global placement, clock tree with the ungated branch balanced, repair against the SDC read again after the tree, decap, diodes at far sinks, global route with repair, detailed route, the antenna ECO round on the routed database, fill and GDS. The timing views for the top were then written from ``6_final.odb``, one corner a session (``make sector-abstract``). The layout recorded here is that of commit 6814d26. Synthesis ran on eight threads, floorplan to global route on five, detailed route on ten, the antenna round on four and the finish on eight (``SECTOR_CORES``). In the fourth pass the machine was replaced and the sector was rebuilt from a clean folder with ``make sector-abstract`` at the default of eight threads in 38 minutes; its sign-off (``signoff run signoff/sector.toml -j 8 --record``, 26 minutes) gave the same figures in every item, and the own checks the same results.
 
 .. image:: routed.png
 
@@ -68,6 +68,17 @@ Antenna nets (flow's checker)         118
 
 The antenna round that must follow did not route. On the new wires the router again stopped at ``DRT-1010`` on 40 nets at the SRAM pin edges (y = 612.78 and 1240.26 um) and the ports (y = 0.84 um). With the 1,790 nets at the SRAM pins and ports cleared and left to their stored guides, it stopped on ``DRT-1231`` (a clock buffer pin without access point) with 166,030 violations in its first pass. The round is therefore kept out of the flow (``make sector-eco-timing``), and the sector's final layout stays the one below. Two weaknesses of the round itself are open: ``repair_design`` does not act on extracted parasitics read with ``read_spef``, so the electrical misses need explicit sizing or a repair on global-route parasitics; and any incremental route after a full route meets ``DRT-1010``, so the antenna repair would have to run inside the full route.
 
+Timing ECO, third and fourth versions
+-------------------------------------
+
+The sector was rebuilt from a clean folder on a new machine at the default of eight threads (this pass, 38 minutes from synthesis to its views); its sign-off figures came out the same as those of commit 6814d26 in every item (below and ``runs/signoff.rst``). The timing ECO was then taken further on copies of the routed database, before the antenna round, where it starts:
+
+- The third version repairs the slew and capacitance misses from the extraction by drive (a buffer or inverter four times larger, any other driver a ``sg13g2_buf_8`` beside it), since ``repair_design`` does not act on the parasitics it reads (``EST-0027``), and puts the antenna diodes in inside its own route: after global routing with a 30% ratio margin (124 diodes), then after each detailed route while nets stay over the ratio, with an incremental detailed route in the same session. It routed: 0 violations, 90 antenna nets after the first detailed route, 7 and then 0 after two rounds, 52 minutes on eight threads. On its own extraction (slow, ``func``): setup -0.461 ns (one ``win_data`` output, behind a window-bank flop of drive 1 on 270 fF and a ``sg13g2_buf_2`` on 392 fF), TNS -0.55 ns; hold -0.056 ns (``strip_data`` into ``u_strip_in``); 22 slew misses (SRAM address and data pins at the fast corner, a far diode at slow) and 3 capacitance misses.
+- The fourth version (``make sector-eco-timing``, ``flow/sector/eco_timing.tcl`` with ``flow/common/eco.tcl``) adds a weak-driver pass for that: each SRAM input pin over its limit gets a ``sg13g2_buf_4`` beside it (14 pins), and every net over 1.2 ns or 200 fF is driven harder (280 drivers upsized, 330 buffers); setup is repaired to a 0.3 ns margin and hold to 0.15 ns. Its global route needed 40 congestion iterations, and its detailed route converged slowly at SRAM0's pin edge (x 550 to 800 um, y 600 to 700 um), where the new buffers crowd the rows: 0 violations after about 25 passes, then two antenna rounds to 0 nets, 120 minutes in all with a sign-off run beside it. On its own extraction: setup -0.113 ns, TNS -0.33 ns, hold -0.162 ns (worse than the third version), one slew miss (a window-cut gate at 2.76 ns) and no capacitance miss. Sign-off of its layout (``signoff run --only slack,clocks,electrical,antenna,drc,lvs,placement,routing,ir``, with the new ``work`` variable pointing at the copy): setup -0.431 ns inside ``u_strip_cal`` with no ``win_data`` output missing, hold -0.222 ns (``bc_phase`` into ``u_ring_write``), port-register skew 0.60 ns on 32 registers, clock-pin slew 261 ps on one pin at typical, 19 slew pins (SRAM data and address pins) and one capacitance pin, no antenna net, LVS and IR clean. But ``routing`` failed with 8,147 Min Area faults on Metal2, 1,147 on Metal3, 449 on Metal4 and five Metal2 spacing faults, and ``drc`` with 22,057 M2.d, 4,188 M3.d, 1,776 M4.d and 2 M2.b markers, where the round's own detailed route had reported none: stacked vias whose middle layers keep only the via's own enclosure. A new detailed route of such a database stops on non-orthogonal wires at the pins (``DRT-1010``), so the fault lies in the wires that the round writes, not in its repairs.
+- A decap top-up per 100 um tile was added to the round afterwards (as at the top, whose round left 15 tiles under 8% without it); it has not been run on the sector.
+
+The round stays out of the flow, and the sector's layout is still the one of the antenna round: its routes are not clean, and a new sector would also mean building the top again, since its views and clock latencies change. The top's own round (runs/pampero-route) met the same routing fault.
+
 Sign-off before and after the antenna round
 -------------------------------------------
 
@@ -103,4 +114,3 @@ Not met or not checked here
 * Setup and hold at the port paths and in band S (table above), and the clock-pin slew and port skew: the second timing ECO improves setup and hold (port skew and clock slew were not measured on it), but the antenna round after it does not route (above).
 * Two nets over the antenna ratio in the flow's checker after the ECO round (sign-off's count is in the table).
 * The spare share in one tile and the final band utilization, above.
-* The sector was not rebuilt from a clean folder at the committed thread count; its stages were run as described above.
