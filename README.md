@@ -10,7 +10,7 @@ The picture is the flow's routing view of the routed top level (runs/pampero-rou
 
 Both levels have been taken from RTL to a filled GDS and through the whole `signoff` run in every mode at the slow, typical and fast corners, and the project's own checks and the flat timing have been run on the final outputs. In this fourth pass the machine was replaced and both levels were rebuilt from a clean folder with `make`, and the final layouts are those that the flow of commit 86e1f08 builds: the sector came out with the same sign-off figures as before, and the top was built with the tree stage's cluster-input threshold at 1.2 ns. Post-route ECO rounds against each level's own extraction were written and tried at both levels (`make pampero-eco`, `make sector-eco-timing`); they improve timing, but their re-routed nets are not clean (minimum-area faults at via stacks, which the router itself did not report), so neither is in the flow (runs/pampero-route, runs/sector-route). At the top, `drc` with every deck of the kit (no markers), `lvs`, `antenna`, `clocks` and hold now pass; its run ends SIGNOFF OPEN with setup, five hold buffers' capacitance and the levels check open. The design is **not signed off**: neither level reaches SIGNOFF PASS. Everything that fails is listed in `signoff/pending` with its figure, and the records are in runs/ (runs/signoff.rst, runs/sector-route, runs/pampero-route, runs/flat-timing).
 
-**RTL freeze** is declared at commit ec12ca2, the last commit that changed `rtl/`. No report of this pass asked for an RTL change: the misses that remain lie in the layout (port-register clocking, wire across the SRAMs, repair after extraction). The outline is fixed with it at 4125.12 x 2209.38 um (1.87:1); the derivation is in the specification (Floorplan, Top and die). Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit ec12ca2, the last commit that changed `rtl/`. Up to the third pass no report asked for an RTL change: the misses lay in the layout (port-register clocking, wire across the SRAMs, repair after extraction). The fourth pass's reports point at one candidate, not taken in this pass: the crossing's read address is computed from `clu_bx` through a carry chain in the cycle it arrives, and its setup stays about 0.2 ns short even with the clock skew that the port-register bar allows (runs/pampero-route, Fourth pass). The outline is fixed with it at 4125.12 x 2209.38 um (1.87:1); the derivation is in the specification (Floorplan, Top and die). Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
