@@ -31,16 +31,12 @@ module xing_ctrl
 
   // READ-ADDRESS BASES
   // Each base is 3 x (write slot - crossing number) plus an offset, mod 512.
-  // The offsets undo the wraps of the lateness (mod 256) and of the slot
-  // (mod 170). The lags give the tag below which the slot wraps, so the
-  // path from clu_bx is one add in parallel with compares, then a select.
+  // The second base's offset undoes the wrap of the slot (mod 170). A wrap of
+  // the lateness (mod 256) adds 3 x 256, which is 256 mod 512, so it flips
+  // bit 8 of the sum. The lags give the tag below which the slot wraps, so
+  // the path from clu_bx is one add in parallel with compares, then a select.
   function automatic logic [8:0] base_offset(input int k);
-    case (k)
-      1:       return 9'(-NUMBER_SPAN);
-      2:       return RING_SPAN;
-      3:       return 9'(RING_SPAN - NUMBER_SPAN);
-      default: return 9'd0;
-    endcase
+    return k == 1 ? RING_SPAN : 9'd0;
   endfunction
 
   // NOMINAL STATE OF THE BEAT AT THE PINS
@@ -50,7 +46,7 @@ module xing_ctrl
   logic [7:0]              next_crossing;
   logic [8:0]              next_slot_base;   // 3 x write slot
   logic [7:0]              next_written;
-  logic [8:0]              next_read_base [4];
+  logic [8:0]              next_read_base [2];
   logic signed [9:0]       next_lag;         // crossing number - write slot
 
   logic aligned;
@@ -65,7 +61,7 @@ module xing_ctrl
   logic [7:0]              step_crossing;
   logic [8:0]              step_slot_base;
   logic [7:0]              step_written;
-  logic [8:0]              step_read_base [4];
+  logic [8:0]              step_read_base [2];
   logic signed [9:0]       step_lag;
   logic                    crossing_end;
   logic                    slot_wrap;
@@ -102,7 +98,7 @@ module xing_ctrl
     if (crossing_end && next_written != 8'd255) begin
       step_written = next_written + 8'd1;
     end
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       step_read_base[k] = next_read_base[k] + base_shift;
     end
     step_lag = next_lag + lag_shift;
@@ -111,7 +107,7 @@ module xing_ctrl
       step_crossing = 8'd0;
       step_slot_base = 9'd0;
       step_written = 8'd0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 2; k++) begin
         step_read_base[k] = base_offset(k);
       end
       step_lag = 10'sd0;
@@ -126,7 +122,7 @@ module xing_ctrl
       next_crossing <= 8'd0;
       next_slot_base <= 9'd0;
       next_written <= 8'd0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 2; k++) begin
         next_read_base[k] <= base_offset(k);
       end
       next_lag <= 10'sd0;
@@ -136,7 +132,7 @@ module xing_ctrl
       next_crossing <= 8'd0;
       next_slot_base <= 9'd0;
       next_written <= bist_finish ? 8'd0 : 8'd1;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 2; k++) begin
         next_read_base[k] <= base_offset(k);
       end
       next_lag <= 10'sd0;
@@ -146,7 +142,7 @@ module xing_ctrl
       next_crossing <= step_crossing;
       next_slot_base <= step_slot_base;
       next_written <= bist_finish ? 8'd0 : step_written;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 2; k++) begin
         next_read_base[k] <= step_read_base[k];
       end
       next_lag <= step_lag;
@@ -232,7 +228,8 @@ module xing_ctrl
   logic               tag_ahead;
   logic               wrap_direct;
   logic               wrap_ahead;
-  logic [8:0]         candidate [4];
+  logic [8:0]         candidate [2];
+  logic               slot_wrapped;
   logic [8:0]         first_address;
 
   assign above_low = clu_bx >= range_low;
@@ -244,17 +241,13 @@ module xing_ctrl
   assign tag_ahead = clu_bx > next_crossing;
   assign wrap_direct = $signed({2'b00, clu_bx}) < next_lag;
   assign wrap_ahead = $signed({2'b00, clu_bx}) < next_lag + 10'sd256;
+  assign slot_wrapped = tag_ahead ? wrap_ahead : wrap_direct;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       candidate[k] = next_read_base[k] + {1'b0, clu_bx} + {clu_bx, 1'b0};
     end
-    case ({tag_ahead ? wrap_ahead : wrap_direct, tag_ahead})
-      2'b00:   first_address = candidate[0];
-      2'b01:   first_address = candidate[1];
-      2'b10:   first_address = candidate[2];
-      default: first_address = candidate[3];
-    endcase
+    first_address = (slot_wrapped ? candidate[1] : candidate[0]) ^ {tag_ahead, 8'd0};
   end
 
   // READ BROADCAST
