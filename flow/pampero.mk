@@ -63,13 +63,11 @@ pampero-route: pampero-grt
 # later, drives the nets over their limits harder, repairs setup and hold,
 # and routes the whole top again with antenna diodes inside that route. It
 # rewrites 5_2_route.odb, so a marker newer than it says it is done; a new
-# route redoes it. It is not part of the flow: it took setup from -0.55 to
-# -0.21 ns, but the routes that it writes are not clean. Sign-off's routing
-# check found the via stacks of the re-routed nets under the minimum metal
-# area (Min Area on Metal2 to Metal4, 10,000 in each of two tiles, where
-# the report stops), which the round's own detailed route had not reported,
-# and a new detailed route of its database stops on non-orthogonal wires at
-# the ports and sector pins (DRT-1010). The sector's round shows the same.
+# route redoes it. It is not part of the flow, which ends with the smaller
+# round below (pampero-eco-final). Its first version wrote the database
+# after its last extraction, which rewrites the loaded wires and drops the
+# router's minimum-area patches, so sign-off found thousands of Min Area
+# faults; it now writes the database first.
 .PHONY: pampero-eco
 
 PAMPERO_RESULTS = $(PAMPERO_WORK)/results/ihp-sg13g2/pampero/base
@@ -81,7 +79,48 @@ pampero-eco: pampero-route
 	  && touch $(PAMPERO_ECO_DONE); \
 	else echo "top ECO is up to date"; fi
 
-pampero-final: pampero-route
+# LAST VIOLATIONS
+# As in the sector's flow: the top is finished once and extracted in a
+# session of its own, the corners' capacitance scaled by 1.12 (slow) and
+# 0.88 (fast) as sign-off scales it, the round (flow/common/eco_final.tcl)
+# mends what that extraction shows on the routed database, and the top is
+# finished again.
+PAMPERO_ROUTE_LOG = $(PAMPERO_WORK)/logs/ihp-sg13g2/pampero/base/5_2_route.log
+PAMPERO_ECO_FINAL_DONE = $(PAMPERO_RESULTS)/5_2_eco_final.done
+PAMPERO_ECO_SPEF = $(PAMPERO_WORK)/eco_spef
+
+.PHONY: pampero-eco-final
+
+pampero-eco-final: pampero-route
+	if [ ! $(PAMPERO_ECO_FINAL_DONE) -nt $(PAMPERO_ROUTE_LOG) ]; then \
+	  $(PAMPERO_ORFS) finish && mkdir -p $(PAMPERO_ECO_SPEF) \
+	  && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(PAMPERO_ECO_SPEF)/typ.spef \
+	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/slow.spef \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/fast.spef \
+	  && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
+	  && ECO_PASS=1 ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
+	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final \
+	  && { [ "$$(cat $(PAMPERO_RESULTS)/5_2_eco_final.clock)" = 0 ] || $(MAKE) --no-print-directory pampero-eco-pass2; } \
+	  && touch $(PAMPERO_ECO_FINAL_DONE); \
+	else echo "top's last ECO is up to date"; fi
+
+# The second pass works from a new extraction, so hold is repaired with the
+# first pass's clock buffers and their wires in place. It runs only when the
+# first pass added clock buffers.
+.PHONY: pampero-eco-pass2
+
+pampero-eco-pass2:
+	$(PAMPERO_ORFS) finish \
+	  && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(PAMPERO_ECO_SPEF)/typ.spef \
+	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract2 \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/slow.spef \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/fast.spef \
+	  && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
+	  && ECO_PASS=2 ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
+	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final2
+
+pampero-final: pampero-eco-final
 	$(PAMPERO_ORFS) finish
 	$(MAKE) --no-print-directory pampero-activ-fill
 
@@ -133,5 +172,6 @@ pampero-own-checks:
 	  RESET_SIM_WORK=$(PAMPERO_CHECKS)/reset_final || status=1; \
 	python3 scripts/check_tiles.py $(PAMPERO_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory check-tm2 GDS=$(PAMPERO_FINAL).gds || status=1; \
-	python3 scripts/check_targets.py --config flow/pampero/config.mk --odb $(PAMPERO_FINAL).odb || status=1; \
+	python3 scripts/check_targets.py --config flow/pampero/config.mk --odb $(PAMPERO_WORK)/results/ihp-sg13g2/pampero/base/3_3_place_gp.odb || status=1; \
+	python3 scripts/check_targets.py --config flow/pampero/config.mk --odb $(PAMPERO_FINAL).odb --repaired || status=1; \
 	exit $$status

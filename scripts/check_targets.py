@@ -263,7 +263,7 @@ def standard_cells(design, masters):
             yield name, component, master
 
 
-def check_utilization(report, design, masters, level, macros, row_height):
+def check_utilization(report, design, masters, level, macros, row_height, repaired):
     if level == "sector":
         srams = sorted((macro_box(design, masters, name) for name in macros
                         if design["components"][name]["master"] == SECTOR_SRAM), key=lambda box: box[1])
@@ -284,8 +284,11 @@ def check_utilization(report, design, masters, level, macros, row_height):
             report.item(False, f"utilization {band}: no rows between {low:.2f} and {high:.2f} um")
             continue
         percent = 100.0 * cell_area / row_area
-        report.item(percent <= UTIL_LIMIT, f"utilization {band}: {percent:.1f}% "
-                    f"({cell_area:.0f} of {row_area:.0f} um2, limit {UTIL_LIMIT:.0f}%)")
+        text = f"utilization {band}: {percent:.1f}% ({cell_area:.0f} of {row_area:.0f} um2"
+        if repaired:
+            report.note(text + f", after repair; the {UTIL_LIMIT:.0f}% limit holds before it)")
+            continue
+        report.item(percent <= UTIL_LIMIT, text + f", limit {UTIL_LIMIT:.0f}%)")
         if level == "sector" and abs(percent - UTIL_START) > 10.0:
             report.note(f"utilization {band}: {percent:.1f}% is far from the {UTIL_START:.0f}% start")
 
@@ -516,6 +519,8 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed DEF, with --lef for its masters")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files of the DEF's masters")
     parser.add_argument("--no-scan", action="store_true", help="accept a design before scan insertion")
+    parser.add_argument("--repaired", action="store_true",
+                        help="the database is after timing repair, so utilization is reported, not judged")
     args = parser.parse_args()
     if bool(args.odb) == bool(args.def_path):
         parser.error("give exactly one of --odb and --def")
@@ -544,7 +549,7 @@ def main():
             raise Unreadable(f"macros not placed: {', '.join(unplaced)}")
 
         print(f"level {level}, {len(design['components'])} instances, {len(macros)} macros")
-        check_utilization(report, design, masters, level, macros, row_height)
+        check_utilization(report, design, masters, level, macros, row_height, args.repaired)
         check_keepouts(report, design, masters, macros, row_height)
         check_pins(report, design, masters, level)
         check_orientation(report, design, masters, level, macros)

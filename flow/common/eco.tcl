@@ -47,6 +47,10 @@ proc clock_like { net } {
   return 0
 }
 
+proc sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 proc iterm_xy { iterm } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] ok x y
@@ -76,10 +80,15 @@ proc buffer_macro_pins { master prefix } {
 # Every net over the given slew (ns) or capacitance (pF) at any corner is
 # driven harder: a buffer or inverter takes a drive four times larger (at
 # most 16), and any other driver of less than drive 8 gets a sg13g2_buf_8
-# beside it that drives the whole net. Returns {upsized buffered skipped}.
+# beside it that drives the whole net. With both limits empty, the Liberty
+# limits apply and the SDC is left as it is. Returns {upsized buffered
+# skipped}.
 proc drive_harder { slew cap prefix } {
-  set_max_transition $slew [current_design]
-  set_max_capacitance $cap [current_design]
+  set tightened [expr {$slew ne "" && $cap ne ""}]
+  if { $tightened } {
+    set_max_transition $slew [current_design]
+    set_max_capacitance $cap [current_design]
+  }
   set nets {}
   foreach iterm [electrical_violators] {
     set net [$iterm getNet]
@@ -115,8 +124,10 @@ proc drive_harder { slew cap prefix } {
       -location [iterm_xy $driver] \
       -buffer_name ${prefix}_[incr buffered] -net_name ${prefix}_net_$buffered
   }
-  set_max_transition 100 [current_design]
-  set_max_capacitance 100 [current_design]
+  if { $tightened } {
+    set_max_transition 100 [current_design]
+    set_max_capacitance 100 [current_design]
+  }
   return [list $upsized $buffered $skipped]
 }
 
@@ -146,6 +157,19 @@ proc diodes_in_free_sites { args } {
   return $found
 }
 
+# Diodes in free sites and an incremental detailed route, repeated while
+# nets stay over the antenna ratio, at most three times. Returns the number
+# of rounds.
+proc repair_antenna_rounds { drc_report } {
+  set round 0
+  while { [check_antennas] && $round < 3 } {
+    incr round
+    diodes_in_free_sites
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  }
+  return $round
+}
+
 # Every signal wire is taken out before the round routes again.
 proc destroy_signal_wires {} {
   set destroyed 0
@@ -159,9 +183,7 @@ proc destroy_signal_wires {} {
 }
 
 # Detailed route with diodes after each pass while nets stay over the
-# antenna ratio, at most three times, in the same session: a separate
-# incremental route after a full one stopped on the router's own wires at
-# the SRAM pins (DRT-1010). Returns the number of antenna rounds.
+# antenna ratio, at most three times. Returns the number of antenna rounds.
 proc route_with_diodes { drc_report } {
   set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$route_args
@@ -178,6 +200,9 @@ proc route_with_diodes { drc_report } {
 }
 
 # The routed database is extracted with OpenRCX and the result read back.
+# Write the database before this. extract_parasitics rewrites every routed
+# wire in place, drops the router's min-area patches and leaves paths that
+# detailed_route rejects as non-orthogonal (DRT-1010).
 proc extract_and_read { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef

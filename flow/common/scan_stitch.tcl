@@ -124,6 +124,46 @@ dict for {clock flops} $by_clock {
     utl::error FLW 951 "$clock has [llength $ordered] scan flops, more than $chains chains of 500"
   }
 
+  # A chain must end on a flop that reset clears (below). Where a chain's
+  # stripes hold none, such as the top's last chain in a band corner of
+  # spares and table capture flops, its last flop is swapped with the
+  # nearest one of another chain that has more than one.
+  set eligible {}
+  foreach inst $ordered {
+    lappend eligible [expr {![regexp $first_stage_pattern [$inst getName]] && [scan_is_reset $inst]}]
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $length}]
+    set last [expr {min([llength $ordered], ($chain + 1) * $length) - 1}]
+    if {$first > $last || [lsearch -exact [lrange $eligible $first $last] 1] >= 0} {
+      continue
+    }
+    set donor -1
+    for {set distance 1} {$distance < [llength $ordered] && $donor < 0} {incr distance} {
+      foreach index [list [expr {$first - $distance}] [expr {$last + $distance}]] {
+        if {$index < 0 || $index >= [llength $ordered] || ![lindex $eligible $index]} {
+          continue
+        }
+        set donor_chain [expr {$index / $length}]
+        set donor_first [expr {$donor_chain * $length}]
+        set donor_last [expr {min([llength $ordered], ($donor_chain + 1) * $length) - 1}]
+        if {[llength [lsearch -all -exact [lrange $eligible $donor_first $donor_last] 1]] > 1} {
+          set donor $index
+          break
+        }
+      }
+    }
+    if {$donor < 0} {
+      continue
+    }
+    foreach list_name {ordered eligible} {
+      set swap [lindex [set $list_name] $donor]
+      lset $list_name $donor [lindex [set $list_name] $last]
+      lset $list_name $last $swap
+    }
+    utl::info FLW 957 "chain $chain of $clock takes [[lindex $ordered $last] getName] from a neighbour to end on"
+  }
+
   # STITCHING
   for {set chain 0} {$chain < $chains} {incr chain} {
     set bit [lindex $bits $chain]

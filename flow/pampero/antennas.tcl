@@ -157,10 +157,108 @@ utl::info FLW 945 "$::diode_count diodes at the sector edges, placement violatio
 
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] global_route.tcl]
 
+# CLUSTER INPUT SKEW ON A TRIAL ROUTE
+# The tree stage's estimate put the crossing's read address registers
+# (u_xing.bc_rd_addr) near the mean clock arrival, and sign-off found them
+# 0.6 ns before it, 0.55 ns short of setup from clu_bx. A global route's
+# estimate with the SDC read again gave the same path within 0.06 ns of
+# sign-off, so the top is routed once here, and the registers that end
+# cluster-input paths with less than skew_goal of setup slack are clocked
+# later by sg13g2_buf_2 repeaters, each counted at skew_step. They are port
+# registers, which may stand 0.5 ns from the port registers' mean arrival,
+# so none is taken past skew_bound after that mean, or after the mean of all
+# registers if that is earlier. The flow's global route then starts afresh.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_skew.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+set test_pins [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_pins
+
+proc arrival_slow { pin } {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $found clk slow] * 1e9}]
+}
+
+set port_registers {}
+foreach path_end [find_timing_paths -from [get_ports {clu_* s*_strip_*}] -path_delay max -corner slow \
+                    -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_registers [get_full_name [[$path_end pin] instance]]
+}
+foreach path_end [find_timing_paths -to [get_ports res_*] -path_delay max -corner slow \
+                    -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_registers [get_full_name [[lindex [[$path_end path] pins] 0] instance]]
+}
+set total 0.0
+set count 0
+foreach name [lsort -unique $port_registers] {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if { $clock_pin ne "" } {
+    set total [expr {$total + [arrival_slow $clock_pin]}]
+    incr count
+  }
+}
+set port_mean [expr {$total / $count}]
+set all_mean [mean_clock_arrival clk slow]
+set skew_base [expr {min($port_mean, $all_mean)}]
+utl::info FLW 973 [format "mean clock arrival at slow: %.3f ns over %d port registers, %.3f ns over all" \
+  $port_mean $count $all_mean]
+
+set skew_goal 0.3
+set skew_step 0.105
+set skew_bound 0.4
+set skew_pins [dict create]
+set skew_slack [dict create]
+foreach path_end [find_timing_paths -from [get_ports clu_*] -path_delay max -corner slow \
+                    -group_path_count 500 -endpoint_path_count 1 -slack_max $skew_goal] {
+  set clock_pin [get_pins -quiet [get_full_name [[$path_end pin] instance]]/CLK]
+  if { $clock_pin eq "" } {
+    continue
+  }
+  set net_name [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
+  dict lappend skew_pins $net_name [get_full_name $clock_pin]
+  set slack [expr {[$path_end slack] * 1e9}]
+  if { ![dict exists $skew_slack $net_name] || $slack < [dict get $skew_slack $net_name] } {
+    dict set skew_slack $net_name $slack
+  }
+}
+set skewed 0
+set skew_registers 0
+dict for {net_name pins} $skew_pins {
+  set pins [lsort -unique $pins]
+  set latest 0.0
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [arrival_slow [get_pins $pin]])}]
+    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] px py
+    set x [expr {$x + double($px) / $dbu / [llength $pins]}]
+    set y [expr {$y + double($py) / $dbu / [llength $pins]}]
+  }
+  set short [expr {$skew_goal - [dict get $skew_slack $net_name]}]
+  set room [expr {$skew_base + $skew_bound - $latest}]
+  set repeaters [expr {min(int(ceil($short / $skew_step)), int(floor($room / $skew_step)))}]
+  utl::info FLW 974 [format "%s: %d clock pins from %s, setup slack %.3f ns, latest arrival %.3f ns, %d repeaters" \
+    $net_name [llength $pins] [lindex $pins 0] [dict get $skew_slack $net_name] $latest [expr {max(0, $repeaters)}]]
+  if { $repeaters <= 0 } {
+    continue
+  }
+  incr skew_registers [llength $pins]
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    set net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins [get_pins $pins] \
+      -location [list $x $y] -buffer_name clk_route_skew_[incr skewed]
+  }
+}
+detailed_placement
+utl::info FLW 975 "$skewed skew repeaters ahead of $skew_registers cluster input registers, placement violations: [check_placement -verbose]"
+
 # FUNCTIONAL MODE FOR THE REPAIR
 # The repair after global routing works with scan_en and test_mode at 0, as
 # the repair after the tree does (cts_post.tcl).
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_pins
 
 # HOLD AT THE SECTOR PINS
 # As after the tree (cts_post.tcl), hold into the sector pins is repaired

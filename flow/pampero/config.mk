@@ -56,6 +56,12 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/taps.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# WIRE PARASITICS
+# The flow's estimates use the project's layer values, raised on the upper
+# layers after a comparison with sign-off's extraction
+# (flow/common/layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/layer_rc.tcl
+
 # PLACEMENT
 # Routability-driven placement inflated the band's cells and spread the peak
 # logic over the whole die width, so only timing drives the placer.
@@ -91,8 +97,10 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 
 # GLOBAL ROUTE
-# Diodes at the sector edges go in first (antennas.tcl), then the reserves.
+# Diodes at the sector edges go in first (antennas.tcl), then the reserves
+# and the skew of the cluster input registers.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
 # Two rounds of repair after detailed routing left five merge-stage nets on
 # Metal3 over the ratio, so diodes also go in on the global route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 2

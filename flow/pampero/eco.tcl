@@ -8,7 +8,9 @@
 # routed top's own extraction: it clocks the registers that end short
 # cluster-input paths later, drives the nets over their limits harder,
 # repairs setup and hold, and routes the whole top again from new guides,
-# with antenna diodes inside that route (flow/common/eco.tcl).
+# with antenna diodes inside that route (flow/common/eco.tcl). The first
+# extraction leaves the loaded wires unfit for routing, which is why every
+# signal wire is destroyed before the route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -149,7 +151,10 @@ utl::info FLW 966 "antenna rounds after the detailed route: [route_with_diodes $
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
 
+# The database is written ahead of the extraction, which strips the
+# router's patches from the wires in memory.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
 # TIMING OF THE NEW ROUTES
 extract_and_read $::env(RESULTS_DIR)/5_2_eco.spef
 report_eco_timing $test_pins
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -56,6 +56,12 @@ export POST_PDN_TCL = $(SECTOR_FLOW)/supply_pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# WIRE PARASITICS
+# The flow's estimates use the project's layer values, raised on the upper
+# layers after a comparison with sign-off's extraction
+# (flow/common/layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/layer_rc.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 # A margin of 0.03 ns left hold misses of up to 0.055 ns at the fast corner
@@ -72,7 +78,8 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 # Tiles grow by up to half after the spares are placed (tree, repair and
 # decap), so the share at insertion is well above the 2% that each tile needs.
-export SPARE_SHARE = 0.036
+# At 0.036 one tile of the routed sector of the fourth pass ended at 1.90%.
+export SPARE_SHARE = 0.040
 export SECTOR_FLOW_DIR = $(SECTOR_FLOW)
 export SCAN_STITCH_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
@@ -100,6 +107,7 @@ export POST_CTS_TCL = $(SECTOR_FLOW)/cts_post.tcl
 # diodes in, band X was still 39 tracks short after 50, and falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/global_route_post.tcl
 # Antenna repair at global route rerouted its 200 diodes' nets for over 25
 # minutes without ending. After detailed routing, 494 diodes for 317 nets
 # moved enough cells that the router was still at 238 violations after 40

@@ -4,6 +4,29 @@
 # the ring-write address flops, so branches are cut every 250 um.
 repair_clock_nets -max_wire_length 250
 
+# CLOCK REPEATERS
+# repair_clock_nets sizes its repeaters to the Liberty slew limit from the
+# placement estimate. The routed sector of the fourth pass had a drive-2
+# repeater on 260 fF ahead of the strip-input registers: they were clocked
+# 0.77 ns after the mean arrival (port registers may stand 0.5 ns from it),
+# five clock pins saw over 150 ps of slew at typical, and the strip inputs
+# missed hold by 0.175 ns at slow. Every repeater on a clock net is made
+# drive 16 before the branches are balanced.
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {(^|/)(wire|max_length)[0-9]+$} [$inst getName]] || $master eq "sg13g2_buf_16" } {
+    continue
+  }
+  set output [$inst findITerm X]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+  incr resized
+}
+utl::info FLW 987 "$resized clock repeaters made drive 16"
+
 source [file join $::env(SECTOR_FLOW_DIR) clock_balance.tcl]
 
 # PORT BUDGETS AFTER THE TREE

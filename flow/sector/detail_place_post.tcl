@@ -1,3 +1,7 @@
+# The stage script reads the platform's wire values after the PRE hook, so
+# the project's are read again (flow/common/layer_rc.tcl).
+source $::env(LAYER_PARASITICS_FILE)
+
 # SETUP REPAIR
 # Buffers that repair adds join no band, and the legaliser keeps them out of
 # every fence, so they are given to their bands before legalising again.

@@ -4,11 +4,12 @@
 # shows (a window-bank flop driving 330 fF on a win_data output path, clock
 # repeaters of drive 2 on 260 fF). This round repairs against the routed
 # database's own extraction and then routes the whole sector again from
-# new guides. An incremental detailed route of the changed nets alone met
-# its own wires at the SRAM pins and ports (DRT-1010) and 492,480
-# violations in its first pass, and so did a separate antenna round after
-# the full route: antenna diodes therefore go in inside this route, after
-# global routing and between detailed-route passes.
+# new guides. The extraction rewrites the loaded wires and drops the
+# router's min-area patches, so they can't be kept: an incremental detailed
+# route of the changed nets alone met them at the SRAM pins and ports
+# (DRT-1010) with 492,480 violations in its first pass. Antenna diodes go
+# in inside the full route, and the database is written before the last
+# extraction.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -113,8 +114,8 @@ utl::info FLW 998 "placement violations after the diodes: [check_placement -verb
 utl::info FLW 999 "antenna rounds after the detailed route: [route_with_diodes $::env(REPORTS_DIR)/5_2_eco_drc.rpt]"
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # TIMING OF THE NEW ROUTES
 extract_and_read $::env(RESULTS_DIR)/5_2_eco.spef
 report_eco_timing $test_pins
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

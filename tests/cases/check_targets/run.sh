@@ -32,6 +32,9 @@ expect_failure scan_not_checked "^FAIL scan chains were not checked" \
 expect_failure chain_on_synchroniser "^FAIL scan chain scan_in\[35\]: 2 flops.*a synchroniser's first stage" \
   --config $cases/pampero.mk --def $cases/chain_on_synchroniser.def \
   --lef $lefs $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+expect_failure crowded_band "^FAIL utilization top band: 66.7%" \
+  --config $cases/pampero.mk --def $cases/crowded_band.def \
+  --lef $lefs $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --no-scan
 expect_failure missing_def "^FAIL cannot read" \
   --config $cases/pampero.mk --def $cases/missing.def --lef $lefs
 expect_failure missing_lef "^FAIL no LEF for masters RM_IHPSG13_1P_512x16_c2_bm_bist, sector" \

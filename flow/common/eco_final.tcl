@@ -1,0 +1,179 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source [file join $::env(COMMON_FLOW_DIR) eco.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARASITICS
+# The level's own extraction comes from a session of its own
+# (extract_spef.tcl), so the wires here stay as the router left them. New
+# cells go into free sites with every other cell held, only the nets of new
+# and resized cells lose their wires, and the router completes them.
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set test_pins [get_ports {scan_en test_mode}]
+report_eco_timing $test_pins
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# CLOCK LEAVES
+# A clock net with a sink over clock_slew_goal at slow whose driver stands
+# over reach um from the centre of its sinks gets a sg13g2_buf_16 at that
+# centre: a repeater of the tree 265 um from four strip calibration flops
+# gave them 228 ps at typical (at most 150). A goal of 0.19 ns at slow put
+# in 22 such buffers on the sector, where five pins missed at typical, and
+# the capture registers behind them then missed hold by up to 0.35 ns,
+# since the round's own timing had no parasitics for the new nets. So only
+# the first pass adds them, and the second takes out every one whose input,
+# the far end of the old wire, sees less than the goal. Resized cells are
+# legalised with the new ones, since a larger drive can overlap its
+# neighbours.
+set reach 100.0
+set clock_slew_goal 0.25
+set needless {}
+foreach inst [expr {$::env(ECO_PASS) > 1 ? [$block getInsts] : {}}] {
+  if { [string match eco_clock_* [$inst getName]] && [get_property [sta_pin [$inst findITerm A]] slew_max] < $clock_slew_goal } {
+    lappend needless [$inst getName]
+  }
+}
+# remove_buffers stops here on the global router's incremental state
+# (GRT-0703), so the sinks are moved back by hand.
+set rejoined_drivers {}
+foreach name $needless {
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  lappend rejoined_drivers [net_driver $in_net]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+utl::info FLW 990 "[llength $needless] clock buffers of an earlier pass taken out"
+set clock_buffers 0
+foreach net [expr {$::env(ECO_PASS) == 1 ? [$block getNets] : {}}] {
+  set driver [net_driver $net]
+  if { [$net getSigType] ne "CLOCK" || $driver eq "NULL" } {
+    continue
+  }
+  set sinks {}
+  set worst 0.0
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    lappend sinks $pin
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [iterm_xy $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  if { [llength $sinks] == 0 || $worst < $clock_slew_goal } {
+    continue
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  lassign [iterm_xy $driver] dx dy
+  if { abs($dx - $x) + abs($dy - $y) < $reach } {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $sinks \
+    -location [list $x $y] -buffer_name eco_clock_$::env(ECO_PASS)_[incr clock_buffers] -net_name eco_clock_net_$::env(ECO_PASS)_$clock_buffers
+}
+utl::info FLW 976 "$clock_buffers clock buffers beside far sinks"
+set count_file [open $::env(RESULTS_DIR)/5_2_eco_final.clock w]
+puts $count_file $clock_buffers
+close $count_file
+
+# ELECTRICAL MISSES
+# Macro input pins get a buffer of their own, a macro output over its
+# capacitance limit a buffer beside it for all its loads, and other drivers
+# are made stronger (flow/common/eco.tcl).
+set macro_buffers [buffer_macro_pins sg13g2_buf_4 eco_macro_$::env(ECO_PASS)]
+set output_buffers 0
+foreach iterm [electrical_violators] {
+  set net [$iterm getNet]
+  if { ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal] || $net eq "NULL" || [clock_like $net] } {
+    continue
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      lappend loads [sta_pin $load]
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $loads \
+    -location [iterm_xy $iterm] -buffer_name eco_output_$::env(ECO_PASS)_[incr output_buffers] -net_name eco_output_net_$::env(ECO_PASS)_$output_buffers
+}
+lassign [drive_harder {} {} eco_drive_$::env(ECO_PASS)] upsized buffered skipped
+utl::info FLW 977 "electrical: $macro_buffers macro inputs and $output_buffers macro outputs buffered, $upsized drivers upsized, $buffered buffered, $skipped nets left"
+
+# TIMING
+# Setup with the test pins at 0, as sign-off holds them, and hold with them
+# free.
+set_case_analysis 0 $test_pins
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_case_analysis $test_pins
+repair_timing -hold -hold_margin 0.05
+
+# LEGALISE THE NEW CELLS
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 978 "placement violations after the round: [check_placement -verbose]"
+
+# ROUTE THE CHANGED NETS
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+}
+foreach driver $rejoined_drivers {
+  set net [$driver getNet]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+utl::info FLW 979 "$changed nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_final_drc.rpt \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+utl::info FLW 984 "antenna rounds after the round: [repair_antenna_rounds $::env(REPORTS_DIR)/5_2_eco_final_drc.rpt]"
+check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antenna.log
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
