@@ -49,3 +49,11 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 # cycle to fan the reset out to its 3,000 flops over 1.6 mm.
 set_input_delay {*}$outside -max 2.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.3 [get_ports rst_n]
+
+# SECTOR NUMBER
+# The top ties each sector's sector_id to that sector's own constant, so no
+# edge ever leaves these pins. Their paths keep two core periods as a
+# bound, as the reset's assertion does, in place of the 4.5 ns port budget,
+# and no hold check.
+set_max_delay 16.666 -ignore_clock_latency -from [get_ports sector_id*]
+set_false_path -hold -from [get_ports sector_id*]

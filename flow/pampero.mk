@@ -101,24 +101,14 @@ pampero-eco-final: pampero-route
 	  && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
 	  && ECO_PASS=1 ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
 	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final \
-	  && { [ "$$(cat $(PAMPERO_RESULTS)/5_2_eco_final.clock)" = 0 ] || $(MAKE) --no-print-directory pampero-eco-pass2; } \
+	  && $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/decap_eco.tcl RUN_LOG_NAME_STEM=5_2_decap_eco \
 	  && touch $(PAMPERO_ECO_FINAL_DONE); \
 	else echo "top's last ECO is up to date"; fi
 
-# The second pass works from a new extraction, so hold is repaired with the
-# first pass's clock buffers and their wires in place. It runs only when the
-# first pass added clock buffers.
-.PHONY: pampero-eco-pass2
-
-pampero-eco-pass2:
-	$(PAMPERO_ORFS) finish \
-	  && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(PAMPERO_ECO_SPEF)/typ.spef \
-	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract2 \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/slow.spef \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/fast.spef \
-	  && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
-	  && ECO_PASS=2 ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
-	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final2
+# A second pass, as the sector's, stopped in its repair on a net that the
+# first pass had resized and routed again (RSZ-0074, no global route to its
+# moved pin), so the top has one pass. A decap top-up follows it
+# (decap_eco.tcl).
 
 pampero-final: pampero-eco-final
 	$(PAMPERO_ORFS) finish

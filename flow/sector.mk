@@ -67,8 +67,9 @@ sector-eco-timing: sector-eco
 
 # LAST VIOLATIONS
 # The sector is finished once and extracted in a session of its own, the
-# corners' capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off
-# scales it. The round (flow/common/eco_final.tcl) then mends what that
+# corners' capacitance scaled by 1.14 (slow) and 0.86 (fast), 2% beyond
+# sign-off's 1.12 and 0.88: at sign-off's own factors the round left a
+# flop at 300.4 fF (at most 300) and an SRAM pin at 1.021 ns of slew. The round (flow/common/eco_final.tcl) then mends what that
 # extraction shows on the routed database, and the sector is finished
 # again.
 SECTOR_ECO_FINAL_DONE = $(SECTOR_RESULTS)/5_2_eco_final.done
@@ -81,29 +82,36 @@ sector-eco-final: sector-eco
 	  $(SECTOR_ORFS) finish && mkdir -p $(SECTOR_ECO_SPEF) \
 	  && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(SECTOR_ECO_SPEF)/typ.spef \
 	     $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/slow.spef \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/fast.spef \
-	  && grep -q '^\*C_UNIT 1.12 PF$$' $(SECTOR_ECO_SPEF)/slow.spef \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.14 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/slow.spef \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.86 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/fast.spef \
+	  && grep -q '^\*C_UNIT 1.14 PF$$' $(SECTOR_ECO_SPEF)/slow.spef \
 	  && ECO_PASS=1 ECO_SPEF_DIR=$(SECTOR_ECO_SPEF) ECO_SDC=$(SECTOR_SDC_FILE) \
 	     $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final \
 	  && { [ "$$(cat $(SECTOR_RESULTS)/5_2_eco_final.clock)" = 0 ] || $(MAKE) --no-print-directory sector-eco-pass2; } \
+	  && $(MAKE) --no-print-directory sector-eco-pass2 ECO_LAST_PASS=3 \
+	  && $(MAKE) --no-print-directory sector-eco-pass2 ECO_LAST_PASS=4 \
 	  && touch $(SECTOR_ECO_FINAL_DONE); \
 	else echo "sector's last ECO is up to date"; fi
 
 # The second pass works from a new extraction, so hold is repaired with the
 # first pass's clock buffers and their wires in place. It runs only when the
-# first pass added clock buffers.
+# first pass added clock buffers. Third and fourth passes, each from a new
+# extraction, mend what the pass before left (the second left 0.05 ns of
+# setup and 0.07 ns of hold, the third 0.09 ns of setup and port registers
+# 0.514 ns from their mean).
 .PHONY: sector-eco-pass2
+
+ECO_LAST_PASS ?= 2
 
 sector-eco-pass2:
 	$(SECTOR_ORFS) finish \
 	  && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(SECTOR_ECO_SPEF)/typ.spef \
-	     $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract2 \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/slow.spef \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/fast.spef \
-	  && grep -q '^\*C_UNIT 1.12 PF$$' $(SECTOR_ECO_SPEF)/slow.spef \
-	  && ECO_PASS=2 ECO_SPEF_DIR=$(SECTOR_ECO_SPEF) ECO_SDC=$(SECTOR_SDC_FILE) \
-	     $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final2
+	     $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract$(ECO_LAST_PASS) \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.14 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/slow.spef \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.86 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/fast.spef \
+	  && grep -q '^\*C_UNIT 1.14 PF$$' $(SECTOR_ECO_SPEF)/slow.spef \
+	  && ECO_PASS=$(ECO_LAST_PASS) ECO_SPEF_DIR=$(SECTOR_ECO_SPEF) ECO_SDC=$(SECTOR_SDC_FILE) \
+	     $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final$(ECO_LAST_PASS)
 
 sector-final: sector-eco-final
 	$(SECTOR_ORFS) finish

@@ -38,6 +38,14 @@ name = "bist"
 sdc = ["constraints/sector_bist.sdc"]
 
 # MACROS
+# CROSSINGS
+# The top ties sector_id to each sector's own constant, and the SDC bounds
+# its paths rather than timing them against the clock.
+[[crossing]]
+scheme = "static"
+from = ["sector_id"]
+reason = "tied to a constant at each of the top's four sector instances"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -101,6 +101,87 @@ set count_file [open $::env(RESULTS_DIR)/5_2_eco_final.clock w]
 puts $count_file $clock_buffers
 close $count_file
 
+# EARLY PORT REGISTERS
+# Port registers may stand 0.5 ns from their mean clock arrival at slow,
+# each taken midway between its early and late arrival as sign-off takes it.
+# The sector's first rounds left window-cut select registers 0.58 ns before
+# it, which also cost their bc_pos paths 0.05 ns of setup, so registers more
+# than port_bound before the mean get sg13g2_buf_2 repeaters ahead of their
+# clock pins, each counted at 0.1 ns, none taking a register of its leaf
+# past the mean. A bound of 0.42 ns left the late strip-input registers
+# 0.514 ns after a mean that the early ones held down.
+set port_bound 0.35
+proc arrival_slow { pin } {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $found clk slow] } {
+    return ""
+  }
+  return [expr {[dict get $found clk slow] * 1e9}]
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if { ![regexp {^(clk|rst_n|ring_clk|ring_rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]] } {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if { ![string match scan_out* [get_full_name $port]] } {
+    lappend data_outputs $port
+  }
+}
+set port_clock_pins {}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -corner slow \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+  lappend port_clock_pins "[get_full_name [[$path_end pin] instance]]/CLK"
+}
+foreach path_end [find_timing_paths -to $data_outputs -path_delay max -corner slow \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+  lappend port_clock_pins "[get_full_name [[lindex [[$path_end path] pins] 0] instance]]/CLK"
+}
+set arrivals [dict create]
+foreach name [lsort -unique $port_clock_pins] {
+  set pin [get_pins -quiet $name]
+  if { $pin ne "" && [set arrival [arrival_slow $pin]] ne "" } {
+    dict set arrivals $name $arrival
+  }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / max(1, [dict size $arrivals])}]
+set early [dict create]
+dict for {name arrival} $arrivals {
+  if { $arrival < $port_mean - $port_bound } {
+    dict lappend early [[[sta::sta_to_db_pin [get_pins $name]] getNet] getName] $name
+  }
+}
+set port_repeaters 0
+dict for {net_name names} $early {
+  set earliest 1e9
+  set latest 0.0
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+      set arrival [arrival_slow [sta_pin $iterm]]
+      if { $arrival ne "" } {
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+  }
+  foreach name $names {
+    set earliest [expr {min($earliest, [dict get $arrivals $name])}]
+  }
+  set count [expr {min(int(ceil(($port_mean - $port_bound + 0.05 - $earliest) / 0.1)), int(floor(($port_mean - $latest) / 0.1)))}]
+  if { $count <= 0 } {
+    continue
+  }
+  set pins [get_pins $names]
+  lassign [iterm_xy [sta::sta_to_db_pin [lindex $pins 0]]] x y
+  for {set k 1} {$k <= $count} {incr k} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_port_skew_$::env(ECO_PASS)_[incr port_repeaters]
+  }
+}
+utl::info FLW 991 [format "port registers: mean clock arrival %.3f ns at slow over %d, %d repeaters ahead of early ones" \
+  $port_mean [dict size $arrivals] $port_repeaters]
+
 # ELECTRICAL MISSES
 # Macro input pins get a buffer of their own, a macro output over its
 # capacitance limit a buffer beside it for all its loads, and other drivers

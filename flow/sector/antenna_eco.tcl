@@ -20,6 +20,9 @@ utl::info FLW 980 "antenna repair on the routed sector: $before nets before, $ro
 # placement, which left one tile at 1.79%. Tiles under the goal get more
 # groups in free sites, every other cell held, and their tie nets are
 # routed.
+# The tie nets need guides, so the global router watches the additions: a
+# first version without it left all ten tie nets open, which its detailed
+# route did not report.
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
@@ -27,11 +30,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend held $inst
   }
 }
+global_route -start_incremental
 set spare_groups [add_spare_groups 0.024 spare_eco]
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_spare_eco.rpt
 utl::info FLW 982 "$spare_groups spare groups added, placement violations: [check_placement -verbose]"
 if { $spare_groups > 0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_spare_eco_drc.rpt \
