@@ -1,7 +1,91 @@
 Sign-off
 ========
 
-``signoff run`` was made on the routed sector (``signoff/sector.toml``) and then on the routed top (``signoff/pampero.toml``), every check, in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Neither level is signed off. Everything that fails is listed in ``signoff/pending`` with its figure, and each run's figures are kept in ``runs/signoff.csv`` (``--record``). The fourth pass, a rebuild of both levels on a new machine, is recorded first, then the third pass, which rebuilt the top only, the second full pass and the first.
+``signoff run`` was made on the routed sector (``signoff/sector.toml``) and then on the routed top (``signoff/pampero.toml``), every check, in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Neither level is signed off. Everything that fails is listed in ``signoff/pending`` with its figure, and each run's figures are kept in ``runs/signoff.csv`` (``--record``). The fifth pass is recorded first. It changed the flow and the read-address RTL and rebuilt both levels. Then come the fourth pass (a rebuild of both levels on a new machine), the third (which rebuilt the top only), the second full pass and the first.
+
+Fifth pass
+----------
+
+Both levels were rebuilt with the flow of commits 03e5989 and cdaa81e, the top also from the new RTL of commit d387faa (runs/sector-route and runs/pampero-route, Fifth pass; runs/rc-correlation).
+
+``signoff run signoff/sector.toml -j 8 --record`` took 21 minutes and ended ``SIGNOFF OPEN``: 27 checks passed, and ``clocks`` alone is open, under its pending row. Its figures were recorded in ``runs/signoff.csv``. An earlier whole run of this layout failed ``routing``, ``lvs`` and ``parasitics`` on ten open tie nets of the spare top-up, and a first attempt on the SDC's ``sector_id`` bound failed ``crossings`` until the pin was listed as static. Both were mended before this run (runs/sector-route).
+
+=============  ===========================================================
+Check          Result
+=============  ===========================================================
+lock, design,  pass
+size,
+structure,
+crossings,
+equiv, rtl
+bench,         pass; mutants 28 of 30, control 19 of 20 (as before)
+coverage,
+mutants,
+gatesim
+placement,     pass; 32,010 cells placed, 20,895 synthesised
+routing, grid,
+macros, power,
+parasitics
+slack          pass: setup +0.070 ns (slow), hold +0.019 ns (fast)
+electrical     pass
+antenna        pass
+ir             pass: VDD 0.23% (2.76 mV), VSS 0.19% (2.32 mV)
+drc, lvs       pass: 862 rules and the density deck, no markers; LVS clean
+clocks         open: port-register skew 0.508 ns at slow (at most 0.5),
+               29 of 1,464 port registers (``u_strip_in/beat``) after
+               the mean arrival of 3.151 ns; clock slew passes
+=============  ===========================================================
+
+Slack of the sector by mode and corner, in ns:
+
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+Mode   Setup slow   Hold slow    Setup typ    Hold typ     Setup fast   Hold fast
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+func   +0.070       +0.055       +1.327       +0.071       +2.045       +0.019
+shift  +5.526       +0.055       +7.858       +0.071       +9.174       +0.019
+bist   +0.070       +0.055       +1.327       +0.071       +2.045       +0.019
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+
+Shift-mode setup is now bounded by the ``sector_id`` paths (16.666 ns, no port budget). Against the fourth pass, setup went from -0.588 to +0.070 ns, hold from -0.175 to +0.019 ns, port skew from 0.770 to 0.508 ns, clock slew from 203 ps to passing, 29 slew and 26 capacitance pins to none, and 2 antenna nets to none. The own checks pass (decap 8.27% and spares 2.47% in the worst tiles; bands 54.9, 49.4 and 54.2% before repair).
+
+``signoff run signoff/pampero.toml -j 6 --record`` was started on the top after the sector's run. When this was written it had run 73 minutes, and ``drc`` (the kit's extra rule sets and main deck) and ``lvs`` were still running, so the run has no verdict in this record and its figures are not yet in ``runs/signoff.csv``. The checks that had ended:
+
+=============  ===========================================================
+Check          Result
+=============  ===========================================================
+lock, design,  pass
+size,
+structure,
+crossings,
+equiv, rtl
+bench,         pass; mutants 30 of 30, control 17 of 20 (the same three
+coverage,      survivors)
+mutants,
+gatesim
+placement,     pass
+routing, grid,
+macros, power,
+parasitics,
+corners
+clocks         pass (port-register skew and clock slew met)
+electrical     pass (the five hold buffers over 300 fF of the fourth pass
+               are gone)
+antenna        pass (the sector's inputs are not checked, for want of
+               antenna values in its abstract; the flow puts a diode
+               beside each)
+ir             pass; drop VDD 0.19% (2.29 mV), VSS 0.20% (2.38 mV)
+sdc,           pass
+constrained,
+exceptions
+slack          open: setup -0.482 ns (``clu_bx`` into
+               ``u_xing.bc_rd_addr``, 14 endpoints, TNS -2.83 ns); hold
+               -0.084 ns at slow, -0.057 ns at typical, -0.045 ns at fast
+               on a scan path into ``u_tables.captured[1]``
+drc, lvs       not ended when recorded
+levels         not reached; open while the sector's run is not PASS
+=============  ===========================================================
+
+Against the fourth pass, setup went from -0.545 to -0.482 ns with TNS from -1.96 to -2.83 ns (14 endpoints, 8 before), hold from +0.068 to -0.084 ns, and the electrical misses are gone. The own checks pass (decap 8.56% and spares 3.02% in the worst tiles, scan flush through all 36 chains, reset simulation, TM2.bR, top band 12.6%). The flat timing was not run on this pass's layouts, because it reads the top's whole sign-off report.
 
 Fourth pass
 -----------

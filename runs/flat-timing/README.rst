@@ -3,6 +3,11 @@ Flat timing of the routed levels
 
 We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
 
+Fifth pass
+----------
+
+Not run. The script reads both levels' whole sign-off reports, and the top's run of this pass had not ended when this was recorded (runs/signoff.rst, Fifth pass). The figures below are the fourth pass's.
+
 Fourth pass
 -----------
 

@@ -193,3 +193,36 @@ Not run or not checked
 - The post-route round's routes are not clean (above); why its detailed route leaves via stacks under the minimum area and writes wires that the router can't read back was not found. Routing the round's placement in the flow's own global and detailed route stages, from a database of its own, was not tried.
 - Even with the round, the cluster-input paths stayed 0.21 ns short: the skew that would close them breaks the port-register bar, so what is left is logic, the read address's carry chain from ``clu_bx``.
 - The round's weak-driver pass runs before its last hold repair, so a hold buffer's net could stay over the capacitance limit (one, at 327 fF).
+
+Fifth pass
+----------
+
+The top was built again from synthesis after RTL change d387faa. The read address is now one of two sums with bit 8 flipped, which takes 0.2 ns off the ``clu_bx`` path at synthesis. The build used the flow of commit 03e5989 (calibrated layer parasitics, a post-global-route electrical hook, the last-violation round) against the sector's views of this pass. Scan stitching needed one new rule: with 18 fewer registers and a new placement, the last clk chain (``scan_in[34]``) held no flop that reset clears. The stitcher now swaps one in from a neighbour (``reset_leaf[3]``).
+
+================================  ============================================================
+Step                              Result
+================================  ============================================================
+Synthesis to the tree             7 minutes on eight threads; the sector pins at 2.53 ns at
+                                  slow and the view's latency 3.58 ns took 29 delay buffers
+                                  ahead of the core tree; 54 skew repeaters ahead of 52
+                                  cluster-input registers
+Cluster-input skew on a trial     mean arrival 6.412 ns (147 port registers) and 6.325 ns
+global route                      (all); the read-address registers were already 0.25 to
+                                  0.35 ns after it, so the 0.4 ns bound left room for 6
+                                  repeaters on 7 registers (setup -0.69 ns before, at the
+                                  trial route's estimate)
+Global route and repair           0 overflow; 664 buffers for slew and capacitance, 401
+                                  cells sized and 193 buffers for setup, 29 hold buffers;
+                                  the post-route hook found no miss left (6.7 minutes)
+Detailed route                    0 violations, 19.9 minutes
+Last-violation round, pass 1      own extraction: setup -0.465 ns, hold -0.230 ns; one clock
+                                  leaf buffered, 8 cells sized, 34 hold buffers, 53 nets
+                                  routed again, two antenna rounds
+Pass 2                            stopped in its repair (``RSZ-0074``, no global route to the
+                                  moved pin of a cell that pass 1 had resized), so the top
+                                  keeps one pass
+Decap top-up                      56 cells in the three tiles under 8% (5.08% at worst); the
+                                  router mended the 53 spots they touched
+================================  ============================================================
+
+The read-address paths stay short of setup. The registers already stand at the mean clock arrival, and sign-off's port-register bar of 0.5 ns from the mean leaves no room to clock them later. The budget is counted from a reference register's late arrival and the capture from the early one, with 5% derates on a 6 ns tree, so the input budget loses about 0.6 ns to the derates. No reconvergence credit applies between a reference pin and a register.

@@ -114,3 +114,39 @@ Not met or not checked here
 * Setup and hold at the port paths and in band S (table above), and the clock-pin slew and port skew: the second timing ECO improves setup and hold (port skew and clock slew were not measured on it), but the antenna round after it does not route (above).
 * Two nets over the antenna ratio in the flow's checker after the ECO round (sign-off's count is in the table).
 * The spare share in one tile and the final band utilization, above.
+
+Fifth pass
+----------
+
+The fourth pass's sign-off misses were traced to three causes, and the flow was changed for each (commit 03e5989):
+
+- Repair on the global routes saw long nets 1.3 to 1.6 times lighter than sign-off's extraction, because the platform's layer values were fitted on small designs and give TopMetal1 none (runs/rc-correlation). The flow now reads the project's layer values.
+- Repair sizes buffers from Steiner estimates, and the incremental route that follows can take a net round an SRAM: a window-bank flop of drive 1 was left on 479 fF that way. A post-global-route hook now buffers SRAM pins and drives harder what the global routes show over its limits.
+- The strip-input registers were clocked late behind drive-2 clock repeaters of ``repair_clock_nets``. Those repeaters are now made drive 16 before the branches are balanced.
+
+The sector was rebuilt from placement with these changes (synthesis and floorplan unchanged). Global route with repair took 9.4 minutes, and detailed route took 58 minutes on eight threads (17 before), with the router at 93, 37 and 7 violations in its last passes before reaching none. The routed sector then went through the antenna rounds and the new last-violation rounds. Each row below is a sign-off run of slack, clocks, electrical and antenna on the layout after that step (setup at slow in ``func``, hold the worst of all corners):
+
+==========================================  ========  ========  ==========  ===========  ===============  =======
+Step                                        Setup     Hold      Port skew   Clock slew   Slew / cap pins  Antenna
+==========================================  ========  ========  ==========  ===========  ===============  =======
+Fourth pass, final                          -0.588    -0.175    0.770       5 pins       29 / 26          2
+Rebuilt, two antenna rounds                 -0.016    -0.102    met         5 pins       2 / 2            0
+Spares, ECO pass 1 (clock goal 0.19 ns)     -0.031    -0.351    0.553       met          0 / 1            0
+ECO pass 2                                  -0.048    -0.075    0.582       met          0 / 1            0
+ECO pass 3 (early port registers)           -0.092    met       0.514       met          1 / 1            0
+ECO pass 4 (2% capacitance margin)          -0.352    met       0.508       met          met              0
+``sector_id`` bounded in the SDC            +0.070    met       0.508       met          met              0
+==========================================  ========  ========  ==========  ===========  ===============  =======
+
+Notes on the rows:
+
+- The antenna rounds took 206 nets to none in two rounds. The spare top-up then added 10 groups in free sites, and its tie nets routed with no violation. The own checks passed from that step on: the worst tiles hold 8.27% decap and 2.47% spares.
+- ECO pass 1 buffered 22 clock leaves whose sinks exceeded 0.19 ns of slew at slow, where five pins had missed 150 ps at typical. The round's own timing had no parasitics for the new nets, so the capture registers behind those buffers missed hold by up to 0.35 ns at sign-off. Pass 2 (``GRT-0703``), from a new extraction, took out six of them that its goal did not need, and inserted 296 hold buffers. The first pass's goal is now 0.25 ns, so a rebuild adds only the buffers that are needed, but this layout keeps the 16 that pass 2 found needed.
+- Pass 3 clocked early port registers later, with 16 repeaters. Pass 4 did the same with a tighter bound, using 44 repeaters. Those moves raise the mean arrival that the input budgets count from, so the ``sector_id`` paths lost 0.26 ns in pass 4.
+- ``sector_id`` is tied to a constant at each of the top's four instances. The SDC now bounds its paths at two core periods with no hold check, as it does for the reset's assertion, in place of the 4.5 ns port budget.
+- What remains is port skew: 29 strip-input registers stand up to 8 ps beyond the 0.5 ns bar. The rounds can clock early registers later, but have no way to clock late ones earlier.
+- The first whole sign-off run of this layout found the ten tie nets of the spare top-up open (``routing``, ``lvs`` and ``parasitics`` failed on them). The spares had been added with no global route, so their nets had no guides, and the detailed route left them unrouted without reporting a violation. ``flow/common/route_nets.tcl`` gave those ten nets new guides and routed them with no violation (``ECO_NET_PATTERN='spare_eco_*_low'``). The spare step now runs under the global router's incremental mode, as the last-violation round does.
+
+Each pass of the round (``flow/common/eco_final.tcl``) reads an extraction made in a session of its own (``extract_spef.tcl``) and writes the database without extracting. It places new cells in free sites with the others held, and takes out the wires of new and resized cells' nets only. The router finished each pass in 2 to 5 minutes with no violation. Earlier rounds wrote the database after an extraction in the same session, which drops the router's minimum-area patches and left the thousands of Min Area faults of the fourth pass.
+
+This layout is not exactly what a clean ``make`` builds now, for three reasons. The first pass ran with a clock goal of 0.19 ns, not 0.25. Pass 2's removal ran from the layout of that pass. Passes 3 and 4 were added to the make recipe as they were run. The band utilization after repair is 69.2% (S), 70.0% (X) and 67.8% (Y). Before repair, where the floorplan plan bounds it, it is 54.9%, 49.4% and 54.2%.
