@@ -6,7 +6,7 @@ Sign-off
 Fifth pass
 ----------
 
-Both levels were rebuilt with the flow of commits 03e5989 and cdaa81e, the top also from the new RTL of commit d387faa (runs/sector-route and runs/pampero-route, Fifth pass; runs/rc-correlation).
+Both levels were rebuilt with the flow of commits 03e5989 and 0e01fd8, the top also from the new RTL of commit d387faa (runs/sector-route and runs/pampero-route, Fifth pass; runs/rc-correlation).
 
 ``signoff run signoff/sector.toml -j 8 --record`` took 21 minutes and ended ``SIGNOFF OPEN``: 27 checks passed, and ``clocks`` alone is open, under its pending row. Its figures were recorded in ``runs/signoff.csv``. An earlier whole run of this layout failed ``routing``, ``lvs`` and ``parasitics`` on ten open tie nets of the spare top-up, and a first attempt on the SDC's ``sector_id`` bound failed ``crossings`` until the pin was listed as static. Both were mended before this run (runs/sector-route).
 
