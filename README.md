@@ -8,7 +8,7 @@ The picture is the flow's routing view of the routed top level (runs/pampero-rou
 
 ## State
 
-Both levels have been taken from RTL to a filled GDS and through the whole `signoff` run in every mode at the slow, typical and fast corners. The project's own checks and the flat timing have also been run on the final outputs. In this fifth pass the flow was changed where the fourth pass's misses pointed, and both levels were rebuilt. The changes are calibrated wire parasitics for the flow's estimates, electrical repair on the global routes, stronger clock repeaters in the sector and a last-violation ECO round at both levels, run against an extraction made in a session of its own (runs/rc-correlation, runs/sector-route, runs/pampero-route). The read-address RTL changed too (below). The figures below come from the sign-off runs of this pass's layouts, built by the flow of commit 0e01fd8.
+Both levels have been taken from RTL to a filled GDS and through the whole `signoff` run in every mode at the slow, typical and fast corners. The project's own checks have also been run on the final outputs. The flat timing was not run on this pass's layouts, because it needs the top's whole sign-off report. In this fifth pass the flow was changed where the fourth pass's misses pointed, and both levels were rebuilt. The changes are calibrated wire parasitics for the flow's estimates, electrical repair on the global routes, stronger clock repeaters in the sector and a last-violation ECO round at both levels, run against an extraction made in a session of its own (runs/rc-correlation, runs/sector-route, runs/pampero-route). The read-address RTL changed too (below). The figures below come from the sign-off runs of this pass's layouts, built by the flow of commit 0e01fd8.
 
 The sector's sign-off ends SIGNOFF OPEN with 27 checks passed. Only `clocks` is open: 29 strip-input registers stand 0.508 ns from the mean clock arrival, against a limit of 0.5. The top's whole sign-off run was still in its `drc` and `lvs` steps when this was written, 73 minutes in on six threads, so it has no verdict in this record. Every other check of that run has ended, and all of them pass except `slack`, which is open under its pending row: setup is -0.482 ns on the read address from `clu_bx`, and hold is -0.084 ns on one scan path. Its `levels` check will stay open while the sector's run is not PASS. The design is **not signed off**. Everything that fails is listed in `signoff/pending` with its figure, and the records are in runs/ (runs/signoff.rst, runs/sector-route, runs/pampero-route, runs/flat-timing).
 
