@@ -16,6 +16,7 @@
   "rtl/sector/sector_bist.sv",
   "rtl/sector/sector.sv",
   "rtl/top/cluster_in.sv",
+  "rtl/top/read_address.sv",
   "rtl/top/xing_ctrl.sv",
   "rtl/top/window_merge.sv",
   "rtl/top/peak_find.sv",

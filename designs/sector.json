@@ -33,6 +33,7 @@
    "rtl/common/reset_sync.sv",
    "rtl/common/sram_1p_512x16.sv",
    "rtl/top/cluster_in.sv",
+   "rtl/top/read_address.sv",
    "rtl/top/xing_ctrl.sv",
    "rtl/top/window_merge.sv",
    "rtl/top/peak_find.sv",

@@ -225,11 +225,6 @@ module xing_ctrl
   logic               above_low;
   logic               below_high;
   logic               in_range;
-  logic               tag_ahead;
-  logic               wrap_direct;
-  logic               wrap_ahead;
-  logic [8:0]         candidate [2];
-  logic               slot_wrapped;
   logic [8:0]         first_address;
 
   assign above_low = clu_bx >= range_low;
@@ -237,18 +232,14 @@ module xing_ctrl
   assign in_range = range_open && !restart
                  && (range_wraps ? above_low || below_high : above_low && below_high);
 
-  // Tag above the crossing number means the lateness wrapped through 256
-  assign tag_ahead = clu_bx > next_crossing;
-  assign wrap_direct = $signed({2'b00, clu_bx}) < next_lag;
-  assign wrap_ahead = $signed({2'b00, clu_bx}) < next_lag + 10'sd256;
-  assign slot_wrapped = tag_ahead ? wrap_ahead : wrap_direct;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      candidate[k] = next_read_base[k] + {1'b0, clu_bx} + {clu_bx, 1'b0};
-    end
-    first_address = (slot_wrapped ? candidate[1] : candidate[0]) ^ {tag_ahead, 8'd0};
-  end
+  read_address u_read_address (
+    .clu_bx        (clu_bx),
+    .next_crossing (next_crossing),
+    .next_lag      (next_lag),
+    .read_base_0   (next_read_base[0]),
+    .read_base_1   (next_read_base[1]),
+    .first_address (first_address)
+  );
 
   // READ BROADCAST
   logic       frame_read;
