@@ -90,6 +90,8 @@ sector-eco-final: sector-eco
 	  && { [ "$$(cat $(SECTOR_RESULTS)/5_2_eco_final.clock)" = 0 ] || $(MAKE) --no-print-directory sector-eco-pass2; } \
 	  && $(MAKE) --no-print-directory sector-eco-pass2 ECO_LAST_PASS=3 \
 	  && $(MAKE) --no-print-directory sector-eco-pass2 ECO_LAST_PASS=4 \
+	  && $(MAKE) --no-print-directory sector-eco-pass2 ECO_LAST_PASS=5 \
+	  && $(MAKE) --no-print-directory sector-eco-pass2 ECO_LAST_PASS=6 \
 	  && touch $(SECTOR_ECO_FINAL_DONE); \
 	else echo "sector's last ECO is up to date"; fi
 
@@ -98,7 +100,11 @@ sector-eco-final: sector-eco
 # first pass added clock buffers. Third and fourth passes, each from a new
 # extraction, mend what the pass before left (the second left 0.05 ns of
 # setup and 0.07 ns of hold, the third 0.09 ns of setup and port registers
-# 0.514 ns from their mean).
+# 0.514 ns from their mean). The fourth left strip-input registers 0.508 ns
+# after the port registers' mean, behind clock wires routed round SRAM 0:
+# the fifth puts repeaters on those detours (LATE PORT REGISTERS in
+# eco_final.tcl), and the sixth mends timing on a new extraction with the
+# repeaters' wires in place.
 .PHONY: sector-eco-pass2
 
 ECO_LAST_PASS ?= 2

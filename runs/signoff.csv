@@ -16,16 +16,16 @@ pampero,timed_endpoints,15767
 pampero,wire_length_um,3.72785e+06
 sector,bench_cycles_per_crossing,3
 sector,bench_latency_cycles,13
-sector,cell_area_um2,528696
+sector,cell_area_um2,529342
 sector,core_area_um2,1.61591e+06
 sector,die_area_um2,1.63909e+06
 sector,excepted_endpoints,180
 sector,exceptions,12
-sector,hold_slack_ns,0.018813
+sector,hold_slack_ns,0.0528
 sector,max_delays_ns,16.666
 sector,period_ns,8.333
-sector,power_mw,26.5643
-sector,setup_slack_ns,0.070475
+sector,power_mw,26.6038
+sector,setup_slack_ns,0.073585
 sector,synth_cells,20895
 sector,timed_endpoints,23701
-sector,wire_length_um,2.73359e+06
+sector,wire_length_um,2.73562e+06

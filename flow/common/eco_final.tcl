@@ -182,6 +182,90 @@ dict for {net_name names} $early {
 utl::info FLW 991 [format "port registers: mean clock arrival %.3f ns at slow over %d, %d repeaters ahead of early ones" \
   $port_mean [dict size $arrivals] $port_repeaters]
 
+# LATE PORT REGISTERS
+# Clock nets that cross a SRAM in the sector are routed round its side
+# margin: the first pass's buffer beside the far sinks of one such net
+# hung on 1,656 um of wire for 300 um of distance (0.56 ns of slew at
+# slow), and the strip-input registers below it stood 0.508 ns after the
+# port registers' mean. From each register more than late_bound after the
+# mean, its clock path is walked up. A single-sink net whose wire reaches
+# farther from both of its ends than they stand apart, and over
+# detour_reach um, gets a sg13g2_buf_16 at that farthest point of its
+# wire, which lies in the margin, where cells can stand.
+set late_bound 0.42
+set detour_reach 250.0
+proc wire_far_point { net from to } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $from fx fy
+  lassign $to tx ty
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set best -1.0
+  set far {}
+  while { [set op [$decoder next]] != 12 } {
+    if { $op == 4 || $op == 5 } {
+      lassign [$decoder getPoint] x y
+      set x [expr {double($x) / $dbu}]
+      set y [expr {double($y) / $dbu}]
+      set reach [expr {min(abs($x - $fx) + abs($y - $fy), abs($x - $tx) + abs($y - $ty))}]
+      if { $reach > $best } {
+        set best $reach
+        set far [list $x $y]
+      }
+    }
+  }
+  return [list $best $far]
+}
+set detours [dict create]
+dict for {name arrival} $arrivals {
+  if { $arrival <= $port_mean + $late_bound } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  for {set level 0} {$level < 12 && $net ne "NULL"} {incr level} {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || [$net getWire] eq "NULL" } {
+      break
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    if { [llength $sinks] == 1 && ![dict exists $detours [$net getName]] } {
+      set from [iterm_xy $driver]
+      set to [iterm_xy [lindex $sinks 0]]
+      set span [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+      lassign [wire_far_point $net $from $to] reach far
+      if { $reach > $span && $reach > $detour_reach } {
+        dict set detours [$net getName] [list $far $reach $span]
+      }
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input eq "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+set detour_repeaters 0
+dict for {net_name found} $detours {
+  lassign $found far reach span
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  utl::info FLW 992 [format "clock net %s reaches %.0f um from its ends, %.0f um apart: repeater at (%.1f, %.1f)" \
+    $net_name $reach $span {*}$far]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins $loads -location $far \
+    -buffer_name eco_detour_$::env(ECO_PASS)_[incr detour_repeaters] -net_name eco_detour_net_$::env(ECO_PASS)_$detour_repeaters
+}
+utl::info FLW 993 "$detour_repeaters repeaters on clock detours above late port registers"
+
 # ELECTRICAL MISSES
 # Macro input pins get a buffer of their own, a macro output over its
 # capacitance limit a buffer beside it for all its loads, and other drivers
