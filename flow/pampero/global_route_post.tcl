@@ -9,6 +9,10 @@ source [file join $::env(COMMON_FLOW_DIR) eco.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The flow's repair on the global routes strings rebuffer cells in series as
+# it does after the tree (eight on 60 um of the read-address logic, 1.1 ns):
+# chains of four or more are taken out (rebuffer_chains.tcl).
+source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] rebuffer_chains.tcl]
 set table_buffers [buffer_macro_pins sg13g2_buf_4 grt_table]
 lassign [drive_harder {} {} grt_drive] upsized buffered skipped
 detailed_placement
