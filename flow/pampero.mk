@@ -102,13 +102,28 @@ pampero-eco-final: pampero-route
 	  && ECO_PASS=1 ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
 	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final \
 	  && $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/decap_eco.tcl RUN_LOG_NAME_STEM=5_2_decap_eco \
+	  && $(MAKE) --no-print-directory pampero-eco-pass2 \
+	  && $(MAKE) --no-print-directory pampero-eco-pass2 ECO_LAST_PASS=3 \
 	  && touch $(PAMPERO_ECO_FINAL_DONE); \
 	else echo "top's last ECO is up to date"; fi
 
-# A second pass, as the sector's, stopped in its repair on a net that the
-# first pass had resized and routed again (RSZ-0074, no global route to its
-# moved pin), so the top has one pass. A decap top-up follows it
-# (decap_eco.tcl).
+# A decap top-up (decap_eco.tcl) follows the first pass. Second and third
+# passes, each from a new extraction, clock the read-address registers
+# later within the port-register bar (SHORT INPUT PATHS in eco_final.tcl)
+# and mend what the pass before left. In the fifth pass a second pass
+# stopped in its repair on a net of the old read-address logic that the
+# first pass had resized (RSZ-0074, no global route to its moved pin).
+.PHONY: pampero-eco-pass2
+
+pampero-eco-pass2:
+	$(PAMPERO_ORFS) finish \
+	  && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(PAMPERO_ECO_SPEF)/typ.spef \
+	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract$(ECO_LAST_PASS) \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/slow.spef \
+	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/fast.spef \
+	  && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
+	  && ECO_PASS=$(ECO_LAST_PASS) ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
+	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final$(ECO_LAST_PASS)
 
 pampero-final: pampero-eco-final
 	$(PAMPERO_ORFS) finish

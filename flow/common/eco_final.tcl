@@ -259,12 +259,63 @@ dict for {net_name found} $detours {
       lappend loads [sta_pin $iterm]
     }
   }
-  utl::info FLW 992 [format "clock net %s reaches %.0f um from its ends, %.0f um apart: repeater at (%.1f, %.1f)" \
+  utl::info FLW 918 [format "clock net %s reaches %.0f um from its ends, %.0f um apart: repeater at (%.1f, %.1f)" \
     $net_name $reach $span {*}$far]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins $loads -location $far \
     -buffer_name eco_detour_$::env(ECO_PASS)_[incr detour_repeaters] -net_name eco_detour_net_$::env(ECO_PASS)_$detour_repeaters
 }
-utl::info FLW 993 "$detour_repeaters repeaters on clock detours above late port registers"
+utl::info FLW 919 "$detour_repeaters repeaters on clock detours above late port registers"
+
+# SHORT INPUT PATHS
+# Registers that end input-port paths short of setup are clocked later by
+# sg13g2_buf_2 repeaters ahead of their clock pins, each counted at 0.1 ns,
+# as long as every register of their leaf stays within input_bound after
+# the port registers' mean. On the top, the read-address registers ended
+# the clu_bx paths 0.16 to 0.2 ns short while they stood about 0.3 ns after
+# the mean; their outputs to the sectors had 3.7 ns of setup to spare.
+# Sign-off's own mean of the top's port registers stood 0.02 ns below this
+# round's, and its bar is 0.5 ns.
+set input_bound 0.45
+set short_ends [dict create]
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -corner slow \
+                    -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set clock_pin [get_pins -quiet "[get_full_name [[$path_end pin] instance]]/CLK"]
+  if { $clock_pin eq "" } {
+    continue
+  }
+  set net_name [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
+  set slack [expr {[$path_end slack] * 1e9}]
+  if { ![dict exists $short_ends $net_name] || $slack < [dict get $short_ends $net_name] } {
+    dict set short_ends $net_name $slack
+  }
+}
+set input_repeaters 0
+dict for {net_name slack} $short_ends {
+  set net [$block findNet $net_name]
+  set pins {}
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+      set arrival [arrival_slow [sta_pin $iterm]]
+      if { $arrival ne "" } {
+        set latest [expr {max($latest, $arrival)}]
+      }
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  set count [expr {min(int(ceil(-$slack / 0.1)), int(floor(($port_mean + $input_bound - $latest) / 0.1)))}]
+  utl::info FLW 922 [format "clock net %s: %d pins, setup %.3f ns, latest arrival %.3f ns, %d repeaters" \
+    $net_name [llength $pins] $slack $latest [expr {max(0, $count)}]]
+  if { $count <= 0 } {
+    continue
+  }
+  lassign [iterm_xy [sta::sta_to_db_pin [lindex $pins 0]]] x y
+  for {set k 1} {$k <= $count} {incr k} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $net_name] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_input_skew_$::env(ECO_PASS)_[incr input_repeaters]
+  }
+}
+utl::info FLW 923 "$input_repeaters repeaters ahead of registers that end short input paths"
 
 # ELECTRICAL MISSES
 # Macro input pins get a buffer of their own, a macro output over its

@@ -126,9 +126,57 @@ set flop_width [expr {double([[[lindex $control_flops 0 1] getMaster] getWidth])
 set columns [expr {min(8, int(($gap_high - $gap_low + $flop_width) / (2 * $flop_width)))}]
 set span [expr {(2 * $columns - 1) * $flop_width}]
 set x_low [expr {max($gap_low, min($gap_high - $span, $cluster_centre - $span / 2))}]
+
+# The read address's registers (u_xing.bc_rd_addr) end the path from clu_bx.
+# In the grid their nine bits spread over 240 um, and the routed top had
+# 0.86 ns of its 3.7 ns after the read-address logic, in the select and
+# wire to the farthest bit. They now stand in a block three columns wide,
+# 1.5 flops apart, over the clu_bx pins and nearest them; the rest of the
+# grid starts above that block.
+set read_flops {}
+set other_flops {}
+foreach flop $control_flops {
+  if { [string match {u_xing.bc_rd_addr*} [lindex $flop 0]] } {
+    lappend read_flops $flop
+  } else {
+    lappend other_flops $flop
+  }
+}
+set bx_low ""
+set bx_high ""
+foreach bterm [$block getBTerms] {
+  if { [string match clu_bx* [$bterm getName]] } {
+    set x [expr {double([[[lindex [$bterm getBPins] 0] getBBox] xMin]) / $dbu}]
+    if { $bx_low eq "" || $x < $bx_low } {
+      set bx_low $x
+    }
+    if { $bx_high eq "" || $x > $bx_high } {
+      set bx_high $x
+    }
+  }
+}
+if { $read_flops eq "" || $bx_low eq "" } {
+  utl::error FLW 916 "no read-address registers or clu_bx pins found"
+}
+set read_columns 3
+set read_pitch [expr {round(1.5 * $flop_width / $site_width) * $site_width}]
+set read_x0 [expr {($bx_low + $bx_high) / 2 - ($read_columns - 1) * $read_pitch / 2}]
+set k 0
+foreach flop $read_flops {
+  set row [expr {2 + $k / $read_columns}]
+  set x [expr {round(($read_x0 + ($k % $read_columns) * $read_pitch) / $site_width) * $site_width}]
+  set y [expr {$core_bottom + $row * $row_height}]
+  place_inst -name [lindex $flop 0] -location [list $x $y] \
+    -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
+  incr k
+}
+set first_row [expr {2 + ($k + $read_columns - 1) / $read_columns}]
+utl::info FLW 917 [format "read address: %d registers in %d rows from x = %.1f um" $k [expr {$first_row - 2}] $read_x0]
+set control_flops $other_flops
+
 set k 0
 foreach flop $control_flops {
-  set row [expr {2 + $k / $columns}]    ;# two rows kept for the port buffers
+  set row [expr {$first_row + $k / $columns}]    ;# two rows kept for the port buffers
   set x [expr {round(($x_low + 2 * ($k % $columns) * $flop_width) / $site_width) * $site_width}]
   set y [expr {$core_bottom + $row * $row_height}]
   place_inst -name [lindex $flop 0] -location [list $x $y] \
