@@ -317,6 +317,44 @@ dict for {net_name slack} $short_ends {
 }
 utl::info FLW 923 "$input_repeaters repeaters ahead of registers that end short input paths"
 
+# SLOW DATA PINS
+# A register's data pin within slow_margin of setup at slow, whose net has
+# that pin as its only load and reaches it with over slow_slew of slew, gets
+# a sg13g2_buf_4 beside its driver. On the top, a drive-1 select ahead of a
+# read-address register drove 36 fF at 0.44 ns of slew, which cost 0.42 ns
+# of delay and raised the register's setup time from 0.33 to 0.46 ns; the
+# repair's own buffering had stopped there (RSZ-0074, below).
+set slow_margin 0.05
+set slow_slew 0.3
+set slow_buffers 0
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $slow_margin] {
+  set pin [$path_end pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  set net [$iterm getNet]
+  if { $net eq "NULL" || [clock_like $net] } {
+    continue
+  }
+  set loads 0
+  foreach other [$net getITerms] {
+    if { [$other isInputSignal] } {
+      incr loads
+    }
+  }
+  set driver [net_driver $net]
+  if { $loads != 1 || $driver eq "NULL" || [llength [$net getBTerms]] > 0
+       || [get_property $pin slew_max] <= $slow_slew } {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pin \
+    -location [iterm_xy $driver] -buffer_name eco_data_$::env(ECO_PASS)_[incr slow_buffers] \
+    -net_name eco_data_net_$::env(ECO_PASS)_$slow_buffers
+}
+utl::info FLW 925 "$slow_buffers buffers ahead of slow data pins"
+
 # ELECTRICAL MISSES
 # Macro input pins get a buffer of their own, a macro output over its
 # capacitance limit a buffer beside it for all its loads, and other drivers
@@ -343,10 +381,23 @@ utl::info FLW 977 "electrical: $macro_buffers macro inputs and $output_buffers m
 # TIMING
 # Setup with the test pins at 0, as sign-off holds them, and hold with them
 # free.
+# Rebuffering builds its trees from the global routes, and on a net whose
+# cell an earlier pass resized it can stop (RSZ-0074, a route to one pin of
+# two): the top's third pass stopped so on the read-address logic. Setup is
+# then repaired by sizing and pin swaps alone. That stopped there too, so a
+# repair that stops is reported (FLW 926, 927) and the round goes on with
+# what it has; sign-off judges the result.
 set_case_analysis 0 $test_pins
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if { [catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100} message] } {
+  utl::warn FLW 924 "setup repair stopped ($message); repaired again without buffering"
+  if { [catch {repair_timing -setup -skip_buffering -setup_margin 0.05 -repair_tns 100} message] } {
+    utl::warn FLW 926 "setup repair without buffering stopped too ($message)"
+  }
+}
 unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 0.05
+if { [catch {repair_timing -hold -hold_margin 0.05} message] } {
+  utl::warn FLW 927 "hold repair stopped ($message)"
+}
 
 # LEGALISE THE NEW CELLS
 set held {}
