@@ -1,13 +1,13 @@
 Top level from placement to GDS
 ===============================
 
-The top level is taken from synthesis to a filled GDS with ``make pampero-final`` on six threads, against the views of the routed sector (``6_final``, one corner a session). The GDS takes in the sector's own final GDS. The sector is 1006.08 x 1629.18 um, so the die is 4125.12 x 2209.38 um.
+The top level is taken from synthesis to a filled GDS with ``make pampero-final`` on six threads (eight from the fifth pass), against the views of the routed sector (``6_final``, one corner a session). The GDS takes in the sector's own final GDS. The sector is 1006.08 x 1629.18 um, so the die is 4125.12 x 2209.38 um.
 
-The current layout is that of the fourth pass (section Fourth pass): the third pass's flow rebuilt on a new machine, with the tree stage's cluster-input threshold at 1.2 ns. The post-route ECO round of that section is not part of it, since its routes are not clean. The third pass is recorded in its own section (commit 0a089dc). The sections up to Results record the second pass, commit bb3af75, against the sector's views written before its antenna ECO round (runs/sector-route). The sector's views were then written again after that round, with the same pins and clock latencies within 3 ps (3.897 ns slow, 1.780 ns fast). Since the flow's synthesis depends on them, ``make pampero-final`` started again from synthesis once routing had ended; it was stopped, the synthesised netlist was found identical to the one the layout was built from, and the finish stages were run on the routed database alone (ORFS ``do-finish`` and ``do-gds``), which takes in the sector's new GDS. Sign-off times the top with the new views.
+The current layout is that of the sixth pass (section Sixth pass): the second of that pass's two builds, made with the flow of commits f985f66 and 75029d6 in a work folder of its own (``PAMPERO_WORK=build/pampero_b``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
 
 .. image:: layout.png
 
-The picture is the flow's routing view of the fourth pass's ``6_final.odb``, the sectors drawn as their abstracts.
+The picture is the flow's routing view of the sixth pass's ``6_final.odb``, the sectors drawn as their abstracts.
 
 Clock tree
 ----------
@@ -226,3 +226,63 @@ Decap top-up                      56 cells in the three tiles under 8% (5.08% at
 ================================  ============================================================
 
 The read-address paths stay short of setup. The registers already stand at the mean clock arrival, and sign-off's port-register bar of 0.5 ns from the mean leaves no room to clock them later. The budget is counted from a reference register's late arrival and the capture from the early one, with 5% derates on a 6 ns tree, so the input budget loses about 0.6 ns to the derates. No reconvergence credit applies between a reference pin and a register.
+
+Sixth pass
+----------
+
+The fifth pass's top missed setup by 0.482 ns on ``clu_bx`` into the read-address registers (``u_xing.bc_rd_addr``). Commit 4527943 moved the first read address into a module that synthesis keeps (``rtl/top/read_address.sv``), which took 0.57 ns off the path at synthesis. The top was then built twice from synthesis, both times on eight threads. The first build ran against the fifth pass's sector views up to its detailed route, and its ECO pass against the views written from this pass's final sector (runs/sector-route, Sixth pass), which have the same LEF and arcs within 2 ps of the old ones. The second build read the new views throughout. The work is recorded as it was run. The ORFS steps after the detailed route were run through its ``run`` and ``do-*`` targets, the same commands as the make recipe, so that ORFS did not start again from synthesis for the newer sector views.
+
+First build (``build/pampero``, flow of commit 9355355):
+
+================================  ============================================================
+Step                              Result
+================================  ============================================================
+Synthesis to global route         at global route the flow read -1.052 ns. Eight ``rebuffer``
+                                  cells in series (buf_1 and buf_2 on 60 um of the new module,
+                                  1.1 ns) stood on the path: ``rebuffer_chains.tcl`` matched
+                                  names beginning with ``rebuffer`` and missed cells named
+                                  after the kept module. It now matches the name after its
+                                  last divider, removes chains by hand, and runs again on the
+                                  global routes (commit 9355355). The top was built again from
+                                  the tree.
+Tree and global route again       35 chain cells out after the tree's repair, 14 on the global
+                                  routes; -0.664 ns at global route, -0.064 ns on the same path
+                                  at placement parasitics
+Detailed route, ECO pass 1,       own extraction before the pass: setup -0.504 ns; one clock
+decap top-up                      leaf buffered, 64 hold buffers, 69 decap cells
+Sign-off (``-j 6``)               setup -0.492 ns (14 endpoints, the same path), hold +0.055
+                                  ns (fast), port skew 0.467 ns; drc, lvs and every other
+                                  check passed; the run failed only the pending row of
+                                  ``levels``, which no longer failed once the sector passed
+================================  ============================================================
+
+The first build's path, read from its sign-off report: the input arrives 4.2 ns after the reference register's late clock (5.63 ns), the read-address logic takes 2.5 ns, and 0.86 ns follow it, in the select of ``xing_ctrl`` and the wire to ``bc_rd_addr[7]``, 186 um from its select. The register grid of ``registers.tcl`` spread the nine bits over 240 um. Commit f985f66 puts them in a block three columns wide over the ``clu_bx`` pins, the rest of the grid above it. It also adds a step to the last ECO round that clocks the registers of short input paths later while they stay within 0.45 ns of the port registers' mean (sign-off's bar is 0.5 ns). Commit 75029d6 adds a buffer ahead of slow register data pins near setup, and lets the round go on when the repair stops on ``RSZ-0074``.
+
+Second build (``build/pampero_b``, ``PAMPERO_WORK``, flows of commits f985f66 and 75029d6), the layout signed off:
+
+================================  ============================================================
+Step                              Result
+================================  ============================================================
+Synthesis to global route         54 chain cells out after the tree's repair; -0.469 ns at
+                                  global route, +0.032 ns on the path at placement
+                                  parasitics
+Detailed route                    0 violations
+ECO pass 1 and decap top-up       own extraction before the pass: setup -0.164 ns; one clock
+                                  leaf buffered, 38 hold buffers, 45 nets routed again, one
+                                  antenna round; 67 decap cells. This pass ran with the step
+                                  of commit f985f66 written into its script while it ran: the
+                                  script's end then read as junk and stopped the session
+                                  after its database was written, so the decap top-up was
+                                  started by hand.
+ECO pass 2                        before: -0.200 ns. Two repeaters ahead of four read-address
+                                  registers; 3 hold buffers; 9 nets routed again
+ECO pass 3                        before: -0.033 ns (``bc_rd_addr[8]``, no room left under
+                                  the bar). Its first run stopped in the setup repair
+                                  (``RSZ-0074``, also without buffering) and wrote nothing;
+                                  with commit 75029d6 it put buffers ahead of two slow data
+                                  pins and routed 6 nets again with no violation
+Sign-off of slack, clocks and     setup +0.032 ns, hold +0.097 ns; clocks and electrical
+electrical (``--only``)           pass
+================================  ============================================================
+
+The second build's second pass was also signed off in full before the third pass was ready: setup -0.037 ns on one endpoint (``bc_rd_addr[8]``), the rest as far as it ran. That run was stopped for the third pass's. The whole sign-off of the final layout is in runs/signoff.rst (Sixth pass).

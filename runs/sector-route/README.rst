@@ -150,3 +150,17 @@ Notes on the rows:
 Each pass of the round (``flow/common/eco_final.tcl``) reads an extraction made in a session of its own (``extract_spef.tcl``) and writes the database without extracting. It places new cells in free sites with the others held, and takes out the wires of new and resized cells' nets only. The router finished each pass in 2 to 5 minutes with no violation. Earlier rounds wrote the database after an extraction in the same session, which drops the router's minimum-area patches and left the thousands of Min Area faults of the fourth pass.
 
 This layout is not exactly what a clean ``make`` builds now, for three reasons. The first pass ran with a clock goal of 0.19 ns, not 0.25. Pass 2's removal ran from the layout of that pass. Passes 3 and 4 were added to the make recipe as they were run. The band utilization after repair is 69.2% (S), 70.0% (X) and 67.8% (Y). Before repair, where the floorplan plan bounds it, it is 54.9%, 49.4% and 54.2%.
+
+Sixth pass
+----------
+
+The fifth pass's one miss was port skew: 29 strip-input registers (``u_strip_in/beat``) 0.508 ns after the port registers' mean, 8 ps beyond the bar. Their clock path was read on the final layout with sign-off's slow extraction. The leaves are at the sector's south edge (y = 20 to 70 um), below SRAM 0 (y = 393 to 613 um). Their branch left the tree above the SRAM at ``wire10453`` (495, 658 um). The first ECO pass had put a drive-16 buffer beside the branch's far sink (497, 355 um), but the router took the net round the SRAM's east margin: 1,656 um of wire for 305 um of distance, 0.358 pF, 0.56 ns of slew and 0.42 ns of delay at slow. Thirteen other clock nets of the first pass cross SRAM 0 or SRAM 2 the same way, with 1,560 to 1,850 um of wire.
+
+``eco_final.tcl`` gained a step (LATE PORT REGISTERS, commit a048250). From each port register over 0.42 ns after the mean, it walks up the clock path. Where a single-sink net's wire reaches farther from both of its ends than they stand apart, and over 250 um, the step puts a drive-16 repeater at that farthest point of the wire, which lies in the side margin where cells can stand. ``sector.mk`` runs it as a fifth pass and then a sixth pass from a new extraction. Both passes were run on the fifth pass's final layout with ``ECO_PASS`` 5 and 6 (the same commands as the make recipe, through ORFS's ``run`` and ``do-*`` targets, so that ORFS did not rebuild the sector from synthesis for the newer SDC):
+
+- Pass 5 put repeaters on two nets: ``net10452``, reaching 511 um from ends 311 um apart, repeater at (986.4, 324.2) um; and ``net10449``, 608 um from ends 390 um apart, repeater at (970.1, 454.4) um. The early-register step added 13 repeaters from its fresh extraction. The router ended with no violation, and one antenna round was needed.
+- Pass 6 took out the two first-pass buffers that the repeaters left with an input slew under the 0.25 ns goal, found no setup miss, and routed with no violation.
+
+``signoff run signoff/sector.toml -j 8 --record`` on the result took 22 minutes and ended ``SIGNOFF PASS`` (28 checks passed; runs/signoff.rst, Sixth pass). Port skew is 0.445 ns at slow, setup +0.074 ns, hold +0.053 ns (fast). An earlier whole run of the same layout failed only because the pending row for the clocks still stood ("nothing fails under the pending row"); the row was removed and the run made again. The own checks pass on this layout (``make sector-own-checks``): all seven chains flush (452 flops at most), decap 8.25% and spares 2.46% in the worst tiles, and the bands at 54.9% (S), 49.4% (X) and 54.2% (Y) before repair, 69.4%, 70.0% and 67.8% after it. The timing views for the top were written from this layout, one corner a session.
+
+The layout is still not exactly what a clean ``make`` builds, for the reasons given under the fifth pass. In a rebuild, the new step already acts in the first four passes, so passes 5 and 6 may find nothing to do.

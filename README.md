@@ -8,48 +8,48 @@ The picture is the flow's routing view of the routed top level (runs/pampero-rou
 
 ## State
 
-Both levels have been taken from RTL to a filled GDS and through the whole `signoff` run in every mode at the slow, typical and fast corners. The project's own checks have also been run on the final outputs. The flat timing was not run on this pass's layouts, because it needs the top's whole sign-off report. In this fifth pass the flow was changed where the fourth pass's misses pointed, and both levels were rebuilt. The changes are calibrated wire parasitics for the flow's estimates, electrical repair on the global routes, stronger clock repeaters in the sector and a last-violation ECO round at both levels, run against an extraction made in a session of its own (runs/rc-correlation, runs/sector-route, runs/pampero-route). The read-address RTL changed too (below). The figures below come from the sign-off runs of this pass's layouts, built by the flow of commit 0e01fd8.
+Both levels have been taken from RTL to a filled GDS and through the whole `signoff` run in every mode at the slow, typical and fast corners, and the project's own checks have been run on the final outputs. This is the sixth pass. The sector's fifth-pass layout went through two more ECO passes, which put repeaters on clock wires routed round an SRAM (runs/sector-route). The top was rebuilt twice from a changed read-address RTL, with its read-address registers moved into a block over their pins and three ECO passes (runs/pampero-route). The figures below come from the sign-off runs of these layouts. The sector was built by the flow of commit a048250. The top was built by the flows of commits f985f66 and 75029d6, in the work folder `build/pampero_b` (`PAMPERO_WORK`), and signed off with `-D work=build/pampero_b`.
 
-The sector's sign-off ends SIGNOFF OPEN with 27 checks passed. Only `clocks` is open: 29 strip-input registers stand 0.508 ns from the mean clock arrival, against a limit of 0.5. The top's whole sign-off run was still in its `drc` and `lvs` steps when this was written, 73 minutes in on six threads, so it has no verdict in this record. Every other check of that run has ended, and all of them pass except `slack`, which is open under its pending row: setup is -0.482 ns on the read address from `clu_bx`, and hold is -0.084 ns on one scan path. Its `levels` check will stay open while the sector's run is not PASS. The design is **not signed off**. Everything that fails is listed in `signoff/pending` with its figure, and the records are in runs/ (runs/signoff.rst, runs/sector-route, runs/pampero-route, runs/flat-timing).
+Both levels' sign-off runs end **SIGNOFF PASS**: the sector's with 28 checks passed, the top's with 30, its `levels` check passing on the sector's own verdict. `signoff/pending` is empty. The project's flat timing of both final layouts as one netlist misses setup by 0.181 ns on the same read-address path (below), the one timing target left open. The records are in runs/ (runs/signoff.rst, runs/sector-route, runs/pampero-route, runs/flat-timing).
 
-**RTL freeze** is declared at commit d387faa, the last commit that changed `rtl/`. Up to the third pass no report asked for an RTL change: the misses lay in the layout (port-register clocking, wire across the SRAMs, repair after extraction). The fourth pass's top sign-off reported setup -0.545 ns from `clu_bx` into the crossing's read address (`u_xing.bc_rd_addr`, slack, `func`, slow), which stayed about 0.2 ns short even with the clock skew that the port-register bar allows. Commit d387faa answers it: the read address is now one of two sums with bit 8 flipped for a lateness wrap, in place of one of four sums, which takes 0.2 ns off that path at synthesis and removes 18 registers. The outline was fixed at the first freeze at 4125.12 x 2209.38 um (1.87:1) and is unchanged; the derivation is in the specification (Floorplan, Top and die). Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit 4527943, the last commit that changed `rtl/`. Up to the third pass no report asked for an RTL change: the misses lay in the layout (port-register clocking, wire across the SRAMs, repair after extraction). The fourth pass's top sign-off reported setup -0.545 ns from `clu_bx` into the crossing's read address (`u_xing.bc_rd_addr`, slack, `func`, slow). Commit d387faa answered it: the read address became one of two sums with bit 8 flipped for a lateness wrap, in place of one of four sums, which took 0.2 ns off that path at synthesis and removed 18 registers. The fifth pass's top sign-off still reported -0.482 ns there, and commit 4527943 answers that report. The first read address is computed in a module of its own (`rtl/top/read_address.sv`), kept through synthesis so that it is mapped for its own critical path rather than for the longest path of the whole top, and its two wrap compares share one eight-bit compare. This took 0.57 ns off the path at synthesis and changed no register. A sequential equivalence proof of the old and new crossing control in Yosys (run, not kept) proved every point, and the bench, coverage and mutants pass on it. The outline was fixed at the first freeze at 4125.12 x 2209.38 um (1.87:1) and is unchanged; the derivation is in the specification (Floorplan, Top and die). Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Cycles per crossing | at most 3 | 3.0 | bench `test=workload` |
 | Latency, cluster to result | at most 14 cycles | 13 | bench `test=workload` |
-| Bench runs on RTL | all pass | 11 of 11 runs at each level (sector and top configurations) | sign-off `bench` |
-| Coverage of the RTL | 90% of lines and branches | 99.1% and 98.8% (sector run) | sign-off `coverage` |
+| Bench runs on RTL | all pass | all runs at each level (sector and top configurations) | sign-off `bench` |
+| Coverage of the RTL | 90% of lines and branches | sector run 99.1% and 98.8%; top run 99.2% and 97.9% | sign-off `coverage` |
 | Mutants, top level | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 (the same three control survivors) | sign-off `mutants` |
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Gate-level bench (March BIST and the rest) | all pass | 22 of 22 at each level, final netlists | sign-off `gatesim` |
-| Sector cells | | 20,895 synthesised; 32,010 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
-| Top cells | | 13,271 synthesised; 27,369 placed instances other than fill cells (counted from sign-off's placement survey) | sign-off `placement` |
-| Sector utilization per band | at most 65% before repair | S 54.9%, X 49.4%, Y 54.2% at global placement; 69.2%, 70.0%, 67.8% after repair (reported, not bounded) | `check_targets.py` |
-| Sector setup and hold (worst of all modes) | 0 ns | setup +0.070 ns, hold +0.019 ns (fast) | runs/signoff.rst |
-| Sector port-register skew | at most 0.5 ns | 0.508 ns at slow (29 of 1,464 registers over) | sign-off `clocks` |
-| Top setup and hold | 0 ns | setup -0.482 ns (clu_bx into the crossing read address, 14 endpoints, slow), hold -0.084 ns (one scan path into `u_tables.captured[1]`, slow) | runs/signoff.rst |
-| Flat timing (both levels as one netlist) | 0 ns | not run on this pass's layouts: the flat script needs the top's whole sign-off report, which had not finished (fourth pass: setup -0.635 ns, hold -0.105 ns) | runs/flat-timing |
-| IR drop, static | sector 0.6%, top 1.0% | sector VDD 0.23% (2.76 mV), VSS 0.19%; top VDD 0.19% (2.29 mV), VSS 0.20% (2.38 mV), fed at the six TopMetal2 taps a rail | sign-off `ir` |
-| DRC | none | sector 0 (862 rules and the density deck); top still running when this was written (fourth pass: 0 markers) | sign-off `drc` |
-| LVS | clean | sector clean; top still running when this was written (fourth pass: clean, the sector taken as clean from its own run) | sign-off `lvs` |
+| Sector cells | | 20,895 synthesised; 32,056 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
+| Top cells | | 13,145 synthesised; 23,322 placed; 89,428 at all levels | sign-off `placement` |
+| Sector utilization per band | at most 65% before repair | S 54.9%, X 49.4%, Y 54.2% at global placement; 69.4%, 70.0%, 67.8% after repair (reported, not bounded) | `check_targets.py` |
+| Top band utilization | at most 65% before repair | 12.5% at global placement; 16.5% after repair | `check_targets.py` |
+| Sector setup and hold (worst of all modes) | 0 ns | setup +0.074 ns (slow), hold +0.053 ns (fast) | runs/signoff.rst |
+| Top setup and hold (worst of all modes) | 0 ns | setup +0.032 ns (slow, `clu_bx` into the read address), hold +0.097 ns (fast) | runs/signoff.rst |
+| Port-register skew | at most 0.5 ns | sector 0.445 ns, top 0.451 ns (slow) | sign-off `clocks` |
+| Flat timing (both levels as one netlist) | 0 ns | setup -0.181 ns (TNS -0.947, `clu_bx` into the read address, slow, `func` and `bist`), hold +0.053 ns (fast); every other mode and corner met. Flat, the input budget counts from the mean clock arrival of all registers, the sectors' included (5.583 ns), against the top's own 5.380 ns | runs/flat-timing |
+| IR drop, static | sector 0.6%, top 1.0% | sector VDD 0.23% (2.76 mV), VSS 0.19% (2.32 mV); top VDD 0.48% (5.73 mV), VSS 0.37% (4.44 mV), fed at the six TopMetal2 taps a rail | sign-off `ir` |
+| DRC | none | 0 at both levels (862 rules and the density deck) | sign-off `drc` |
+| LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
 | Antennas | none | none at either level | sign-off `antenna` |
 | Global route overflow, router violations | 0 | 0 at both levels | runs/sector-route, runs/pampero-route |
 | Scan | chains of at most 500 flops | 36 chains, 452 flops at most; all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
 | Four-state reset simulation | no unknown control output | pass on the final netlists | `make pampero-own-checks` |
-| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.27% and 2.47%; top 8.56% and 3.02% | `check_tiles.py` |
+| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.25% and 2.46%; top 8.98% and 3.21% | `check_tiles.py` |
 | TM2.bR | 5 um | pass | `make check-tm2` |
 | Outline | about 2:1 | 4125.12 x 2209.38 um (1.87:1) | doc/specification.rst |
 
-Timing figures are sign-off's, with extracted parasitics. The top was built against the sector's views written after the sector's second ECO pass. Its sign-off read the views written from the final sector, whose GDS it holds.
+Timing figures are sign-off's, with extracted parasitics. The top's final build, its ECO passes and its sign-off read the sector's views written from the final sector (one corner a session), whose GDS it holds.
 
-Open items:
+Open items and weaknesses:
 
-- Sector clocks: port-register skew is 0.508 ns at slow, where the limit is 0.5 ns. The 29 strip-input registers (`u_strip_in/beat`) stand after the mean arrival of 3.151 ns. The last-violation round can clock early port registers later, but it has no way to clock late ones earlier. Everything else in the sector's run passes.
-- Top setup: -0.482 ns from `clu_bx` into `u_xing.bc_rd_addr` (14 endpoints, TNS -2.83 ns). The registers already stand at the mean clock arrival, so the 0.5 ns port-register bar leaves no room to clock them later. The 5% derates on the 6 ns tree take about 0.6 ns from the 4.2 ns input budget, because the budget counts from a reference register's late arrival and no reconvergence credit applies. The RTL change took 0.2 ns off the logic, and what remains is about 3.5 ns of routed logic from the input pins. A further cut would need the address computed over two cycles, which changes the latency.
-- Top hold: -0.084 ns at slow and -0.045 ns at fast on a scan path from `u_cluster.ebin_stage[2][0]` into `u_tables.captured[1]`. The top's single ECO pass did not reach it, and a second pass stopped in its repair (`RSZ-0074`) on a net that the first pass had resized and routed again.
-- The top's levels check stays open while the sector is not signed off.
-- Reproduction: the final sector layout is the result of the ECO passes as they were run. The first pass used a clock-leaf goal of 0.19 ns, while the committed flow uses 0.25 ns, and its ten spare tie nets were routed afterwards by `flow/common/route_nets.tcl`. A clean `make` runs the committed flow, so its layouts will differ in detail. The `sector_id` bound in the sector's SDC was added after the layout was built.
+- Flat timing: setup -0.181 ns (TNS -0.947 ns) from `clu_bx` into `u_xing.bc_rd_addr` at slow in `func` and `bist`. The SDC counts the input budget from the mean clock arrival at the registers. Flat, that mean takes in the sectors' registers, 5.583 ns at slow against the top's own 5.380 ns, so the 4.2 ns budget ends 0.2 ns later and the top's +0.032 ns becomes -0.181 ns. Every other mode and corner meets timing flat (hold +0.053 ns at fast). The read-address registers cannot be clocked later, since they already stand 0.45 ns after the top's port-register mean, against a bar of 0.5 ns. The path's logic would have to be shorter.
+- Margins are thin. The top's setup is +0.032 ns on `clu_bx` into the read address, after the last ECO passes clocked those registers 0.45 ns after the port registers' mean, 0.05 ns inside the bar. The top's worst hold is +0.097 ns and the sector's +0.053 ns (fast). About 0.6 ns of the read-address path's budget goes to the 5% derates on the 5.5 ns tree, since the input budget counts from a reference register's late arrival and no reconvergence credit applies.
+- Reproduction: the final layouts are the results of the ECO passes as they were run. In the sector, the first pass used a clock-leaf goal of 0.19 ns (the committed flow uses 0.25 ns), its ten spare tie nets were routed afterwards by `flow/common/route_nets.tcl`, and the `sector_id` bound in its SDC came after the layout. In the top's final build, the first ECO pass ran with the last round's script changed under it, which stopped the session after the database was written, and the third pass ran twice. A clean `make` runs the committed flow, so its layouts will differ in detail, and they were not rebuilt to check that they meet timing. The top's final build was made in `build/pampero_b`; `make pampero-final` builds into `build/pampero`.
+- `make signoff` was not run as one command, so its wall time is not measured; the stage times are below.
 - Hand-off: no make target gathers the views yet, and the top's LEF and Liberty are not written (doc/integration.rst, Hand-off views).
 - Surviving mutants: none of the six survivors of the sign-off mutant runs was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
   - `reg_bridge.sv` line 121 (`ring_done` in every state): the extra `ring_done` comes only in the two ring cycles after a completed access, while the reply frame is already being sent and `access_done` is ignored. A new access is at least 88 ring cycles away.
@@ -82,6 +82,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
     make test
 
-It runs the model's unit tests, the selftests of the own checks, the flat timing script and the top's Activ fill, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. A run of `.ci/run` from a clean clone of commit 03e5989 with an empty HOME took about 28 minutes (14 passed, 0 failed), beside the top's flow on eight threads. Most of that time is the two mutation runs. The later commits change the sector's SDC and sign-off configuration, the ECO scripts and the records. Of what CI runs, only `make early-sector` was run again on them, and it passed.
+It runs the model's unit tests, the selftests of the own checks, the flat timing script and the top's Activ fill, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. A run of `.ci/run` from a clean clone of commit 9355355 with an empty HOME took about 30 minutes (14 passed, 0 failed), beside the top's flow on eight threads. Most of that time is the two mutation runs. The later commits change the top's floorplan script and the last ECO round, which CI does not run, and the records.
 
-The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes (`make sector-final`), the sector's views (`make sector-abstract`), the top flow to GDS with its last-violation pass and decap top-up (`make pampero-final`), `signoff run --record` on each level, the own checks of both routed levels (`make sector-own-checks`, `make pampero-own-checks`) and the flat timing (`make flat-timing`). Every step runs even when an earlier one fails, and the target fails if any did. Its wall time was not measured in one run. In this pass, on eight threads, the sector's placement to global route took about 14 minutes and its detailed route 58. Each of its four ECO passes took 8 to 12 minutes with the finish and extraction before it. The top took 35 minutes from synthesis to detailed route and about 15 for its ECO pass, decap top-up and finish. The sector's sign-off took 21 minutes on eight threads. The top's had run 73 minutes on six threads, with `drc` and `lvs` still going, when this was written. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), and `make activ-fill-selftest`.
+The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes (`make sector-final`), the sector's views (`make sector-abstract`), the top flow to GDS with its three last-violation passes and decap top-up (`make pampero-final`), `signoff run --record` on each level, the own checks of both routed levels (`make sector-own-checks`, `make pampero-own-checks`) and the flat timing (`make flat-timing`). Every step runs even when an earlier one fails, and the target fails if any did. Its wall time was not measured in one run. In the fifth pass, on eight threads, the sector's placement to global route took about 14 minutes and its detailed route 58, and each of its ECO passes 8 to 12 minutes with the finish and extraction before it. In this pass, on eight threads, the top took about 30 minutes from synthesis to detailed route and 8 to 12 minutes for each ECO pass with its finish. Sign-off took 22 minutes for the sector and 40 minutes for the top on eight threads. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), and `make activ-fill-selftest`.
