@@ -104,13 +104,15 @@ pampero-eco-final: pampero-route
 	  && $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/decap_eco.tcl RUN_LOG_NAME_STEM=5_2_decap_eco \
 	  && $(MAKE) --no-print-directory pampero-eco-pass2 \
 	  && $(MAKE) --no-print-directory pampero-eco-pass2 ECO_LAST_PASS=3 \
+	  && $(MAKE) --no-print-directory pampero-eco-pass2 ECO_LAST_PASS=4 \
 	  && touch $(PAMPERO_ECO_FINAL_DONE); \
 	else echo "top's last ECO is up to date"; fi
 
-# A decap top-up (decap_eco.tcl) follows the first pass. Second and third
+# A decap top-up (decap_eco.tcl) follows the first pass. Second to fourth
 # passes, each from a new extraction, clock the read-address registers
-# later within the port-register bar (SHORT INPUT PATHS in eco_final.tcl)
-# and mend what the pass before left. In the fifth pass a second pass
+# later within the port-register bar (SHORT INPUT PATHS in eco_final.tcl),
+# buffer slow data pins on paths near setup (SLOW DATA PINS) and mend what
+# the pass before left. In the fifth pass a second pass
 # stopped in its repair on a net of the old read-address logic that the
 # first pass had resized (RSZ-0074, no global route to its moved pin).
 .PHONY: pampero-eco-pass2

@@ -318,40 +318,52 @@ dict for {net_name slack} $short_ends {
 utl::info FLW 923 "$input_repeaters repeaters ahead of registers that end short input paths"
 
 # SLOW DATA PINS
-# A register's data pin within slow_margin of setup at slow, whose net has
-# that pin as its only load and reaches it with over slow_slew of slew, gets
-# a sg13g2_buf_4 beside its driver. On the top, a drive-1 select ahead of a
-# read-address register drove 36 fF at 0.44 ns of slew, which cost 0.42 ns
-# of delay and raised the register's setup time from 0.33 to 0.46 ns; the
-# repair's own buffering had stopped there (RSZ-0074, below).
-set slow_margin 0.05
+# Along the worst path to each register within slow_margin of setup at slow,
+# a net whose only load sees over slow_slew of slew, and whose driver is not
+# a buffer, gets a sg13g2_buf_4 beside its driver. On the top, drive-1
+# selects ahead of the read-address registers drove 36 to 43 fF at 0.44 to
+# 0.64 ns of slew, which cost up to 0.5 ns of delay and raised a register's
+# setup time from 0.33 to 0.46 ns; the repair's own buffering had stopped
+# there (RSZ-0074, below). A buffer beside the last select alone helped one
+# register and not another, whose long wire came one gate earlier. The
+# margin is 0.25 ns: timed flat, the top's input budget ends 0.2 ns later
+# than in the top's own run, and read-address bits at +0.03 to +0.2 ns there
+# missed by up to 0.181 ns.
+set slow_margin 0.25
 set slow_slew 0.3
 set slow_buffers 0
+set slow_nets [dict create]
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
                     -endpoint_path_count 1 -slack_max $slow_margin] {
-  set pin [$path_end pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  if { $iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
-    continue
-  }
-  set net [$iterm getNet]
-  if { $net eq "NULL" || [clock_like $net] } {
-    continue
-  }
-  set loads 0
-  foreach other [$net getITerms] {
-    if { [$other isInputSignal] } {
-      incr loads
+  foreach pin [[$path_end path] pins] {
+    if { [get_property $pin direction] ne "input" || [$pin is_top_level_port] } {
+      continue
     }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [clock_like $net] || [dict exists $slow_nets [$net getName]] } {
+      continue
+    }
+    set loads 0
+    foreach other [$net getITerms] {
+      if { [$other isInputSignal] } {
+        incr loads
+      }
+    }
+    set driver [net_driver $net]
+    if { $loads != 1 || $driver eq "NULL" || [llength [$net getBTerms]] > 0
+         || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+         || [get_property $pin slew_max] <= $slow_slew } {
+      continue
+    }
+    dict set slow_nets [$net getName] 1
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pin \
+      -location [iterm_xy $driver] -buffer_name eco_data_$::env(ECO_PASS)_[incr slow_buffers] \
+      -net_name eco_data_net_$::env(ECO_PASS)_$slow_buffers
   }
-  set driver [net_driver $net]
-  if { $loads != 1 || $driver eq "NULL" || [llength [$net getBTerms]] > 0
-       || [get_property $pin slew_max] <= $slow_slew } {
-    continue
-  }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pin \
-    -location [iterm_xy $driver] -buffer_name eco_data_$::env(ECO_PASS)_[incr slow_buffers] \
-    -net_name eco_data_net_$::env(ECO_PASS)_$slow_buffers
 }
 utl::info FLW 925 "$slow_buffers buffers ahead of slow data pins"
 
