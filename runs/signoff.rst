@@ -48,9 +48,9 @@ bist   +0.074       +0.063       +1.397       +0.078       +2.094       +0.053
 
 A first whole run of this layout ended with one failure only: ``clocks`` passed every item, and sign-off failed the pending row ``sector:clocks`` under which nothing failed any more. The row was removed and the run made again; the second run is the one recorded.
 
-The top's final layout is the second build of this pass (runs/pampero-route, Sixth pass; flows of commits f985f66 and 75029d6, RTL of commit 4527943), in the work folder ``build/pampero_b``.
+The top's final layout is the second build of this pass after its fourth ECO pass (runs/pampero-route, Sixth pass; flows of commits f985f66, 75029d6 and 41c31eb, RTL of commit 4527943), in the work folder ``build/pampero_b``.
 
-``signoff run signoff/pampero.toml -D work=build/pampero_b -j 8 --record`` took 40 minutes and ended ``SIGNOFF PASS``: 30 checks passed, and frozen, rebuilt, faults and record do not apply. ``levels`` passes on the sector's own PASS. Its figures are in ``runs/signoff.csv``.
+``signoff run signoff/pampero.toml -D work=build/pampero_b -j 8 --record`` took 43 minutes and ended ``SIGNOFF PASS``: 30 checks passed, and frozen, rebuilt, faults and record do not apply. ``levels`` passes on the sector's own PASS. Its figures are in ``runs/signoff.csv``.
 
 =============  ===========================================================
 Check          Result
@@ -64,21 +64,21 @@ bench,         pass; mutants 30 of 30, control 17 of 20 (the same three
 coverage,      control survivors); coverage 99.2% of lines, 97.9% of
 mutants,       branches
 gatesim
-placement,     pass; 23,322 cells placed, 13,145 synthesised (89,428 at
-routing,       all levels); 0 of 21,835 signal nets open, no router
+placement,     pass; 23,335 cells placed, 13,145 synthesised (89,428 at
+routing,       all levels); 0 of 21,848 signal nets open, no router
 grid, macros,  violation
 power,
 parasitics
-slack          pass: setup +0.032 ns (slow, ``clu_bx`` into
-               ``u_xing.bc_rd_addr``), hold +0.097 ns (fast)
+slack          pass: setup +0.050 ns (slow, a table's read into
+               ``u_regs.access_rdata``), hold +0.097 ns (fast)
 electrical     pass
 antenna        pass
 ir             pass: VDD 0.48% (5.73 mV), VSS 0.37% (4.44 mV), fed at the
                six TopMetal2 taps a rail
 drc, lvs       pass: 862 rules and the density deck, no markers; LVS
-               clean (217,895 instances, 22,909 nets and 696 ports
+               clean (217,854 instances, 22,922 nets and 696 ports
                compared, the sector taken from its own run)
-clocks         pass: port-register skew 0.451 ns at slow (at most 0.5,
+clocks         pass: port-register skew 0.453 ns at slow (at most 0.5,
                ``u_xing.bc_rd_addr[0]`` 0.45 ns after the mean of 194
                port registers), clock slew 128 ps at typical (at most 150)
 levels         pass
@@ -89,14 +89,14 @@ Slack of the top by mode and corner, in ns:
 =====  ===========  ===========  ===========  ===========  ===========  ===========
 Mode   Setup slow   Hold slow    Setup typ    Hold typ     Setup fast   Hold fast
 =====  ===========  ===========  ===========  ===========  ===========  ===========
-func   +0.032       +0.252       +1.531       +0.158       +2.369       +0.097
+func   +0.050       +0.252       +1.573       +0.158       +2.375       +0.097
 shift  +2.228       +0.252       +4.749       +0.158       +6.123       +0.097
-bist   +0.032       +0.252       +1.531       +0.158       +2.369       +0.097
+bist   +0.050       +0.252       +1.573       +0.158       +2.375       +0.097
 =====  ===========  ===========  ===========  ===========  ===========  ===========
 
-The worst setup path is still ``clu_bx`` into the read-address registers, now 32 ps inside the bar: the registers stand 0.45 ns after the port registers' mean, 0.05 ns inside their own bar. The worst hold path is a scan path into ``u_peak_lane0_y.peak_second[7]``. The fifth pass's hold miss into ``u_tables.captured[1]`` did not recur.
+The worst setup path is now a table's read into the register file (``u_regs.access_rdata[15]``). The read-address paths from ``clu_bx`` have at least that much: their registers stand 0.45 ns after the port registers' mean, 0.05 ns inside their bar. The worst hold path is a scan path into ``u_peak_lane0_y.peak_second[7]``. The fifth pass's hold miss into ``u_tables.captured[1]`` did not recur.
 
-Two earlier whole runs of this pass are not the record. The top's first build, signed off with ``-j 6``, passed every check but ``slack`` (setup -0.492 ns on the same path) and failed the pending row of ``levels``, under which nothing failed once the sector had passed; the row was removed. The second build's second ECO pass was signed off until its ``slack`` read -0.037 ns on one endpoint, and that run was stopped for the third pass's. A run of ``slack``, ``clocks`` and ``electrical`` alone on the third pass's layout (setup +0.032 ns, hold +0.097 ns) failed only the pending row of ``slack``, which was then removed. ``signoff/pending`` is now empty.
+The third ECO pass's layout, before the fourth pass, was also signed off in full and ended ``SIGNOFF PASS`` (setup +0.032 ns on ``clu_bx`` into ``u_xing.bc_rd_addr[4]``, hold +0.097 ns); it was recorded at commit 5d40e72, and its flat timing missed 0.181 ns. Two other whole runs of this pass are not the record. The top's first build, signed off with ``-j 6``, passed every check but ``slack`` (setup -0.492 ns on the same path) and failed the pending row of ``levels``, under which nothing failed once the sector had passed; the row was removed. The second build's second ECO pass was signed off until its ``slack`` read -0.037 ns on one endpoint, and that run was stopped for the third pass's. A run of ``slack``, ``clocks`` and ``electrical`` alone on the third pass's layout (setup +0.032 ns, hold +0.097 ns) failed only the pending row of ``slack``, which was then removed. ``signoff/pending`` is now empty.
 
 The own checks pass on both final layouts (``make sector-own-checks``; ``make pampero-own-checks PAMPERO_WORK=build/pampero_b``): all 36 chains flush (452 flops at most); the four-state reset simulation shows no unknown control output in 400 idle cycles after release; decap 8.25% (sector) and 8.98% (top) and spares 2.46% and 3.21% in the worst tiles; TM2.bR passes; the bands stand at 54.9% (S), 49.4% (X), 54.2% (Y) and 12.5% (top) before repair. The flat timing of both final layouts is in runs/flat-timing (Sixth pass).
 

@@ -6,27 +6,29 @@ We time the routed top with its four routed sectors as one netlist in OpenSTA (`
 Sixth pass
 ----------
 
-Inputs: the whole sign-off folders of both final layouts (``build/signoff/sector`` and ``build/signoff/pampero``, runs/signoff.rst, Sixth pass), both ``SIGNOFF PASS``. The command was ``make flat-timing FLAT_TIMING_JOBS=4``; it took about 4 minutes. There were no unannotated nets and no unconstrained endpoints.
+Inputs: the whole sign-off folders of both final layouts (``build/signoff/sector`` and ``build/signoff/pampero``, runs/signoff.rst, Sixth pass), both ``SIGNOFF PASS``. The command was ``make flat-timing FLAT_TIMING_JOBS=4``; it took about 5 minutes. There were no unannotated nets and no unconstrained endpoints.
 
 =====  ======  =====  ========  ========  ========  ========  ========  ========
 Mode   Corner  Check  Flat WNS  Flat TNS  Top WNS   Top TNS   Sector    Sector
                                                               WNS       TNS
 =====  ======  =====  ========  ========  ========  ========  ========  ========
-func   slow    setup  -0.181    -0.947    +0.032    0.000     +0.074    0.000
+func   slow    setup  -0.083    -0.234    +0.050    0.000     +0.074    0.000
 func   slow    hold   +0.171    0.000     +0.252    0.000     +0.063    0.000
-func   fast    setup  +2.295    0.000     +2.369    0.000     +2.094    0.000
+func   fast    setup  +2.301    0.000     +2.375    0.000     +2.094    0.000
 func   fast    hold   +0.053    0.000     +0.097    0.000     +0.053    0.000
 shift  slow    setup  +2.228    0.000     +2.228    0.000     +5.538    0.000
 shift  slow    hold   +0.231    0.000     +0.252    0.000     +0.063    0.000
 shift  fast    setup  +6.123    0.000     +6.123    0.000     +9.182    0.000
 shift  fast    hold   +0.053    0.000     +0.097    0.000     +0.053    0.000
-bist   slow    setup  -0.181    -0.947    +0.032    0.000     +0.074    0.000
+bist   slow    setup  -0.083    -0.234    +0.050    0.000     +0.074    0.000
 bist   slow    hold   +0.171    0.000     +0.252    0.000     +0.063    0.000
-bist   fast    setup  +2.295    0.000     +2.369    0.000     +2.094    0.000
+bist   fast    setup  +2.301    0.000     +2.375    0.000     +2.094    0.000
 bist   fast    hold   +0.053    0.000     +0.097    0.000     +0.053    0.000
 =====  ======  =====  ========  ========  ========  ========  ========  ========
 
-The one miss is setup at slow on ``clu_bx`` into the read-address registers (``u_xing.bc_rd_addr``, worst ``[4]`` at -0.181 ns, then ``[3]``, ``[7]``, ``[0]`` and ``[6]``), inside the top. The SDC counts the cluster inputs' 4.2 ns from the mean clock arrival at the registers. Flat, that mean takes in the sectors' registers: 5.583 ns at slow, against 5.380 ns in the top's own sign-off and 3.140 ns in the sector's. The budget therefore ends 0.2 ns later than in the top's run, and the path's +0.032 ns becomes -0.181 ns. The worst paths inside the sectors read the same flat as alone (setup +0.074 ns at the SRAM read, hold +0.053 ns at fast), and the worst paths across the boundary have 2.1 ns of setup (the reset leaves into the sectors) and 0.97 ns of hold.
+The one miss is setup at slow on ``clu_bx`` into the read-address registers (``u_xing.bc_rd_addr``, worst ``[8]`` at -0.083 ns, then ``[6]`` at -0.080 and ``[0]`` at -0.070, ``[3]`` at -0.001), inside the top. The SDC counts the cluster inputs' 4.2 ns from the mean clock arrival at the registers. Flat, that mean takes in the sectors' registers: 5.583 ns at slow, against 5.380 ns in the top's own sign-off and 3.140 ns in the sector's. The budget therefore ends 0.2 ns later than in the top's run. The worst paths inside the sectors read the same flat as alone (setup +0.074 ns at the SRAM read, hold +0.053 ns at fast), and the worst paths across the boundary have 2.1 ns of setup (the reset leaves into the sectors) and 0.97 ns of hold.
+
+The same run on the third ECO pass's layout, the record of commit 5d40e72, missed by 0.181 ns (TNS -0.947) on five bits, each behind a drive-1 select with 0.44 to 0.64 ns of slew. The fourth pass's buffers along those paths (commit 41c31eb) took that to -0.083 ns. A first version of that pass, with buffers only beside the last select, gave -0.246 ns and was discarded.
 
 Fifth pass
 ----------

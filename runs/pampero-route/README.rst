@@ -3,7 +3,7 @@ Top level from placement to GDS
 
 The top level is taken from synthesis to a filled GDS with ``make pampero-final`` on six threads (eight from the fifth pass), against the views of the routed sector (``6_final``, one corner a session). The GDS takes in the sector's own final GDS. The sector is 1006.08 x 1629.18 um, so the die is 4125.12 x 2209.38 um.
 
-The current layout is that of the sixth pass (section Sixth pass): the second of that pass's two builds, made with the flow of commits f985f66 and 75029d6 in a work folder of its own (``PAMPERO_WORK=build/pampero_b``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
+The current layout is that of the sixth pass (section Sixth pass): the second of that pass's two builds, made with the flows of commits f985f66, 75029d6 and 41c31eb in a work folder of its own (``PAMPERO_WORK=build/pampero_b``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
 
 .. image:: layout.png
 
@@ -258,7 +258,7 @@ Sign-off (``-j 6``)               setup -0.492 ns (14 endpoints, the same path),
 
 The first build's path, read from its sign-off report: the input arrives 4.2 ns after the reference register's late clock (5.63 ns), the read-address logic takes 2.5 ns, and 0.86 ns follow it, in the select of ``xing_ctrl`` and the wire to ``bc_rd_addr[7]``, 186 um from its select. The register grid of ``registers.tcl`` spread the nine bits over 240 um. Commit f985f66 puts them in a block three columns wide over the ``clu_bx`` pins, the rest of the grid above it. It also adds a step to the last ECO round that clocks the registers of short input paths later while they stay within 0.45 ns of the port registers' mean (sign-off's bar is 0.5 ns). Commit 75029d6 adds a buffer ahead of slow register data pins near setup, and lets the round go on when the repair stops on ``RSZ-0074``.
 
-Second build (``build/pampero_b``, ``PAMPERO_WORK``, flows of commits f985f66 and 75029d6), the layout signed off:
+Second build (``build/pampero_b``, ``PAMPERO_WORK``, flows of commits f985f66, 75029d6 and 41c31eb), the final layout:
 
 ================================  ============================================================
 Step                              Result
@@ -282,7 +282,18 @@ ECO pass 3                        before: -0.033 ns (``bc_rd_addr[8]``, no room 
                                   with commit 75029d6 it put buffers ahead of two slow data
                                   pins and routed 6 nets again with no violation
 Sign-off of slack, clocks and     setup +0.032 ns, hold +0.097 ns; clocks and electrical
-electrical (``--only``)           pass
+electrical (``--only``)           pass. The whole run then ended ``SIGNOFF PASS``, but the
+                                  flat timing missed 0.181 ns on five read-address bits
+                                  (runs/flat-timing), each behind a slow select
+ECO pass 4, first version         buffers beside the last select of six bits within 0.25 ns
+(discarded)                       of setup: the top's setup fell to -0.032 ns on
+                                  ``bc_rd_addr[0]``, whose long wire (43 fF, 0.64 ns of slew)
+                                  came one gate earlier; flat -0.246 ns. The third pass's
+                                  layout was restored from its copy
+ECO pass 4 (commit 41c31eb)     from the third pass's layout: buffers beside 13 drivers along
+                                  the worst paths to registers within 0.25 ns of setup, each
+                                  the only load of its net at over 0.3 ns of slew; 14 nets
+                                  routed again with no violation. This is the final layout
 ================================  ============================================================
 
-The second build's second pass was also signed off in full before the third pass was ready: setup -0.037 ns on one endpoint (``bc_rd_addr[8]``), the rest as far as it ran. That run was stopped for the third pass's. The whole sign-off of the final layout is in runs/signoff.rst (Sixth pass).
+The second build's second pass was also signed off in full before the third pass was ready: setup -0.037 ns on one endpoint (``bc_rd_addr[8]``), the rest as far as it ran. That run was stopped for the third pass's. The third pass's layout was signed off in full (``SIGNOFF PASS``, setup +0.032 ns, hold +0.097 ns) and recorded at commit 5d40e72 before the fourth pass replaced it. The whole sign-off of the final layout is in runs/signoff.rst (Sixth pass).

@@ -8,9 +8,9 @@ The picture is the flow's routing view of the routed top level (runs/pampero-rou
 
 ## State
 
-Both levels have been taken from RTL to a filled GDS and through the whole `signoff` run in every mode at the slow, typical and fast corners, and the project's own checks have been run on the final outputs. This is the sixth pass. The sector's fifth-pass layout went through two more ECO passes, which put repeaters on clock wires routed round an SRAM (runs/sector-route). The top was rebuilt twice from a changed read-address RTL, with its read-address registers moved into a block over their pins and three ECO passes (runs/pampero-route). The figures below come from the sign-off runs of these layouts. The sector was built by the flow of commit a048250. The top was built by the flows of commits f985f66 and 75029d6, in the work folder `build/pampero_b` (`PAMPERO_WORK`), and signed off with `-D work=build/pampero_b`.
+Both levels have been taken from RTL to a filled GDS and through the whole `signoff` run in every mode at the slow, typical and fast corners, and the project's own checks have been run on the final outputs. This is the sixth pass. The sector's fifth-pass layout went through two more ECO passes, which put repeaters on clock wires routed round an SRAM (runs/sector-route). The top was rebuilt twice from a changed read-address RTL, with its read-address registers moved into a block over their pins and four ECO passes (runs/pampero-route). The figures below come from the sign-off runs of these layouts. The sector was built by the flow of commit a048250. The top was built by the flows of commits f985f66, 75029d6 and 41c31eb, in the work folder `build/pampero_b` (`PAMPERO_WORK`), and signed off with `-D work=build/pampero_b`.
 
-Both levels' sign-off runs end **SIGNOFF PASS**: the sector's with 28 checks passed, the top's with 30, its `levels` check passing on the sector's own verdict. `signoff/pending` is empty. The project's flat timing of both final layouts as one netlist misses setup by 0.181 ns on the same read-address path (below), the one timing target left open. The records are in runs/ (runs/signoff.rst, runs/sector-route, runs/pampero-route, runs/flat-timing).
+Both levels' sign-off runs end **SIGNOFF PASS**: the sector's with 28 checks passed, the top's with 30, its `levels` check passing on the sector's own verdict. `signoff/pending` is empty. The project's flat timing of both final layouts as one netlist misses setup by 0.083 ns on the read-address path from `clu_bx` (below), the one timing target left open. The records are in runs/ (runs/signoff.rst, runs/sector-route, runs/pampero-route, runs/flat-timing).
 
 **RTL freeze** is declared at commit 4527943, the last commit that changed `rtl/`. Up to the third pass no report asked for an RTL change: the misses lay in the layout (port-register clocking, wire across the SRAMs, repair after extraction). The fourth pass's top sign-off reported setup -0.545 ns from `clu_bx` into the crossing's read address (`u_xing.bc_rd_addr`, slack, `func`, slow). Commit d387faa answered it: the read address became one of two sums with bit 8 flipped for a lateness wrap, in place of one of four sums, which took 0.2 ns off that path at synthesis and removed 18 registers. The fifth pass's top sign-off still reported -0.482 ns there, and commit 4527943 answers that report. The first read address is computed in a module of its own (`rtl/top/read_address.sv`), kept through synthesis so that it is mapped for its own critical path rather than for the longest path of the whole top, and its two wrap compares share one eight-bit compare. This took 0.57 ns off the path at synthesis and changed no register. A sequential equivalence proof of the old and new crossing control in Yosys (run, not kept) proved every point, and the bench, coverage and mutants pass on it. The outline was fixed at the first freeze at 4125.12 x 2209.38 um (1.87:1) and is unchanged; the derivation is in the specification (Floorplan, Top and die). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -24,13 +24,13 @@ Both levels' sign-off runs end **SIGNOFF PASS**: the sector's with 28 checks pas
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Gate-level bench (March BIST and the rest) | all pass | 22 of 22 at each level, final netlists | sign-off `gatesim` |
 | Sector cells | | 20,895 synthesised; 32,056 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
-| Top cells | | 13,145 synthesised; 23,322 placed; 89,428 at all levels | sign-off `placement` |
+| Top cells | | 13,145 synthesised; 23,335 placed; 89,428 at all levels | sign-off `placement` |
 | Sector utilization per band | at most 65% before repair | S 54.9%, X 49.4%, Y 54.2% at global placement; 69.4%, 70.0%, 67.8% after repair (reported, not bounded) | `check_targets.py` |
 | Top band utilization | at most 65% before repair | 12.5% at global placement; 16.5% after repair | `check_targets.py` |
 | Sector setup and hold (worst of all modes) | 0 ns | setup +0.074 ns (slow), hold +0.053 ns (fast) | runs/signoff.rst |
-| Top setup and hold (worst of all modes) | 0 ns | setup +0.032 ns (slow, `clu_bx` into the read address), hold +0.097 ns (fast) | runs/signoff.rst |
-| Port-register skew | at most 0.5 ns | sector 0.445 ns, top 0.451 ns (slow) | sign-off `clocks` |
-| Flat timing (both levels as one netlist) | 0 ns | setup -0.181 ns (TNS -0.947, `clu_bx` into the read address, slow, `func` and `bist`), hold +0.053 ns (fast); every other mode and corner met. Flat, the input budget counts from the mean clock arrival of all registers, the sectors' included (5.583 ns), against the top's own 5.380 ns | runs/flat-timing |
+| Top setup and hold (worst of all modes) | 0 ns | setup +0.050 ns (slow, a table read into the register file), hold +0.097 ns (fast) | runs/signoff.rst |
+| Port-register skew | at most 0.5 ns | sector 0.445 ns, top 0.453 ns (slow) | sign-off `clocks` |
+| Flat timing (both levels as one netlist) | 0 ns | setup -0.083 ns (TNS -0.234, `clu_bx` into the read address, slow, `func` and `bist`), hold +0.053 ns (fast); every other mode and corner met. Flat, the input budget counts from the mean clock arrival of all registers, the sectors' included (5.583 ns), against the top's own 5.380 ns | runs/flat-timing |
 | IR drop, static | sector 0.6%, top 1.0% | sector VDD 0.23% (2.76 mV), VSS 0.19% (2.32 mV); top VDD 0.48% (5.73 mV), VSS 0.37% (4.44 mV), fed at the six TopMetal2 taps a rail | sign-off `ir` |
 | DRC | none | 0 at both levels (862 rules and the density deck) | sign-off `drc` |
 | LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
@@ -46,9 +46,9 @@ Timing figures are sign-off's, with extracted parasitics. The top's final build,
 
 Open items and weaknesses:
 
-- Flat timing: setup -0.181 ns (TNS -0.947 ns) from `clu_bx` into `u_xing.bc_rd_addr` at slow in `func` and `bist`. The SDC counts the input budget from the mean clock arrival at the registers. Flat, that mean takes in the sectors' registers, 5.583 ns at slow against the top's own 5.380 ns, so the 4.2 ns budget ends 0.2 ns later and the top's +0.032 ns becomes -0.181 ns. Every other mode and corner meets timing flat (hold +0.053 ns at fast). The read-address registers cannot be clocked later, since they already stand 0.45 ns after the top's port-register mean, against a bar of 0.5 ns. The path's logic would have to be shorter.
-- Margins are thin. The top's setup is +0.032 ns on `clu_bx` into the read address, after the last ECO passes clocked those registers 0.45 ns after the port registers' mean, 0.05 ns inside the bar. The top's worst hold is +0.097 ns and the sector's +0.053 ns (fast). About 0.6 ns of the read-address path's budget goes to the 5% derates on the 5.5 ns tree, since the input budget counts from a reference register's late arrival and no reconvergence credit applies.
-- Reproduction: the final layouts are the results of the ECO passes as they were run. In the sector, the first pass used a clock-leaf goal of 0.19 ns (the committed flow uses 0.25 ns), its ten spare tie nets were routed afterwards by `flow/common/route_nets.tcl`, and the `sector_id` bound in its SDC came after the layout. In the top's final build, the first ECO pass ran with the last round's script changed under it, which stopped the session after the database was written, and the third pass ran twice. A clean `make` runs the committed flow, so its layouts will differ in detail, and they were not rebuilt to check that they meet timing. The top's final build was made in `build/pampero_b`; `make pampero-final` builds into `build/pampero`.
+- Flat timing: setup -0.083 ns (TNS -0.234 ns) from `clu_bx` into `u_xing.bc_rd_addr` at slow in `func` and `bist`. The SDC counts the input budget from the mean clock arrival at the registers. Flat, that mean takes in the sectors' registers, 5.583 ns at slow against the top's own 5.380 ns, so the 4.2 ns budget ends 0.2 ns later. The fourth ECO pass took the miss from -0.181 to -0.083 ns. Every other mode and corner meets timing flat (hold +0.053 ns at fast). The read-address registers cannot be clocked later, since they already stand 0.45 ns after the top's port-register mean, against a bar of 0.5 ns. The path's logic would have to be shorter.
+- Margins are thin. The top's setup is +0.050 ns, and the read-address paths from `clu_bx` have about that, after the last ECO passes clocked those registers 0.45 ns after the port registers' mean, 0.05 ns inside the bar. The top's worst hold is +0.097 ns and the sector's +0.053 ns (fast). About 0.6 ns of the read-address path's budget goes to the 5% derates on the 5.5 ns tree, since the input budget counts from a reference register's late arrival and no reconvergence credit applies.
+- Reproduction: the final layouts are the results of the ECO passes as they were run. In the sector, the first pass used a clock-leaf goal of 0.19 ns (the committed flow uses 0.25 ns), its ten spare tie nets were routed afterwards by `flow/common/route_nets.tcl`, and the `sector_id` bound in its SDC came after the layout. In the top's final build, the first ECO pass ran with the last round's script changed under it, which stopped the session after the database was written; the third pass ran twice; the third pass ran with an earlier version of the slow-data-pin step than the committed one; and the fourth pass's first version was discarded and the pass run again from the third pass's layout. A clean `make` runs the committed flow, so its layouts will differ in detail, and they were not rebuilt to check that they meet timing. The top's final build was made in `build/pampero_b`; `make pampero-final` builds into `build/pampero`.
 - `make signoff` was not run as one command, so its wall time is not measured; the stage times are below.
 - Hand-off: no make target gathers the views yet, and the top's LEF and Liberty are not written (doc/integration.rst, Hand-off views).
 - Surviving mutants: none of the six survivors of the sign-off mutant runs was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
