@@ -82,6 +82,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
     make test
 
-It runs the model's unit tests, the selftests of the own checks, the flat timing script and the top's Activ fill, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. A run of `.ci/run` from a clean clone of commit 9355355 with an empty HOME took about 30 minutes (14 passed, 0 failed), beside the top's flow on eight threads. Most of that time is the two mutation runs. The later commits change the top's floorplan script and the last ECO round, which CI does not run, and the records.
+It runs the model's unit tests, the selftests of the own checks, the flat timing script and the top's Activ fill, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. A run of `.ci/run` from a clean clone of commit 66887c9 with an empty HOME took about 32 minutes (14 passed, 0 failed). Most of that time is the two mutation runs. The commit after it changes only this paragraph.
 
 The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes (`make sector-final`), the sector's views (`make sector-abstract`), the top flow to GDS with its three last-violation passes and decap top-up (`make pampero-final`), `signoff run --record` on each level, the own checks of both routed levels (`make sector-own-checks`, `make pampero-own-checks`) and the flat timing (`make flat-timing`). Every step runs even when an earlier one fails, and the target fails if any did. Its wall time was not measured in one run. In the fifth pass, on eight threads, the sector's placement to global route took about 14 minutes and its detailed route 58, and each of its ECO passes 8 to 12 minutes with the finish and extraction before it. In this pass, on eight threads, the top took about 30 minutes from synthesis to detailed route and 8 to 12 minutes for each ECO pass with its finish. Sign-off took 22 minutes for the sector and 40 minutes for the top on eight threads. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), and `make activ-fill-selftest`.
