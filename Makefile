@@ -74,3 +74,4 @@ clean:
 -include flow/pampero.mk
 -include flow/checks.mk
 -include flow/flat_timing.mk
+-include flow/handoff.mk

@@ -43,23 +43,76 @@ Each rail (VDD and VSS) has six TopMetal2 taps, three on the north edge and thre
 Hand-off views
 --------------
 
-No make target gathers the hand-off views yet. The flow and sign-off leave them in ``build/`` (never committed), and the top's LEF and Liberty are not written at all:
+``make handoff`` gathers the views of both levels into ``build/handoff/sector/`` and ``build/handoff/pampero/`` (never committed). It takes the top from the work folder named by ``PAMPERO_WORK``. The final top was built in ``build/pampero_b``, so the views are made with ``make handoff PAMPERO_WORK=build/pampero_b``. Each folder holds these files, with ``LEVEL`` standing for ``sector`` or ``pampero``:
 
-=========  ======================================================================  ==============================================
-View       File                                                                    Contents
-=========  ======================================================================  ==============================================
-GDS        ``build/pampero/results/ihp-sg13g2/pampero/base/6_final_filled.gds``    final filled layout with the Activ filler,
-                                                                                   sectors included
-Netlist    ``build/pampero/results/ihp-sg13g2/pampero/base/6_final.v`` and         final netlists of the top and the sector
-           ``build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.v``
-SPEF       ``build/signoff/pampero/parasitics/CORNER.spef`` and                    sign-off's parasitics of each level, slow,
-           ``build/signoff/sector/parasitics/CORNER.spef``                         typical and fast
-SDC        ``constraints/pampero_MODE.sdc``                                        one file for each of func, shift and bist
-LEF        not written                                                             abstract with pins, obstructions and taps
-Liberty    not written                                                             timing model of the func mode
-=========  ======================================================================  ==============================================
+=======  =========================================  ============================================================
+View     File                                       Source
+=======  =========================================  ============================================================
+GDS      ``LEVEL.gds``                              the GDS that sign-off judged, the sector's ``6_final.gds``
+                                                    and the top's ``6_final_filled.gds`` (Activ filler and
+                                                    sectors included)
+Netlist  ``LEVEL.v``                                sign-off's netlist of the final database, with the antenna
+                                                    diodes and without the fill and decap cells
+SPEF     ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,   sign-off's parasitics of each corner
+         ``LEVEL_fast.spef``
+SDC      ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,   written by the timer from each mode's constraints
+         ``LEVEL_bist.sdc``
+LEF      ``LEVEL.lef``                              abstract with the occupied layers obstructed, from ``make
+                                                    sector-abstract`` for the sector and from
+                                                    ``write_abstract_lef`` on the final database for the top
+Liberty  ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,     timing models of the func mode, from ``make sector-abstract``
+         ``LEVEL_fast.lib``                         for the sector and from ``write_timing_model`` with
+                                                    sign-off's parasitics for the top
+List     ``manifest.txt``                           the sources and the SHA-256 of every view
+=======  =========================================  ============================================================
+
+The sector's LEF and Liberty are the views with which the top was built and signed off. The corners are those of sign-off:
+
+======  ===============  ==========================================
+Corner  Conditions       Parasitics
+======  ===============  ==========================================
+slow    1.08 V, 125 C    one extraction, capacitance times 1.12
+typ     1.20 V, 25 C     the same extraction
+fast    1.32 V, -40 C    the same extraction, capacitance times 0.88
+======  ===============  ==========================================
+
+The SRAM models of the fast corner are characterised at -55 C. The SPEF files divide their paths with ``|``, because the flattened instance names contain ``/``.
+
+Each mode's SDC is the mode as the timer holds it after the mode's constraints are read on the final netlist, with the parasitics of all three corners and propagated clocks. It contains the clocks, uncertainty, derates, exceptions, case analysis, drivers and loads, and needs no file of this machine. The constraints count the port budgets from the mean clock arrival at the registers, so every port delay in the written SDC refers to the clock pin of one register (``-reference_pin``). That register is the one nearest the mean at all three corners, and it can differ from the one that sign-off picks at a single corner. The SDC files therefore need the level's own netlist. These are the means and the reference pins:
+
+=======  ========  ======================  =================================================
+Level    Clock     Mean at slow/typ/fast   Reference pin
+=======  ========  ======================  =================================================
+top      clk       5.380, 3.409, 2.346 ns  ``u_bist.element[1]$_DFFE_PN0P_/CLK``
+top      ring_clk  1.281, 0.823, 0.567 ns  ``u_bridge.ring_state[3]$_DFF_PN0_/CLK``
+sector   clk       3.140, 2.043, 1.434 ns  ``spare_3_0_1_5/CLK`` (a spare flop on the tree)
+=======  ========  ======================  =================================================
 
 The SDC files that the flow writes with its stages (``6_final.sdc``) carry a hold uncertainty at the sector clock pins that only the hold repair uses, so they are not hand-off views.
+
+The timing models refer every arc to the clock port, so they include the clock tree, about 5.4 ns to the top's registers at slow. Inputs therefore have a negative setup and a long hold, and outputs a long clock to output. Some of the top's arcs, at 23.4 fF on the outputs (the worst bit in each case):
+
+=========  ===============  =======  =======  =======
+Port       Arc              slow     typ      fast
+=========  ===============  =======  =======  =======
+clu_bx     setup            -2.286   -1.514   -1.127
+clu_bx     hold             4.290    2.743    1.924
+clu_data   setup            -4.313   -2.791   -1.969
+res_data   clock to output  5.932    3.768    2.599
+res_valid  clock to output  5.827    3.694    2.544
+ring_di    setup            0.061    -0.020   -0.056
+ring_do    clock to output  2.818    1.748    1.147
+=========  ===============  =======  =======  =======
+
+Figures are in ns. The models differ from sign-off's timing in these ways:
+
+* They carry no derate and no clock uncertainty, so the chip's timing must apply its own. At slow the 5% derates are worth about 0.6 ns on the paths from ``clu_bx``.
+* The clock ports have no driving cell, because ``write_timing_model`` would add that cell's delay to every arc. The SDC keeps ``sg13g2_buf_4`` on them.
+* Each corner's model is written in a session of its own. With the slow and fast corners loaded together, the top's fast model got clock to output of 2.30 to 10.32 ns in place of 0.96 to 4.75 ns, slower than the slow model on ``res_data``, which would hide hold misses at the chip.
+* ``VDD`` and ``VSS`` appear as input pins of no capacitance rather than as supply pins, at both levels.
+* The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` do not give its insertion delay. At slow they are 4.58 and 2.50 ns (rising), with the minimum above the maximum. ``report_clock_latency`` with the same netlist, parasitics and SDC gives 2.36 ns at the sector clock pins and 6.03 ns at the latest register, and the sector's model adds 2.34 to 3.65 ns behind its pin. A tool that balances the chip's tree on these attributes must be given the real figures.
+
+Before anything is written, the final database, the GDS and the mode constraints of each level are compared by SHA-256 with the inputs recorded in that level's sign-off report. The sign-off netlist and parasitics and the sector's views must be newer than the final database. The top's target also holds the sector's GDS, LEF and Liberty to the top's report. A layout rebuilt after sign-off therefore stops the target. The views are written into ``LEVEL.part``, and the folder takes its final name only once ``flow/handoff/check.py`` passes. The check needs every view present and not empty, the level's structure in the GDS, LEF and Liberty pins equal to the netlist's ports in name and direction, SPEF files of the level, SDC files with clocks and no machine path, and every clock-to-output value lower at fast than at typ and lower at typ than at slow. ``make handoff-selftest`` shows each of these failing on a spoiled view (``tests/cases/handoff``). ``make handoff`` takes a little over a minute on four threads.
 
 Starting the block
 ------------------

@@ -38,6 +38,7 @@ step own-checks-selftest make own-checks-selftest
 step activ-fill-selftest make activ-fill-selftest
 step reset-sim make reset-sim
 step flat-timing-selftest make flat-timing-selftest
+step handoff-selftest make handoff-selftest
 
 # FUNCTION
 step function-pampero make function
