@@ -41,20 +41,22 @@ check-targets:
 	python3 scripts/check_targets.py --config flow/sector/config.mk --odb $(SECTOR_GPL_ODB)
 
 # SIGN-OFF
-# The whole sign-off of each level, the sector first, since the top's levels
-# check reads the sector's verdict. Each run records its figures in
-# runs/signoff.csv. The own checks of both routed levels and the flat timing
-# follow; every step runs even when an earlier one fails, and the target
-# fails if any did.
+# The whole sign-off of each level, the sector first, since the top's last
+# passes take the sector's mean register latency from it and the top's
+# levels check reads its verdict. Each run records its figures in
+# runs/signoff.csv. The own checks of both routed levels, the flat timing
+# and the hand-off views follow. Every step runs even when an earlier one
+# fails, and the target fails if any did.
 .PHONY: signoff signoff-sector signoff-pampero
 
-signoff: sector-final pampero-final
+signoff: sector-final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-sector || status=1; \
 	$(MAKE) --no-print-directory signoff-pampero || status=1; \
 	$(MAKE) --no-print-directory sector-own-checks || status=1; \
 	$(MAKE) --no-print-directory pampero-own-checks || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-sector: sector-final

@@ -86,6 +86,15 @@ pampero-eco: pampero-route
 # mends what that extraction shows on the routed database, and the top is
 # finished again.
 PAMPERO_ROUTE_LOG = $(PAMPERO_WORK)/logs/ihp-sg13g2/pampero/base/5_2_route.log
+
+# The first pass balances the top's registers against the sectors' own mean
+# register latency at slow, which the sector's sign-off measures, so the
+# sector is signed off before the top's last passes (ROOT BALANCE in
+# eco_final.tcl).
+SECTOR_SIGNOFF_REPORT ?= $(CURDIR)/build/signoff/sector/report.json
+SECTOR_LATENCY = python3 -c 'import json, sys; \
+  print(json.load(open(sys.argv[1]))["figures"]["clock_arrival_clk_func_slow_1p08V_125C_ns"])' \
+  $(SECTOR_SIGNOFF_REPORT)
 PAMPERO_ECO_FINAL_DONE = $(PAMPERO_RESULTS)/5_2_eco_final.done
 PAMPERO_ECO_SPEF = $(PAMPERO_WORK)/eco_spef
 
@@ -93,13 +102,14 @@ PAMPERO_ECO_SPEF = $(PAMPERO_WORK)/eco_spef
 
 pampero-eco-final: pampero-route
 	if [ ! $(PAMPERO_ECO_FINAL_DONE) -nt $(PAMPERO_ROUTE_LOG) ]; then \
-	  $(PAMPERO_ORFS) finish && mkdir -p $(PAMPERO_ECO_SPEF) \
+	  latency=$$($(SECTOR_LATENCY)) \
+	  && $(PAMPERO_ORFS) finish && mkdir -p $(PAMPERO_ECO_SPEF) \
 	  && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(PAMPERO_ECO_SPEF)/typ.spef \
 	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
 	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/slow.spef \
 	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/fast.spef \
 	  && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
-	  && ECO_PASS=1 ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
+	  && ECO_PASS=1 ECO_SECTOR_LATENCY=$$latency ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
 	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final \
 	  && $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/decap_eco.tcl RUN_LOG_NAME_STEM=5_2_decap_eco \
 	  && $(MAKE) --no-print-directory pampero-eco-pass2 \

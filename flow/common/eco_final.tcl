@@ -101,6 +101,78 @@ set count_file [open $::env(RESULTS_DIR)/5_2_eco_final.clock w]
 puts $count_file $clock_buffers
 close $count_file
 
+# ROOT BALANCE
+# The top's delay chain is sized at the tree from placement estimates,
+# which put its registers 0.7 ns later than extraction did. Sign-off then
+# found them 0.23 ns before the sectors' own registers, and flat timing,
+# which counts the cluster inputs' budget from the mean of both, missed
+# setup by 0.08 ns on the read address. So the first pass adds sg13g2_buf_2
+# ahead of every load of the clock port but the sector trunk, each counted
+# at root_step, until the top's registers meet the sector pins' mean
+# arrival plus the sector's own mean register latency (ECO_SECTOR_LATENCY,
+# from the sector's sign-off). Paths into the sector pins had over 1 ns of
+# setup and paths out of them 0.9 ns of hold flat.
+proc arrival_slow { pin } {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $found clk slow] } {
+    return ""
+  }
+  return [expr {[dict get $found clk slow] * 1e9}]
+}
+
+proc register_mean_slow { block } {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set clock_iterm [$inst findITerm CLK]
+    if { [[$inst getMaster] isBlock] || $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" } {
+      continue
+    }
+    set arrival [arrival_slow [sta_pin $clock_iterm]]
+    if { $arrival ne "" } {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+set root_step 0.1
+set root_buffers 0
+if { $::env(ECO_PASS) == 1 && [info exists ::env(ECO_SECTOR_LATENCY)] } {
+  set sector_total 0.0
+  set sector_count 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "sector" } {
+      set sector_total [expr {$sector_total + [arrival_slow [sta_pin [$inst findITerm clk]]]}]
+      incr sector_count
+    }
+  }
+  if { $sector_count == 0 } {
+    utl::error FLW 928 "ECO_SECTOR_LATENCY is set but the block holds no sector"
+  }
+  set sector_mean [expr {$sector_total / $sector_count + $::env(ECO_SECTOR_LATENCY)}]
+  set top_mean [register_mean_slow $block]
+  set count [expr {int(round(($sector_mean - $top_mean) / $root_step))}]
+  set clock_net [[$block findBTerm clk] getNet]
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_sector_root" } {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  lassign [iterm_xy [sta::sta_to_db_pin [lindex $loads 0]]] x y
+  for {set k 1} {$k <= $count} {incr k} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_root_[incr root_buffers] -net_name eco_root_net_$root_buffers
+    set driver [net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]]
+    set loads [list [sta_pin [[$driver getInst] findITerm A]]]
+  }
+  utl::info FLW 929 [format "root balance: sector registers at %.3f ns, top registers at %.3f ns, %d buffers, now %.3f ns" \
+    $sector_mean $top_mean $root_buffers [register_mean_slow $block]]
+}
+
 # EARLY PORT REGISTERS
 # Port registers may stand 0.5 ns from their mean clock arrival at slow,
 # each taken midway between its early and late arrival as sign-off takes it.
@@ -111,13 +183,6 @@ close $count_file
 # past the mean. A bound of 0.42 ns left the late strip-input registers
 # 0.514 ns after a mean that the early ones held down.
 set port_bound 0.35
-proc arrival_slow { pin } {
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if { ![dict exists $found clk slow] } {
-    return ""
-  }
-  return [expr {[dict get $found clk slow] * 1e9}]
-}
 set data_inputs {}
 foreach port [all_inputs] {
   if { ![regexp {^(clk|rst_n|ring_clk|ring_rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]] } {
