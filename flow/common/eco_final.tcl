@@ -393,7 +393,9 @@ utl::info FLW 923 "$input_repeaters repeaters ahead of registers that end short 
 # register and not another, whose long wire came one gate earlier. The
 # margin is 0.25 ns: timed flat, the top's input budget ends 0.2 ns later
 # than in the top's own run, and read-address bits at +0.03 to +0.2 ns there
-# missed by up to 0.181 ns.
+# missed by up to 0.181 ns. A load that is itself a buffer gets none: a
+# fifth pass put one ahead of an earlier pass's buffer on the table read
+# into access_rdata, and that path went from +0.05 to -0.19 ns.
 set slow_margin 0.25
 set slow_slew 0.3
 set slow_buffers 0
@@ -421,6 +423,7 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
     set driver [net_driver $net]
     if { $loads != 1 || $driver eq "NULL" || [llength [$net getBTerms]] > 0
          || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+         || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
          || [get_property $pin slew_max] <= $slow_slew } {
       continue
     }
