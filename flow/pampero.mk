@@ -109,7 +109,7 @@ pampero-eco-final: pampero-route
 	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/slow.spef \
 	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/fast.spef \
 	  && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
-	  && ECO_PASS=1 ECO_SECTOR_LATENCY=$$latency ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
+	  && ECO_PASS=1 ECO_SECTOR_LATENCY=$$latency ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc ECO_SKIP_BUFFER_REMOVAL=1 \
 	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final \
 	  && $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/decap_eco.tcl RUN_LOG_NAME_STEM=5_2_decap_eco \
 	  && $(MAKE) --no-print-directory pampero-eco-pass2 \
@@ -134,7 +134,7 @@ pampero-eco-pass2:
 	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/slow.spef \
 	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/fast.spef \
 	  && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
-	  && ECO_PASS=$(ECO_LAST_PASS) ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc \
+	  && ECO_PASS=$(ECO_LAST_PASS) ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc ECO_SKIP_BUFFER_REMOVAL=1 \
 	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final$(ECO_LAST_PASS)
 
 pampero-final: pampero-eco-final

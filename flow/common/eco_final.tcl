@@ -466,11 +466,18 @@ utl::info FLW 977 "electrical: $macro_buffers macro inputs and $output_buffers m
 # two): the top's third pass stopped so on the read-address logic. Setup is
 # then repaired by sizing and pin swaps alone. That stopped there too, so a
 # repair that stops is reported (FLW 926, 927) and the round goes on with
-# what it has; sign-off judges the result.
+# what it has; sign-off judges the result. On the top, buffer removal
+# crashed the repair (signal 11 in its unbuffering move, on a long-wire
+# buffer ahead of the table read), so the top's flow sets
+# ECO_SKIP_BUFFER_REMOVAL.
+set setup_options {}
+if { [info exists ::env(ECO_SKIP_BUFFER_REMOVAL)] } {
+  set setup_options -skip_buffer_removal
+}
 set_case_analysis 0 $test_pins
-if { [catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100} message] } {
+if { [catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$setup_options} message] } {
   utl::warn FLW 924 "setup repair stopped ($message); repaired again without buffering"
-  if { [catch {repair_timing -setup -skip_buffering -setup_margin 0.05 -repair_tns 100} message] } {
+  if { [catch {repair_timing -setup -skip_buffering -setup_margin 0.05 -repair_tns 100 {*}$setup_options} message] } {
     utl::warn FLW 926 "setup repair without buffering stopped too ($message)"
   }
 }
