@@ -43,17 +43,23 @@ check-targets:
 # SIGN-OFF
 # The whole sign-off of each level, the sector first, since the top's last
 # passes take the sector's mean register latency from it and the top's
-# levels check reads its verdict. Each run records its figures in
-# runs/signoff.csv. The own checks of both routed levels, the flat timing
-# and the hand-off views follow. Every step runs even when an earlier one
-# fails, and the target fails if any did.
+# levels check reads its verdict. The sector's sign-off and own checks run
+# beside the top's flow up to detailed routing, which needs neither, and
+# write their output to build/signoff/sector.log. Each run records its
+# figures in runs/signoff.csv. The top's own checks, the flat timing and the
+# hand-off views follow. Every step runs even when an earlier one fails, and
+# the target fails if any did.
 .PHONY: signoff signoff-sector signoff-pampero
 
 signoff: sector-final
+	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) --no-print-directory signoff-sector || status=1; \
+	{ $(MAKE) --no-print-directory signoff-sector && $(MAKE) --no-print-directory sector-own-checks; } \
+	  > build/signoff/sector.log 2>&1 & sector=$$!; \
+	$(MAKE) --no-print-directory pampero-route || status=1; \
+	wait $$sector || { status=1; echo "sector sign-off or own checks failed, see build/signoff/sector.log"; }; \
+	tail -n 5 build/signoff/sector.log; \
 	$(MAKE) --no-print-directory signoff-pampero || status=1; \
-	$(MAKE) --no-print-directory sector-own-checks || status=1; \
 	$(MAKE) --no-print-directory pampero-own-checks || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
