@@ -15,7 +15,7 @@ KIT_MODELS = $(KIT_SRAMS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT_SRAMS)/RM_IHPS
 DELAYED_CELLS = scripts/reset_sim/delayed_cells.v
 DELAY_FLOPS = sed -E 's/\<(sg13g2_(s?df|dl[lh])[a-z]*_[12])\>/\1_delayed/g'
 
-.PHONY: reset-sim scan-flush check-tiles check-tm2 own-checks-selftest
+.PHONY: reset-sim reset-sweep scan-flush check-tiles check-tm2 own-checks-selftest
 
 # RESET SIMULATION
 NETLIST ?=
@@ -35,6 +35,49 @@ else
 endif
 	set -o pipefail; vvp -n $(RESET_SIM_WORK)/reset.vvp | tee $(RESET_SIM_WORK)/reset.log
 	grep -q '^RESET SIM PASS' $(RESET_SIM_WORK)/reset.log
+
+# RESET SWEEP
+# Built with the options of the sign-off bench. The bench's main initial block
+# becomes one C++ function of over 100,000 lines, which takes gcc about seven
+# minutes at -O1, so its file is compiled at -O0 without the precompiled header.
+# The random starts fill every flop, memory and bench variable from the seed.
+RESET_SWEEP_RTL_ROOT ?= .
+RESET_SWEEP_WORK ?= $(CHECKS_WORK)/reset_sweep
+RESET_SWEEP_JOBS ?= 3
+RESET_SWEEP_RTL = $(addprefix $(RESET_SWEEP_RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RESET_SWEEP_SRAMS = $(KIT_SRAMS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v $(KIT_SRAMS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RESET_SWEEP_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench --top-module pampero_tb \
+  -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
+RESET_SWEEP_RUNS = zero random11 random12
+RESET_SWEEP_ARGS_zero = +verilator+seed+1
+RESET_SWEEP_ARGS_random11 = +verilator+rand+reset+2 +verilator+seed+11 +seed=11 +random_start
+RESET_SWEEP_ARGS_random12 = +verilator+rand+reset+2 +verilator+seed+12 +seed=12 +random_start
+RESET_SWEEP_BAD = 'BENCH FAIL|^FAIL|%Error|Assertion failed'
+
+reset-sweep:
+	@rm -rf $(RESET_SWEEP_WORK) && mkdir -p $(RESET_SWEEP_WORK)
+	verilator $(RESET_SWEEP_FLAGS) --Mdir $(RESET_SWEEP_WORK)/obj \
+	  $(addprefix -I$(RESET_SWEEP_RTL_ROOT)/,rtl/common rtl/sector rtl/top) \
+	  $(RESET_SWEEP_SRAMS) scripts/reset_sweep/kit_cells.v $(RESET_SWEEP_RTL) tb/pampero_tb.sv > $(RESET_SWEEP_WORK)/build.log 2>&1 \
+	  || { tail -n 20 $(RESET_SWEEP_WORK)/build.log; exit 1; }
+	printf 'OPT_FAST = -O1\nOPT_GLOBAL = -O1\n%s.o: OPT_FAST = -O0\n%s.o: VK_PCH_I_FAST =\n' \
+	  $$(grep -l '^VlCoroutine Vbench___024root___eval_initial__TOP__Vtiming__0__1(' $(RESET_SWEEP_WORK)/obj/*.cpp \
+	  | xargs -n 1 basename -s .cpp | sed 'p') > $(RESET_SWEEP_WORK)/obj/options.mk
+	$(MAKE) -s -C $(RESET_SWEEP_WORK)/obj -f Vbench.mk -f options.mk -j $(RESET_SWEEP_JOBS) \
+	  > $(RESET_SWEEP_WORK)/compile.log 2>&1 || { tail -n 20 $(RESET_SWEEP_WORK)/compile.log; exit 1; }
+	$(foreach run,$(RESET_SWEEP_RUNS),$(RESET_SWEEP_WORK)/obj/bench $(RESET_SWEEP_ARGS_$(run)) \
+	  +test=reset_sweep +period_ns=8.333 > $(RESET_SWEEP_WORK)/$(run).log 2>&1 & ) wait
+	@failed=0; for run in $(RESET_SWEEP_RUNS); do \
+	  log=$(RESET_SWEEP_WORK)/$$run.log; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE $(RESET_SWEEP_BAD) $$log; then \
+	    echo "$$run: BENCH PASS, $$(grep -o 'walltime [0-9.]* s' $$log)"; \
+	  else \
+	    echo "$$run: failed"; grep -E $(RESET_SWEEP_BAD) $$log | head -n 20; tail -n 3 $$log; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "RESET SWEEP PASS"; else echo "RESET SWEEP FAIL"; exit 1; fi
 
 # SCAN SHIFT SIMULATION
 TOP ?= pampero

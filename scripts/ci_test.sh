@@ -37,6 +37,7 @@ step model make model-test
 step own-checks-selftest make own-checks-selftest
 step activ-fill-selftest make activ-fill-selftest
 step reset-sim make reset-sim
+step reset-sweep make reset-sweep
 step flat-timing-selftest make flat-timing-selftest
 step handoff-selftest make handoff-selftest
 

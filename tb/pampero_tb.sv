@@ -30,6 +30,7 @@ module pampero_tb;
   localparam real CORE_RESET_NS  = 500.0;
   localparam int RING_RESET_CYCLES = 3;
   localparam real WATCHDOG_NS = 8.0e6;
+  localparam real SWEEP_WATCHDOG_NS = 2.0e7;
 
   localparam string REPLAY_CASE = "frames";
 
@@ -257,6 +258,7 @@ module pampero_tb;
   int strip_valid_rate = 16;               // of 16
   logic [3:0] misalign = '0;
   int bcr_at_cycle = -1;
+  bit bcr_hold = 1'b0;                     // clu_bcr in every cycle
   int abort_rate = 0;                      // of 16
   int gap_rate = 4;                        // of 16
   bit full_frames = 1'b0;
@@ -588,7 +590,7 @@ module pampero_tb;
         case_done = 1'b1;
       end
     end else begin
-      clu_bcr = cycle == bcr_at_cycle;
+      clu_bcr = cycle == bcr_at_cycle || bcr_hold;
       follow_counter(accepted);
       drive_free_strips();
       drive_free_clusters();
@@ -1779,6 +1781,271 @@ module pampero_tb;
     replay_case();
   endtask
 
+  // RESET SWEEP RUN
+  // Each reset at its minimum length at every clk cycle of a write's handshake across the bridge,
+  // then a read from the first ring edge that is accepted.
+  bit random_start = 1'b0;
+  int sweep_first_edge = 44;               // ring cycle of the frame, its last bit being cycle 43
+  int sweep_positions = 0;
+
+  localparam int SWEEP_RING = 0;
+  localparam int SWEEP_CORE = 1;
+  localparam int SWEEP_BOTH = 2;
+
+  // From a random start the power-on resets are held for exactly their minimum lengths, together or
+  // overlapped in either order as the seed gives. Outputs are judged once a reset has been low for one
+  // edge of its clock. rst_n always falls before the first clk edge, because the SRAM wrappers' guard
+  // check is armed by a flop without reset and could fire on a random state before rst_n.
+  task automatic power_on_minimum();
+    int order;
+    real gap_ns;
+    fork
+      begin
+        wait (!ring_rst_n);
+        @(negedge ring_clk);
+        ring_watch = 1'b1;
+      end
+    join_none
+    order = seed % 3;
+    gap_ns = order == 2 ? 2.0 : 30.0 + real'(random_below(250));
+    $display("power-on resets at minimum length, order %0d, %0.1f ns apart", order, order == 0 ? 0.0 : gap_ns);
+    #1;
+    fork
+      begin
+        if (order == 2)
+          #(gap_ns);
+        rst_n = 1'b0;
+        core_assert_ns = $realtime;
+        @(posedge clk);
+        check_on = 1'b1;
+        #(CORE_RESET_NS - ($realtime - core_assert_ns));
+        rst_n = 1'b1;
+        core_release_ns = $realtime;
+      end
+      begin
+        if (order == 1)
+          #(gap_ns);
+        ring_reset_minimum();
+      end
+    join
+    wait_cycles(5);
+  endtask
+
+  // The ring edges drift across the clk cycle, so a release that would fall within 1 ns of a rising
+  // ring edge is moved 2 ns later. Otherwise the bench and the synchroniser could disagree on which
+  // edge is the first one with ring_rst_n high.
+  function automatic real ring_reset_length();
+    real last_edge;
+    real offset;
+    last_edge = ring_cycle == 0 ? ring_offset_ns : ring_edge_ns;
+    offset = $realtime + real'(RING_RESET_CYCLES) * ring_period_ns - last_edge;
+    offset -= ring_period_ns * $floor(offset / ring_period_ns);
+    return real'(RING_RESET_CYCLES) * ring_period_ns + (offset < 1.0 || offset > ring_period_ns - 1.0 ? 2.0 : 0.0);
+  endfunction
+
+  // The minimum length from any point in the clk cycle
+  task automatic ring_reset_minimum();
+    real length_ns;
+    length_ns = ring_reset_length();
+    ring_abort = 1'b1;
+    ring_rst_n = 1'b0;
+    ring_assert_ns = $realtime;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_minimum();
+    core_reset_assert();
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+  endtask
+
+  task automatic check_reset_values();
+    ring_read(CTRL, 16'h0000);
+    ring_step();
+    ring_period_ns = 40.0;
+    ring_read(STATUS, 16'h0000);
+    ring_read(PEAK_THR, PEAK_THR_RESET);
+    ring_read(EBIN_THR, EBIN_THR_RESET);
+    ring_read(RANGE_MISS, 16'h0000);
+    ring_read(FRAME_ABORT, 16'h0000);
+    ring_read(XING, 16'h0000);
+    for (int sector = 0; sector < 4; sector++) begin
+      ring_read(strip_register(sector, random_below(48)), STRIP_RESET);
+      ring_read(sector_status(sector), 16'h0000);
+    end
+    ring_step();
+    ring_period_ns = 100.0;
+  endtask
+
+  // One write frame with a reset at the given clk cycle of the window, then a read of PEAK_THR
+  task automatic sweep_step(int kind, int position, logic [15:0] written, logic [15:0] previous,
+                            output logic [1:0] status, output logic [15:0] value);
+    logic [43:0] reply;
+    bit replied;
+    string where;
+    where = $sformatf("%0s at clk cycle %0d after ring cycle %0d of the frame",
+                      kind == SWEEP_RING ? "ring_rst_n" : kind == SWEEP_CORE ? "rst_n" : "both resets",
+                      position, sweep_first_edge);
+    fork
+      ring_transfer(8'd0, 1'b1, PEAK_THR, written, reply, replied);
+      begin
+        wait (ring_frame_busy);
+        while (ring_cycle < ring_frame_start + sweep_first_edge)
+          @(posedge ring_clk);
+        repeat (position) @(posedge clk);
+        at_mid();
+        case (kind)
+          SWEEP_RING: ring_reset_minimum();
+          SWEEP_CORE: core_reset_minimum();
+          default: fork
+            ring_reset_minimum();
+            core_reset_minimum();
+          join
+        endcase
+      end
+    join
+    status = replied ? reply[1:0] : 2'b00;
+    ring_read_value(PEAK_THR, value);
+
+    case (kind)
+      SWEEP_RING: begin
+        if (replied && (reply[1:0] !== PERFORMED || value !== written))
+          fail($sformatf("status %b, PEAK_THR %h after a complete reply, %s", reply[1:0], value, where));
+        else if (value !== previous && value !== written)
+          fail($sformatf("PEAK_THR %h, expected %h or %h, %s", value, previous, written, where));
+      end
+      SWEEP_CORE: begin
+        if (!replied)
+          fail({"no reply, ", where});
+        else if (reply[42:35] !== 8'hFF || reply[34] !== 1'b1 || reply[33:18] !== PEAK_THR)
+          fail({"reply header wrong, ", where});
+        else if (status !== PERFORMED && status !== CORE_RESET)
+          fail($sformatf("status %b, %s", status, where));
+        if (value !== PEAK_THR_RESET)
+          fail($sformatf("PEAK_THR %h after rst_n, expected %h, %s", value, PEAK_THR_RESET, where));
+      end
+      default: begin
+        if (replied)
+          fail({"frame answered although ring_rst_n hit it, ", where});
+        if (value !== PEAK_THR_RESET)
+          fail($sformatf("PEAK_THR %h after both resets, expected %h, %s", value, PEAK_THR_RESET, where));
+      end
+    endcase
+  endtask
+
+  // Counts read with the cluster traffic stopped. RANGE_MISS is read only while no frame has been
+  // aborted, because the clusters of an aborted frame that is out of range are counted on arrival.
+  task automatic check_counts();
+    traffic = TRAFFIC_IDLE;
+    wait_cycles(LATENCY + 4);
+    if (counts_known && frame_abort_count == 0)
+      ring_read(RANGE_MISS, range_miss_count > 16'hFFFF ? 16'hFFFF : 16'(range_miss_count));
+    ring_read(FRAME_ABORT, frame_abort_count > 16'hFFFF ? 16'hFFFF : 16'(frame_abort_count));
+    at_mid();
+    traffic = TRAFFIC_RANDOM;
+  endtask
+
+  task automatic sweep_resets(int kind);
+    logic [1:0] status;
+    logic [15:0] written;
+    logic [15:0] previous;
+    logic [15:0] value;
+    int outcome [2];
+    outcome = '{0, 0};
+    previous = kind == SWEEP_RING ? 16'h00FF : PEAK_THR_RESET;
+    if (kind == SWEEP_RING)
+      ring_write(PEAK_THR, previous);
+    for (int position = 0; position < sweep_positions; position++) begin
+      written = 16'(8'h20 + 8'(position));
+      sweep_step(kind, position, written, previous, status, value);
+      if (kind == SWEEP_RING) begin
+        outcome[value == written]++;
+        previous = value;
+      end else begin
+        outcome[status == PERFORMED]++;
+      end
+
+      // A clu_bcr on the fourth edge after release is ignored, on the fifth it is taken.
+      if (kind == SWEEP_CORE && position % 24 == 12) begin
+        at_mid();
+        core_reset_minimum();
+        bcr_at_cycle = cycle + 3 + (position / 24) % 2;
+        wait_cycles(6);
+        if ((position / 24) % 2 == 0)
+          ring_read(XING, 16'h0000);
+        else
+          check_xing();
+        check_counts();
+      end
+    end
+    if (kind == SWEEP_RING)
+      $display("ring_rst_n sweep: %0d writes performed, %0d lost", outcome[1], outcome[0]);
+    else
+      $display("%0s sweep: %0d writes answered as performed, %0d otherwise",
+               kind == SWEEP_CORE ? "rst_n" : "both resets", outcome[1], outcome[0]);
+
+    // Both outcomes must occur, or the window missed the handshake
+    if (kind != SWEEP_BOTH && (outcome[0] == 0 || outcome[1] == 0))
+      fail("the sweep window did not cross the handshake");
+  endtask
+
+  // The March ends while clu_bcr is held high, so the counter restarts in the cycle of the BIST exit.
+  task automatic bist_under_restart();
+    at_mid();
+    traffic = TRAFFIC_IDLE;
+    wait_cycles(LATENCY + 4);
+    ring_write(CTRL, 16'h0000);
+    at_mid();
+    bcr_hold = 1'b1;
+    ring_write(CTRL, 16'h0002);
+    poll_bist(16'h0012);
+    at_mid();
+    bcr_hold = 1'b0;
+    wait_cycles(10);
+    check_xing();
+    at_mid();
+    traffic = TRAFFIC_RANDOM;
+  endtask
+
+  task automatic test_reset_sweep();
+    if (random_start)
+      power_on_minimum();
+    else
+      power_on();
+    check_reset_values();
+
+    // Window from the ring edge after the last bit until one ring cycle after the acknowledge is
+    // back at 0, which is two ring cycles after the reply's start bit
+    ring_write(PEAK_THR, 16'h0077);
+    sweep_positions = int'($ceil((ring_reply_delay + 2) * ring_period_ns / period_ns));
+    $display("reply %0d ring cycles after the last bit, %0d clk cycles swept", ring_reply_delay, sweep_positions);
+
+    // Traffic with run = 1 and many aborted frames, so that FRAME_ABORT saturates during the
+    // ring_rst_n sweep, which must leave the core running
+    random_activity();
+    full_frames = 1'b1;
+    abort_rate = 8;
+    sweep_resets(SWEEP_RING);
+    check_counts();
+    ring_read(CTRL, 16'h0001);
+    ring_read(EBIN_THR, 16'(ebin_threshold));
+    if (frame_abort_count <= 16'hFFFF)
+      fail($sformatf("only %0d clusters of aborted frames, FRAME_ABORT did not saturate", frame_abort_count));
+    full_frames = 1'b0;
+    abort_rate = 0;
+
+    bist_under_restart();
+    sweep_resets(SWEEP_CORE);
+    sweep_resets(SWEEP_BOTH);
+
+    traffic = TRAFFIC_IDLE;
+    strips_flow = 1'b0;
+    ring_write(PEAK_THR, 16'h005A);
+    ring_read(PEAK_THR, 16'h005A);
+  endtask
+
   // MAIN
   initial begin
     foreach (table_known[number, word]) begin
@@ -1790,6 +2057,7 @@ module pampero_tb;
       period_ns = 8.333;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_failures=%d", max_failures));
+    random_start = $test$plusargs("random_start");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     random_state = 64'h2545_f491_4f6c_dd1d ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
@@ -1822,7 +2090,7 @@ module pampero_tb;
       run_clock();
       run_ring_clock();
       begin
-        #(WATCHDOG_NS);
+        #(test_name == "reset_sweep" ? SWEEP_WATCHDOG_NS : WATCHDOG_NS);
         fail("watchdog");
         $display("BENCH FAIL watchdog");
         $finish;
@@ -1853,6 +2121,7 @@ module pampero_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
+      "reset_sweep": test_reset_sweep();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
