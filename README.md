@@ -57,7 +57,9 @@ Open items and weaknesses:
   - `ring_write.sv` line 26 (`beat_written` without reset, at both levels): `bc_wr_en` comes from a register that the same reset clears and releases in the same cycle, so both designs agree from the first clock edge in reset.
   - `ring_read.sv` line 59 (`next_word` rests at 1): it matters only for a read enable with no `read_first` in the same or the two earlier cycles, which the crossing counter never sends.
   - `ring_read.sv` line 79 (`last_full` without `read_en`): after a frame cut short by a `clu_first` that reads nothing, the next reading frame captures its first word one cycle after the complete frame's last window is registered, and aborted frames get no cut lanes.
-  These are arguments, not proofs in the repository. Monitors in a copy of the testbench never saw the conditions for the first four in the eleven runs. The condition for the last one occurred up to 188 times a run, with equal results.
+  These are arguments, not proofs in the repository. In a second check (run, not kept), a copy of the testbench drove the original design and a copy with all five mutants behind a switch from the same pins, and compared `res_data`, `res_valid`, `ring_do` and each sector's `win_data` and `cfg_rdata` in every cycle. It ran every bench run, a run of 30,000 cycles with many aborted frames and a sweep of 195 core resets and 195 ring resets across ring cycles 41 to 55 of a frame, each from an all-zero and an all-one start. No port differed for any mutant. The condition of the `access_valid` mutant and that of the `next_word` mutant never occurred. The extra `ring_done` came 12 to 744 times a run, never while the ring receiver waits for it. The `last_full` condition occurred up to 19,120 times a run, and in its tightest case, 6 cycles after a frame's `read_first`, the windows stayed equal.
+- Uncovered lines: eight branch arms stay uncovered in the sign-off coverage runs (`coverage/uncovered.txt` of each level). Six cannot be reached from the ports: the default arms of three state machines (unused state codes), the `access_addr` arm above 47 in `sector_regs.sv` (the top enables a sector's registers only for offsets 0 to 47 and its status), the `!ack_ring` else arm in `reg_bridge.sv` (the acknowledge has fallen long before the next frame is loaded) and the `lookup_idle` else arm in `top_regs.sv` (table accesses are refused while `run` is 1, and the lookup drains within 13 cycles of `run` falling, over 1,000 cycles before the next access can arrive). Two can: the saturation of `FRAME_ABORT` (at least 32,768 cycles) and a restart in the cycle that a March ends. `make reset-sweep` reaches both, but it is not one of the sign-off bench runs, whose eleven runs already take 37 to 39 s of the 40 s that sign-off allows for them.
+- The reset sweep (`make reset-sweep`, in CI) asserts each reset alone and both together at every core cycle of one register-ring transfer, and starts twice from a random state. It does not cover a ring frame arriving while `ring_rst_n` is low, and from a random start it drops `rst_n` before the first clock edge: with the ring reset first and the clock running, the SRAM wrappers' guard assertion, armed by a register without reset, fired before reset. The bench's model counts `RANGE_MISS` only for frames that complete, while the RTL counts an out-of-range cluster when it arrives, as the interface specification implies, so the sweep reads `RANGE_MISS` only while no frame has been aborted.
 
 ## Layout of the repository
 
