@@ -54,7 +54,8 @@ check-targets:
 signoff: sector-final
 	mkdir -p build/signoff
 	status=0; \
-	{ $(MAKE) --no-print-directory signoff-sector && $(MAKE) --no-print-directory sector-own-checks; } \
+	{ failed=0; $(MAKE) --no-print-directory signoff-sector || failed=1; \
+	  $(MAKE) --no-print-directory sector-own-checks || failed=1; exit $$failed; } \
 	  > build/signoff/sector.log 2>&1 & sector=$$!; \
 	$(MAKE) --no-print-directory pampero-route || status=1; \
 	wait $$sector || { status=1; echo "sector sign-off or own checks failed, see build/signoff/sector.log"; }; \
