@@ -43,7 +43,7 @@ Each rail (VDD and VSS) has six TopMetal2 taps, three on the north edge and thre
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels into ``build/handoff/sector/`` and ``build/handoff/pampero/`` (never committed). It takes the top from the work folder named by ``PAMPERO_WORK``. The final top was built in ``build/pampero_b``, so the views are made with ``make handoff PAMPERO_WORK=build/pampero_b``. Each folder holds these files, with ``LEVEL`` standing for ``sector`` or ``pampero``:
+``make handoff`` gathers the views of both levels into ``build/handoff/sector/`` and ``build/handoff/pampero/`` (never committed). It takes the top from the work folder named by ``PAMPERO_WORK``. The final top was built in ``build/pampero_d`` and signed off into ``build/signoff/pampero_d``, so its views are made with ``make handoff PAMPERO_WORK=build/pampero_d PAMPERO_SIGNOFF=build/signoff/pampero_d``. Each folder holds these files, with ``LEVEL`` standing for ``sector`` or ``pampero``:
 
 =======  =========================================  ============================================================
 View     File                                       Source
@@ -83,23 +83,23 @@ Each mode's SDC is the mode as the timer holds it after the mode's constraints a
 =======  ========  ======================  =================================================
 Level    Clock     Mean at slow/typ/fast   Reference pin
 =======  ========  ======================  =================================================
-top      clk       5.380, 3.409, 2.346 ns  ``u_bist.element[1]$_DFFE_PN0P_/CLK``
+top      clk       5.672, 3.591, 2.470 ns  ``u_bist.element[1]$_DFFE_PN0P_/CLK``
 top      ring_clk  1.281, 0.823, 0.567 ns  ``u_bridge.ring_state[3]$_DFF_PN0_/CLK``
 sector   clk       3.140, 2.043, 1.434 ns  ``spare_3_0_1_5/CLK`` (a spare flop on the tree)
 =======  ========  ======================  =================================================
 
 The SDC files that the flow writes with its stages (``6_final.sdc``) carry a hold uncertainty at the sector clock pins that only the hold repair uses, so they are not hand-off views.
 
-The timing models refer every arc to the clock port, so they include the clock tree, about 5.4 ns to the top's registers at slow. Inputs therefore have a negative setup and a long hold, and outputs a long clock to output. Some of the top's arcs, at 23.4 fF on the outputs (the worst bit in each case):
+The timing models refer every arc to the clock port, so they include the clock tree, about 5.7 ns to the top's registers at slow. Inputs therefore have a negative setup and a long hold, and outputs a long clock to output. Some of the top's arcs in the views of the final layout, at 23.4 fF on the outputs (the worst bit in each case):
 
 =========  ===============  =======  =======  =======
 Port       Arc              slow     typ      fast
 =========  ===============  =======  =======  =======
-clu_bx     setup            -2.286   -1.514   -1.127
-clu_bx     hold             4.290    2.743    1.924
-clu_data   setup            -4.313   -2.791   -1.969
-res_data   clock to output  5.932    3.768    2.599
-res_valid  clock to output  5.827    3.694    2.544
+clu_bx     setup            -2.577   -1.696   -1.252
+clu_bx     hold             4.581    2.924    2.049
+clu_data   setup            -4.603   -2.972   -2.093
+res_data   clock to output  6.223    3.950    2.723
+res_valid  clock to output  6.118    3.876    2.669
 ring_di    setup            0.061    -0.020   -0.056
 ring_do    clock to output  2.818    1.748    1.147
 =========  ===============  =======  =======  =======
@@ -110,7 +110,7 @@ Figures are in ns. The models differ from sign-off's timing in these ways:
 * The clock ports have no driving cell, because ``write_timing_model`` would add that cell's delay to every arc. The SDC keeps ``sg13g2_buf_4`` on them.
 * Each corner's model is written in a session of its own. With the slow and fast corners loaded together, the top's fast model got clock to output of 2.30 to 10.32 ns in place of 0.96 to 4.75 ns, slower than the slow model on ``res_data``, which would hide hold misses at the chip.
 * ``VDD`` and ``VSS`` appear as input pins of no capacitance rather than as supply pins, at both levels.
-* The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` do not give its insertion delay. At slow they are 4.58 and 2.50 ns (rising), with the minimum above the maximum. ``report_clock_latency`` with the same netlist, parasitics and SDC gives 2.36 ns at the sector clock pins and 6.03 ns at the latest register, and the sector's model adds 2.34 to 3.65 ns behind its pin. A tool that balances the chip's tree on these attributes must be given the real figures.
+* The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` do not give its insertion delay. At slow, on the rising edge, they are 2.36 and 2.50 ns, about the arrival at the sector clock pins, while the top's registers see the clock 5.67 ns after the port on average (sign-off's mean) and the sector's model adds 2.34 to 3.65 ns behind its pin. A tool that balances the chip's tree on these attributes must be given the real figures.
 
 Before anything is written, the final database, the GDS and the mode constraints of each level are compared by SHA-256 with the inputs recorded in that level's sign-off report. The sign-off netlist and parasitics and the sector's views must be newer than the final database. The top's target also holds the sector's GDS, LEF and Liberty to the top's report. A layout rebuilt after sign-off therefore stops the target. The views are written into ``LEVEL.part``, and the folder takes its final name only once ``flow/handoff/check.py`` passes. The check needs every view present and not empty, the level's structure in the GDS, LEF and Liberty pins equal to the netlist's ports in name and direction, SPEF files of the level, SDC files with clocks and no machine path, and every clock-to-output value lower at fast than at typ and lower at typ than at slow. ``make handoff-selftest`` shows each of these failing on a spoiled view (``tests/cases/handoff``). ``make handoff`` takes a little over a minute on four threads.
 

@@ -1,7 +1,48 @@
 Sign-off
 ========
 
-``signoff run`` was made on the routed sector (``signoff/sector.toml``) and then on the routed top (``signoff/pampero.toml``), every check, in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Everything that fails is listed in ``signoff/pending`` with its figure, and each run's figures are kept in ``runs/signoff.csv`` (``--record``). The sixth pass is recorded first: the sector is signed off, and the top was rebuilt from a changed read-address RTL. Then come the fifth pass (a flow change and a rebuild of both levels), the fourth (a rebuild of both levels on a new machine), the third (which rebuilt the top only), the second full pass and the first.
+``signoff run`` was made on the routed sector (``signoff/sector.toml``) and then on the routed top (``signoff/pampero.toml``), every check, in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Everything that fails is listed in ``signoff/pending`` with its figure, and each run's figures are kept in ``runs/signoff.csv`` (``--record``). The seventh pass is recorded first: two more ECO passes on the top, and a sign-off of a sector rebuilt from scratch by ``make signoff``. Then come the sixth pass (the sector signed off, and the top rebuilt from a changed read-address RTL), the fifth pass (a flow change and a rebuild of both levels), the fourth (a rebuild of both levels on a new machine), the third (which rebuilt the top only), the second full pass and the first.
+
+Seventh pass
+------------
+
+The top's final layout is the sixth pass's after two more ECO passes of the flow of commit c1104cc, the first with the new root balance (runs/pampero-route, Seventh pass), in the work folder ``build/pampero_d``. The sector is the sixth pass's, and its sign-off is the one of the sixth pass below.
+
+``signoff run signoff/pampero.toml -D work=build/pampero_d -j 4 --out build/signoff/pampero_d`` took about 50 minutes, on a machine shared with a rebuild, and ended ``SIGNOFF PASS``: 31 checks passed, and frozen, rebuilt and faults do not apply. It was run without ``--record``, so ``runs/signoff.csv`` has no row for it. The figures:
+
+=============  ===========================================================
+Check          Result
+=============  ===========================================================
+bench,         pass; mutants 30 of 30, control 17 of 20 (the same three
+coverage,      control survivors); coverage 99.2% of lines, 97.9% of
+mutants,       branches
+gatesim
+placement      pass; 23,338 cells placed (three root buffers more),
+               13,145 synthesised, 89,428 at all levels
+slack          pass: setup +0.050 ns (slow, the table read into
+               ``u_regs.access_rdata[15]``), hold +0.097 ns (fast)
+ir             pass: VDD 0.48% (5.73 mV), VSS 0.37% (4.44 mV)
+drc, lvs,      pass: no markers; LVS clean; no antenna violation
+antenna
+clocks         pass: port-register skew 0.453 ns at slow about a mean of
+               5.672 ns (5.380 ns before the root balance), clock slew
+               128 ps at typical
+every other    pass
+=============  ===========================================================
+
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+Mode   Setup slow   Hold slow    Setup typ    Hold typ     Setup fast   Hold fast
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+func   +0.050       +0.252       +1.555       +0.158       +2.362       +0.097
+shift  +2.228       +0.252       +4.749       +0.158       +6.123       +0.097
+bist   +0.050       +0.252       +1.555       +0.158       +2.362       +0.097
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+
+The own checks pass on this layout (``make pampero-own-checks PAMPERO_WORK=build/pampero_d``): 36 chains flush (452 flops at most), the four-state reset simulation passes, decap 8.98% and spares 3.21% in the worst tiles, TM2.bR passes, and the top band stands at 12.5% before repair.
+
+An earlier copy of the same layout (``pampero_c``), whose second pass ran the slow-data-pin step before commit 30418fd, was signed off up to ``slack`` and failed it with -0.190 ns on the same table read; that run was stopped.
+
+The sector rebuilt from scratch by ``make signoff`` (commit d13f401 for the sector, in a clean clone) was signed off with ``signoff run signoff/sector.toml -j 8 --record`` inside that make, in the clone. It ended ``SIGNOFF FAIL`` on ``clocks`` alone: port-register skew 0.512 ns at slow (13 of 1,464 port registers over 0.5 ns, ``u_strip_in/beat[1]`` 0.51 ns after the mean) and clock slew 158 ps at typical on two pins (at most 150, ``u_strip_cal/calibrated_words[116]``). Every other check passed: setup +0.098 ns, hold +0.048 ns, IR 0.26%, DRC 0, LVS clean, 32,089 cells placed. Its own checks found one 100 um tile with 7.58% decap (at least 8%); the scan flush, spares, bands and floorplan checks passed. That record went to the clone's ``runs/signoff.csv``, not to this one. The final sector remains the sixth pass's.
 
 Sixth pass
 ----------

@@ -3,6 +3,31 @@ Flat timing of the routed levels
 
 We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
 
+Seventh pass
+------------
+
+Inputs: the sector's sign-off folder of the sixth pass (``build/signoff/sector``, unchanged) and the whole sign-off folder of the seventh pass's top (``build/signoff/pampero_d``, runs/signoff.rst, Seventh pass), both ``SIGNOFF PASS``. The command was ``make flat-timing PAMPERO_SIGNOFF=build/signoff/pampero_d FLAT_TIMING_JOBS=4``. There were no unannotated nets and no unconstrained endpoints.
+
+=====  ======  =====  ========  ========  ========  ========  ========  ========
+Mode   Corner  Check  Flat WNS  Flat TNS  Top WNS   Top TNS   Sector    Sector
+                                                              WNS       TNS
+=====  ======  =====  ========  ========  ========  ========  ========  ========
+func   slow    setup  +0.050    0.000     +0.050    0.000     +0.074    0.000
+func   slow    hold   +0.171    0.000     +0.252    0.000     +0.063    0.000
+func   fast    setup  +2.401    0.000     +2.362    0.000     +2.094    0.000
+func   fast    hold   +0.053    0.000     +0.097    0.000     +0.053    0.000
+shift  slow    setup  +2.228    0.000     +2.228    0.000     +5.538    0.000
+shift  slow    hold   +0.231    0.000     +0.252    0.000     +0.063    0.000
+shift  fast    setup  +6.123    0.000     +6.123    0.000     +9.182    0.000
+shift  fast    hold   +0.053    0.000     +0.097    0.000     +0.053    0.000
+bist   slow    setup  +0.050    0.000     +0.050    0.000     +0.074    0.000
+bist   slow    hold   +0.171    0.000     +0.252    0.000     +0.063    0.000
+bist   fast    setup  +2.401    0.000     +2.362    0.000     +2.094    0.000
+bist   fast    hold   +0.053    0.000     +0.097    0.000     +0.053    0.000
+=====  ======  =====  ========  ========  ========  ========  ========  ========
+
+Every mode and corner meets timing flat. The worst setup path is the top's own table read into ``u_regs.access_rdata[15]`` (+0.050 ns, as in the top's run), and the read-address paths from ``clu_bx`` have +0.150 ns (``bc_rd_addr[8]``), where they had -0.083 ns. The mean clock arrival flat is 5.626 ns at slow, against 5.672 ns in the top's own run: the top's registers now see the clock with the sectors' registers, after the root balance of the first ECO pass (runs/pampero-route, Seventh pass). The worst path into a sector has 1.80 ns of setup (a reset leaf), 0.3 ns less than before, the worst hold from a sector into the top is +0.817 ns (a window into ``u_merge_east``), and hold inside the sectors stays at +0.053 ns.
+
 Sixth pass
 ----------
 

@@ -3,11 +3,11 @@ Top level from placement to GDS
 
 The top level is taken from synthesis to a filled GDS with ``make pampero-final`` on six threads (eight from the fifth pass), against the views of the routed sector (``6_final``, one corner a session). The GDS takes in the sector's own final GDS. The sector is 1006.08 x 1629.18 um, so the die is 4125.12 x 2209.38 um.
 
-The current layout is that of the sixth pass (section Sixth pass): the second of that pass's two builds, made with the flows of commits f985f66, 75029d6 and 41c31eb in a work folder of its own (``PAMPERO_WORK=build/pampero_b``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
+The current layout is that of the seventh pass (section Seventh pass): the sixth pass's final layout taken through two more ECO passes of the flow of commit c1104cc, in a work folder of its own (``PAMPERO_WORK=build/pampero_d``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
 
 .. image:: layout.png
 
-The picture is the flow's routing view of the sixth pass's ``6_final.odb``, the sectors drawn as their abstracts.
+The picture is the flow's routing view of the seventh pass's ``6_final.odb``, the sectors drawn as their abstracts.
 
 Clock tree
 ----------
@@ -297,3 +297,46 @@ ECO pass 4 (commit 41c31eb)     from the third pass's layout: buffers beside 13 
 ================================  ============================================================
 
 The second build's second pass was also signed off in full before the third pass was ready: setup -0.037 ns on one endpoint (``bc_rd_addr[8]``), the rest as far as it ran. That run was stopped for the third pass's. The third pass's layout was signed off in full (``SIGNOFF PASS``, setup +0.032 ns, hold +0.097 ns) and recorded at commit 5d40e72 before the fourth pass replaced it. The whole sign-off of the final layout is in runs/signoff.rst (Sixth pass).
+
+Seventh pass
+------------
+
+Flat timing of the sixth pass missed setup by 0.083 ns on ``clu_bx`` into the read address (runs/flat-timing). The cause is in the clock tree, not the logic. The tree step sizes the delay chain at the root of the core tree from placement estimates, and these put the top's registers at 6.112 ns at slow against 5.380 ns after extraction. Timed flat, the sectors' registers stood at about 5.61 ns, so the top's registers saw the edge 0.23 ns before them, and the cluster inputs' budget, which counts from the mean of both, ended that much later for the top's registers that capture them. Slowing the chain's cells in sta (instance derates on ``clk_delay_*``) showed the effect before any layout change:
+
+==============================  ==================  ===================  ============================
+Chain slower by (slow corner)   Flat mean arrival   Flat worst setup     Worst flat hold, sector to top
+==============================  ==================  ===================  ============================
+0 (sixth pass)                  5.583 ns            -0.083 ns            +0.97 ns
+about 0.2 ns                    5.607 ns            +0.050 ns (table)    +0.905 ns
+about 0.5 ns                    5.644 ns            +0.050 ns (table)    +0.590 ns
+==============================  ==================  ===================  ============================
+
+The top's own timing does not change with the shift, since both its registers and its port budgets move with the chain. Paths from input ports into the sector pins lose it in the top's own run (1.42 to 1.17 ns of setup at 0.23 ns).
+
+Commit 1dea860 adds ROOT BALANCE to the first ECO pass (``eco_final.tcl``): with the level's own extraction loaded, ``sg13g2_buf_2`` cells go ahead of every load of the clock port but the sector trunk, 0.1 ns each, until the top's register mean meets the sector pins' mean arrival plus the sector's own mean register latency, which the sector's sign-off reports (3.140 ns at slow). ``make signoff`` therefore signs the sector off first. The step was tried on copies of the sixth pass's final layout:
+
+==================================  ============================================================
+Step                                Result
+==================================  ============================================================
+ECO pass 1, first version           one buffer only, since ``insert_buffer`` appends a number to
+                                    the name given and the next load was looked up by that name
+ECO pass 1 (copy ``pampero_c``)     three buffers, register mean 5.384 -> 5.658 ns (sectors
+                                    5.667 ns); routed with no violation
+ECO pass 5 on ``pampero_c``         the slow-data-pin step put a ``sg13g2_buf_4`` ahead of an
+                                    earlier pass's buffer on the table read into
+                                    ``u_regs.access_rdata[15]``; sign-off's slack then read
+                                    -0.190 ns there (+0.050 ns before). Commit 30418fd gives no
+                                    second buffer to a load that is a buffer
+ECO pass 6 on ``pampero_c``         the setup repair crashed (signal 11 in its unbuffering move,
+                                    on a long-wire buffer ahead of the table read). Commit
+                                    c1104cc repairs the top's setup with
+                                    ``-skip_buffer_removal``. That copy was given up
+ECO pass 1 (copy ``pampero_d``,     three buffers, register mean 5.384 -> 5.658 ns; no slow-data
+flow of commit c1104cc)             buffer; 2 nets routed again with no violation
+ECO pass 2 on ``pampero_d``         own extraction: port-register mean 5.677 ns; no repeater,
+                                    no buffer, no repair needed, 0 nets routed again. This is
+                                    the final layout
+==================================  ============================================================
+
+Both passes ran through the ORFS ``run`` and ``do-*`` targets with the make recipe's commands on four threads (``NUM_CORES=4``), followed by ``make pampero-activ-fill``. The flow's ``make pampero-final`` runs the same round as the first of its four passes on a newly routed top; that was not rebuilt to the end here (README, Reproduction). Sign-off of the final layout: ``SIGNOFF PASS``, setup +0.050 ns, hold +0.097 ns, port-register skew 0.453 ns about a mean of 5.672 ns (runs/signoff.rst, Seventh pass). Flat, every mode and corner now meets timing (runs/flat-timing, Seventh pass).
+

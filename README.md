@@ -8,9 +8,11 @@ The picture is the flow's routing view of the routed top level (runs/pampero-rou
 
 ## State
 
-Both levels have been taken from RTL to a filled GDS and through the whole `signoff` run in every mode at the slow, typical and fast corners, and the project's own checks have been run on the final outputs. This is the sixth pass. The sector's fifth-pass layout went through two more ECO passes, which put repeaters on clock wires routed round an SRAM (runs/sector-route). The top was rebuilt twice from a changed read-address RTL, with its read-address registers moved into a block over their pins and four ECO passes (runs/pampero-route). The figures below come from the sign-off runs of these layouts. The sector was built by the flow of commit a048250. The top was built by the flows of commits f985f66, 75029d6 and 41c31eb, in the work folder `build/pampero_b` (`PAMPERO_WORK`), and signed off with `-D work=build/pampero_b`.
+Both levels have been taken from RTL to a filled GDS and through the whole `signoff` run in every mode at the slow, typical and fast corners, and the project's own checks have been run on the final outputs. This is the seventh pass. The sector is the sixth pass's layout, built by the flow of commit a048250 (runs/sector-route). The top is the sixth pass's layout, built by the flows of commits f985f66, 75029d6 and 41c31eb, taken through two more ECO passes of the flow of commit c1104cc. The first of these balances the top's registers against the sectors' own after extraction, which closes the flat timing (runs/pampero-route, Seventh pass). The top's work folder is `build/pampero_d` (`PAMPERO_WORK`), and it was signed off with `-D work=build/pampero_d`.
 
-Both levels' sign-off runs end **SIGNOFF PASS**: the sector's with 28 checks passed, the top's with 30, its `levels` check passing on the sector's own verdict. `signoff/pending` is empty. The project's flat timing of both final layouts as one netlist misses setup by 0.083 ns on the read-address path from `clu_bx` (below), the one timing target left open. The records are in runs/ (runs/signoff.rst, runs/sector-route, runs/pampero-route, runs/flat-timing).
+Both levels' sign-off runs end **SIGNOFF PASS**: the sector's with 28 checks passed, the top's with 31, its `levels` check passing on the sector's own verdict. `signoff/pending` is empty. The project's flat timing of both final layouts as one netlist meets setup and hold in every mode and corner. `make handoff` writes the hand-off views of both levels from them. The records are in runs/ (runs/signoff.rst, runs/sector-route, runs/pampero-route, runs/flat-timing).
+
+`make signoff` has not yet reproduced these results from scratch. A clean clone of commit d13f401 rebuilt the sector, whose sign-off then failed `clocks` (port-register skew 0.512 ns against 0.5, clock slew 158 ps against 150 on two pins) and whose own decap check found one tile at 7.58%. Everything else in it passed (below, Reproduction).
 
 **RTL freeze** is declared at commit 4527943, the last commit that changed `rtl/`. Up to the third pass no report asked for an RTL change: the misses lay in the layout (port-register clocking, wire across the SRAMs, repair after extraction). The fourth pass's top sign-off reported setup -0.545 ns from `clu_bx` into the crossing's read address (`u_xing.bc_rd_addr`, slack, `func`, slow). Commit d387faa answered it: the read address became one of two sums with bit 8 flipped for a lateness wrap, in place of one of four sums, which took 0.2 ns off that path at synthesis and removed 18 registers. The fifth pass's top sign-off still reported -0.482 ns there, and commit 4527943 answers that report. The first read address is computed in a module of its own (`rtl/top/read_address.sv`), kept through synthesis so that it is mapped for its own critical path rather than for the longest path of the whole top, and its two wrap compares share one eight-bit compare. This took 0.57 ns off the path at synthesis and changed no register. A sequential equivalence proof of the old and new crossing control in Yosys (run, not kept) proved every point, and the bench, coverage and mutants pass on it. The outline was fixed at the first freeze at 4125.12 x 2209.38 um (1.87:1) and is unchanged; the derivation is in the specification (Floorplan, Top and die). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -24,13 +26,14 @@ Both levels' sign-off runs end **SIGNOFF PASS**: the sector's with 28 checks pas
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Gate-level bench (March BIST and the rest) | all pass | 22 of 22 at each level, final netlists | sign-off `gatesim` |
 | Sector cells | | 20,895 synthesised; 32,056 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
-| Top cells | | 13,145 synthesised; 23,335 placed; 89,428 at all levels | sign-off `placement` |
+| Top cells | | 13,145 synthesised; 23,338 placed; 89,428 at all levels | sign-off `placement` |
 | Sector utilization per band | at most 65% before repair | S 54.9%, X 49.4%, Y 54.2% at global placement; 69.4%, 70.0%, 67.8% after repair (reported, not bounded) | `check_targets.py` |
 | Top band utilization | at most 65% before repair | 12.5% at global placement; 16.5% after repair | `check_targets.py` |
 | Sector setup and hold (worst of all modes) | 0 ns | setup +0.074 ns (slow), hold +0.053 ns (fast) | runs/signoff.rst |
 | Top setup and hold (worst of all modes) | 0 ns | setup +0.050 ns (slow, a table read into the register file), hold +0.097 ns (fast) | runs/signoff.rst |
 | Port-register skew | at most 0.5 ns | sector 0.445 ns, top 0.453 ns (slow) | sign-off `clocks` |
-| Flat timing (both levels as one netlist) | 0 ns | setup -0.083 ns (TNS -0.234, `clu_bx` into the read address, slow, `func` and `bist`), hold +0.053 ns (fast); every other mode and corner met. Flat, the input budget counts from the mean clock arrival of all registers, the sectors' included (5.583 ns), against the top's own 5.380 ns | runs/flat-timing |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both levels | `make handoff` |
+| Flat timing (both levels as one netlist) | 0 ns | setup +0.050 ns (slow, the top's table read; `clu_bx` into the read address +0.150 ns), hold +0.053 ns (fast); every mode and corner met | runs/flat-timing |
 | IR drop, static | sector 0.6%, top 1.0% | sector VDD 0.23% (2.76 mV), VSS 0.19% (2.32 mV); top VDD 0.48% (5.73 mV), VSS 0.37% (4.44 mV), fed at the six TopMetal2 taps a rail | sign-off `ir` |
 | DRC | none | 0 at both levels (862 rules and the density deck) | sign-off `drc` |
 | LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
@@ -46,11 +49,10 @@ Timing figures are sign-off's, with extracted parasitics. The top's final build,
 
 Open items and weaknesses:
 
-- Flat timing: setup -0.083 ns (TNS -0.234 ns) from `clu_bx` into `u_xing.bc_rd_addr` at slow in `func` and `bist`. The SDC counts the input budget from the mean clock arrival at the registers. Flat, that mean takes in the sectors' registers, 5.583 ns at slow against the top's own 5.380 ns, so the 4.2 ns budget ends 0.2 ns later. The fourth ECO pass took the miss from -0.181 to -0.083 ns. Every other mode and corner meets timing flat (hold +0.053 ns at fast). The read-address registers cannot be clocked later, since they already stand 0.45 ns after the top's port-register mean, against a bar of 0.5 ns. The path's logic would have to be shorter.
-- Margins are thin. The top's setup is +0.050 ns, and the read-address paths from `clu_bx` have about that, after the last ECO passes clocked those registers 0.45 ns after the port registers' mean, 0.05 ns inside the bar. The top's worst hold is +0.097 ns and the sector's +0.053 ns (fast). About 0.6 ns of the read-address path's budget goes to the 5% derates on the 5.5 ns tree, since the input budget counts from a reference register's late arrival and no reconvergence credit applies.
-- Reproduction: the final layouts are the results of the ECO passes as they were run. In the sector, the first pass used a clock-leaf goal of 0.19 ns (the committed flow uses 0.25 ns), its ten spare tie nets were routed afterwards by `flow/common/route_nets.tcl`, and the `sector_id` bound in its SDC came after the layout. In the top's final build, the first ECO pass ran with the last round's script changed under it, which stopped the session after the database was written; the third pass ran twice; the third pass ran with an earlier version of the slow-data-pin step than the committed one; and the fourth pass's first version was discarded and the pass run again from the third pass's layout. A clean `make` runs the committed flow, so its layouts will differ in detail, and they were not rebuilt to check that they meet timing. The top's final build was made in `build/pampero_b`; `make pampero-final` builds into `build/pampero`.
-- `make signoff` was not run as one command, so its wall time is not measured; the stage times are below.
-- Hand-off: no make target gathers the views yet, and the top's LEF and Liberty are not written (doc/integration.rst, Hand-off views).
+- Margins are thin. The top's setup is +0.050 ns on a table read into the register file (`u_regs.access_rdata[15]`), and the read-address paths from `clu_bx` have +0.10 ns or more in the top's own run (+0.150 ns flat). Their registers stand 0.45 ns after the port registers' mean, 0.05 ns inside the bar. The top's worst hold is +0.097 ns and the sector's +0.053 ns (fast), the same flat. About 0.6 ns of the read-address path's budget goes to the 5% derates on the 5.7 ns tree, since the input budget counts from a reference register's late arrival and no reconvergence credit applies.
+- Reproduction: the final layouts are the results of the ECO passes as they were run, not of one `make signoff`. In the sector, the first pass used a clock-leaf goal of 0.19 ns (the committed flow uses 0.25 ns), its ten spare tie nets were routed afterwards by `flow/common/route_nets.tcl`, and the `sector_id` bound in its SDC came after the layout. The top's sixth-pass build had its first ECO pass run with the last round's script changed under it, its third pass run twice, and its fourth pass run again after a first version was discarded; the seventh pass added two passes of the committed round by hand (runs/pampero-route). A clean clone of commit d13f401 ran `make signoff` up to the sector's views in 2 h 52 min on eight threads: its sector signed off with setup +0.098 ns and hold +0.048 ns, but failed `clocks` (port-register skew 0.512 ns, 13 of 1,464 port registers over 0.5 ns; clock slew 158 ps at typical on two pins) and its own decap check (7.58% in one tile). So the committed sector flow does not yet reproduce a passing sector. That rebuild's top, from commit dd0aa8b, is recorded below as far as it had run.
+- `make signoff` has not run as one command to its end. The clean rebuild above took 2 h 52 min for the sector flow and views and was then restarted from a newer commit for the rest, so no single wall time exists.
+- Hand-off: the top's timing models refer every arc to the clock port and carry no on-chip variation, and their clock-tree path figures are not usable (doc/integration.rst, Hand-off views).
 - Surviving mutants: none of the six survivors of the sign-off mutant runs was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
   - `reg_bridge.sv` line 121 (`ring_done` in every state): the extra `ring_done` comes only in the two ring cycles after a completed access, while the reply frame is already being sent and `access_done` is ignored. A new access is at least 88 ring cycles away.
   - `reg_bridge.sv` line 172 (`access_valid` without `regs_busy`): the core side is idle while the register file is busy only after a ring reset alone, for at most three cycles. The next request needs a whole frame, over 45 ring cycles.
@@ -84,6 +86,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
     make test
 
-It runs the model's unit tests, the selftests of the own checks, the flat timing script and the top's Activ fill, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. A run of `.ci/run` from a clean clone of commit 66887c9 with an empty HOME took about 32 minutes (14 passed, 0 failed). Most of that time is the two mutation runs. The commit after it changes only this paragraph.
+It runs the model's unit tests, the selftests of the own checks, the flat timing, hand-off and Activ fill scripts, the four-state reset simulation, the reset sweep (`make reset-sweep`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. A run of `.ci/run` from a clean clone of commit faace45 with an empty HOME took 30.5 minutes (16 passed, 0 failed), on a machine busy with other runs. Most of that time is the two mutation runs. The commits after it change the flow's ECO round and make signoff, the README and the run records, none of which CI runs.
 
-The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes (`make sector-final`), the sector's views (`make sector-abstract`), the top flow to GDS with its three last-violation passes and decap top-up (`make pampero-final`), `signoff run --record` on each level, the own checks of both routed levels (`make sector-own-checks`, `make pampero-own-checks`) and the flat timing (`make flat-timing`). Every step runs even when an earlier one fails, and the target fails if any did. Its wall time was not measured in one run. In the fifth pass, on eight threads, the sector's placement to global route took about 14 minutes and its detailed route 58, and each of its ECO passes 8 to 12 minutes with the finish and extraction before it. In this pass, on eight threads, the top took about 30 minutes from synthesis to detailed route and 8 to 12 minutes for each ECO pass with its finish. Sign-off took 22 minutes for the sector and 40 minutes for the top on eight threads. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), and `make activ-fill-selftest`.
+The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes (`make sector-final`), then the sector's sign-off (`signoff run --record`) and own checks (`make sector-own-checks`) in the background while the top is synthesised, placed and routed against the sector's views (`make sector-abstract`). The top's last-violation passes, whose first balances the top's registers against the sector's mean register latency from that sign-off, its decap top-up and Activ fill follow (`make pampero-final`), then the top's sign-off, its own checks (`make pampero-own-checks`), the flat timing (`make flat-timing`) and the hand-off views (`make handoff`). Every step runs even when an earlier one fails, and the target fails if any did. On eight threads, the clean rebuild of this pass took 2 h 52 min from an empty build folder to the sector's views, and its top took 44 minutes from synthesis to detailed route with the sector's sign-off running beside it; each top ECO pass takes 8 to 12 minutes with its finish. Sign-off took 22 minutes for the sector and 43 minutes for the top on eight threads. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make reset-sweep`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), `make activ-fill-selftest` and `make handoff-selftest`.
