@@ -376,7 +376,7 @@ dict for {net_name slack} $short_ends {
   }
   lassign [iterm_xy [sta::sta_to_db_pin [lindex $pins 0]]] x y
   for {set k 1} {$k <= $count} {incr k} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $net_name] -load_pins $pins \
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list $x $y] -buffer_name eco_input_skew_$::env(ECO_PASS)_[incr input_repeaters]
   }
 }
