@@ -340,3 +340,5 @@ ECO pass 2 on ``pampero_d``         own extraction: port-register mean 5.677 ns;
 
 Both passes ran through the ORFS ``run`` and ``do-*`` targets with the make recipe's commands on four threads (``NUM_CORES=4``), followed by ``make pampero-activ-fill``. The flow's ``make pampero-final`` runs the same round as the first of its four passes on a newly routed top; that was not rebuilt to the end here (README, Reproduction). Sign-off of the final layout: ``SIGNOFF PASS``, setup +0.050 ns, hold +0.097 ns, port-register skew 0.453 ns about a mean of 5.672 ns (runs/signoff.rst, Seventh pass). Flat, every mode and corner now meets timing (runs/flat-timing, Seventh pass).
 
+
+A clean rebuild of the top by the committed flow (flows of commits dd0aa8b and 43ca604, in a clean clone, against a sector rebuilt there) took 44 minutes from synthesis to detailed route on eight threads, with the sector's sign-off running beside it. The tree step's balance again read the top's registers at 6.061 ns from placement estimates; after extraction the first ECO pass found them at 5.286 ns against the sectors' 5.732 ns and added four root buffers (5.653 ns). That pass first stopped with ``ODB-1200``: SHORT INPUT PATHS asked for two repeaters ahead of three read-address registers, and the second ``insert_buffer`` named the clock net that the first had emptied (fixed in commit 43ca604). ``make pampero-final`` then took 34 minutes for the four passes, decap top-up, finish and Activ fill. Before each pass the round's own timing read -0.266, -0.131, -0.035 and -0.031 ns; the second pass's repair stopped on ``RSZ-0074`` and the last two found nothing to change on the table read into ``u_regs.access_rdata[3]``. Sign-off read -0.031 ns there, and port-register skew 0.558 ns, since the two repeaters, counted at 0.1 ns each, put those registers 0.56 ns after the mean (runs/signoff.rst, Seventh pass).

@@ -12,7 +12,7 @@ Both levels have been taken from RTL to a filled GDS and through the whole `sign
 
 Both levels' sign-off runs end **SIGNOFF PASS**: the sector's with 28 checks passed, the top's with 31, its `levels` check passing on the sector's own verdict. `signoff/pending` is empty. The project's flat timing of both final layouts as one netlist meets setup and hold in every mode and corner. `make handoff` writes the hand-off views of both levels from them. The records are in runs/ (runs/signoff.rst, runs/sector-route, runs/pampero-route, runs/flat-timing).
 
-`make signoff` has not yet reproduced these results from scratch. A clean clone of commit d13f401 rebuilt the sector, whose sign-off then failed `clocks` (port-register skew 0.512 ns against 0.5, clock slew 158 ps against 150 on two pins) and whose own decap check found one tile at 7.58%. Everything else in it passed (below, Reproduction).
+`make signoff` does not yet reproduce these results from scratch. In a clean clone, the flow of commit d13f401 built the sector and the flows of commits dd0aa8b and 43ca604 the top. The rebuilt sector failed `clocks` in its sign-off (port-register skew 0.512 ns against 0.5, clock slew 158 ps against 150 on two pins) and one tile of its own decap check (7.58% against 8%). The rebuilt top failed `slack` (-0.031 ns on a table read into `u_regs.access_rdata[3]`) and `clocks` (port-register skew 0.558 ns, three read-address registers). Everything else in them passed (below, Reproduction).
 
 **RTL freeze** is declared at commit 4527943, the last commit that changed `rtl/`. Up to the third pass no report asked for an RTL change: the misses lay in the layout (port-register clocking, wire across the SRAMs, repair after extraction). The fourth pass's top sign-off reported setup -0.545 ns from `clu_bx` into the crossing's read address (`u_xing.bc_rd_addr`, slack, `func`, slow). Commit d387faa answered it: the read address became one of two sums with bit 8 flipped for a lateness wrap, in place of one of four sums, which took 0.2 ns off that path at synthesis and removed 18 registers. The fifth pass's top sign-off still reported -0.482 ns there, and commit 4527943 answers that report. The first read address is computed in a module of its own (`rtl/top/read_address.sv`), kept through synthesis so that it is mapped for its own critical path rather than for the longest path of the whole top, and its two wrap compares share one eight-bit compare. This took 0.57 ns off the path at synthesis and changed no register. A sequential equivalence proof of the old and new crossing control in Yosys (run, not kept) proved every point, and the bench, coverage and mutants pass on it. The outline was fixed at the first freeze at 4125.12 x 2209.38 um (1.87:1) and is unchanged; the derivation is in the specification (Floorplan, Top and die). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -50,8 +50,11 @@ Timing figures are sign-off's, with extracted parasitics. The top's final build,
 Open items and weaknesses:
 
 - Margins are thin. The top's setup is +0.050 ns on a table read into the register file (`u_regs.access_rdata[15]`), and the read-address paths from `clu_bx` have +0.10 ns or more in the top's own run (+0.150 ns flat). Their registers stand 0.45 ns after the port registers' mean, 0.05 ns inside the bar. The top's worst hold is +0.097 ns and the sector's +0.053 ns (fast), the same flat. About 0.6 ns of the read-address path's budget goes to the 5% derates on the 5.7 ns tree, since the input budget counts from a reference register's late arrival and no reconvergence credit applies.
-- Reproduction: the final layouts are the results of the ECO passes as they were run, not of one `make signoff`. In the sector, the first pass used a clock-leaf goal of 0.19 ns (the committed flow uses 0.25 ns), its ten spare tie nets were routed afterwards by `flow/common/route_nets.tcl`, and the `sector_id` bound in its SDC came after the layout. The top's sixth-pass build had its first ECO pass run with the last round's script changed under it, its third pass run twice, and its fourth pass run again after a first version was discarded; the seventh pass added two passes of the committed round by hand (runs/pampero-route). A clean clone of commit d13f401 ran `make signoff` up to the sector's views in 2 h 52 min on eight threads: its sector signed off with setup +0.098 ns and hold +0.048 ns, but failed `clocks` (port-register skew 0.512 ns, 13 of 1,464 port registers over 0.5 ns; clock slew 158 ps at typical on two pins) and its own decap check (7.58% in one tile). So the committed sector flow does not yet reproduce a passing sector. That rebuild's top, from commit dd0aa8b, is recorded below as far as it had run.
-- `make signoff` has not run as one command to its end. The clean rebuild above took 2 h 52 min for the sector flow and views and was then restarted from a newer commit for the rest, so no single wall time exists.
+- Reproduction: the final layouts are the results of the ECO passes as they were run, not of one `make signoff`. In the sector, the first pass used a clock-leaf goal of 0.19 ns (the committed flow uses 0.25 ns), its ten spare tie nets were routed afterwards by `flow/common/route_nets.tcl`, and the `sector_id` bound in its SDC came after the layout. The top's sixth-pass build had its first ECO pass run with the last round's script changed under it, its third pass run twice, and its fourth pass run again after a first version was discarded; the seventh pass added two passes of the committed round by hand (runs/pampero-route). A rebuild from an empty build folder in a clean clone shows what the committed flow gives today (runs/signoff.rst, Seventh pass):
+  - The sector (flow of commit d13f401) signed off with setup +0.098 ns and hold +0.048 ns, and failed `clocks`: 13 of 1,464 port registers stood up to 0.512 ns from their mean (at most 0.5), and two clock pins saw 158 ps of slew at typical (at most 150). Its own decap check found one tile at 7.58%.
+  - The top (flows of commits dd0aa8b and 43ca604, against the rebuilt sector) stopped first in its first ECO pass (`ODB-1200`): SHORT INPUT PATHS asked for two repeaters on one clock net, and the second named the net that the first had emptied. Commit 43ca604 fixed that, and `make pampero-final` and the top's sign-off were then run by hand. The root balance added four buffers (register mean 5.286 to 5.653 ns against the sectors' 5.732 ns). Sign-off failed `slack`, -0.031 ns on a table read into `u_regs.access_rdata[3]` (the worst path of the final top too, at +0.050 ns), and `clocks`: SHORT INPUT PATHS counts 0.1 ns a repeater, and its two repeaters put three read-address registers 0.558 ns after the port registers' mean. DRC, LVS, IR (0.46%), hold (+0.076 ns) and every other check passed; `levels` failed on the sector's verdict.
+  - So both the sector's last passes and the top's input-skew step need another round before a clean `make signoff` passes.
+- `make signoff` has not run as one command to its end, so its wall time is the sum of the clean rebuild's parts on eight threads: 2 h 52 min for the sector flow and its views, 44 minutes for the top from synthesis to detailed route with the sector's sign-off beside it, 34 minutes for the top's ECO passes, finish and Activ fill, and 42 minutes for the top's sign-off at `-j 12`, about 5 hours with the top's own checks, flat timing and hand-off views in all.
 - Hand-off: the top's timing models refer every arc to the clock port and carry no on-chip variation, and their clock-tree path figures are not usable (doc/integration.rst, Hand-off views).
 - Surviving mutants: none of the six survivors of the sign-off mutant runs was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
   - `reg_bridge.sv` line 121 (`ring_done` in every state): the extra `ring_done` comes only in the two ring cycles after a completed access, while the reply frame is already being sent and `access_done` is ignored. A new access is at least 88 ring cycles away.
