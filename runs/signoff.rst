@@ -44,7 +44,7 @@ An earlier copy of the same layout (``pampero_c``), whose second pass ran the sl
 
 The sector rebuilt from scratch by ``make signoff`` (commit d13f401 for the sector, in a clean clone) was signed off with ``signoff run signoff/sector.toml -j 8 --record`` inside that make, in the clone. It ended ``SIGNOFF FAIL`` on ``clocks`` alone: port-register skew 0.512 ns at slow (13 of 1,464 port registers over 0.5 ns, ``u_strip_in/beat[1]`` 0.51 ns after the mean) and clock slew 158 ps at typical on two pins (at most 150, ``u_strip_cal/calibrated_words[116]``). Every other check passed: setup +0.098 ns, hold +0.048 ns, IR 0.26%, DRC 0, LVS clean, 32,089 cells placed. Its own checks found one 100 um tile with 7.58% decap (at least 8%); the scan flush, spares, bands and floorplan checks passed. That record went to the clone's ``runs/signoff.csv``, not to this one. The final sector remains the sixth pass's.
 
-The top rebuilt in the same clone against that sector (flows of commits dd0aa8b and 43ca604; runs/pampero-route, Seventh pass) was signed off by hand with ``signoff run signoff/pampero.toml -j 12 --record`` in the clone, after ``make pampero-final``. It ended ``SIGNOFF FAIL`` on two checks. ``slack``: setup -0.031 ns at slow in ``func`` and ``bist`` on the table read from ``u_tables.g_table[1]`` into ``u_regs.access_rdata[3]``, one endpoint. ``clocks``: port-register skew 0.558 ns at slow (at most 0.5), ``u_xing.bc_rd_addr[6]`` at 6.246 ns against a mean of 5.687 ns, three of 192 port registers over. ``levels`` failed too, on the rebuilt sector's verdict. Every other check passed: hold +0.076 ns, DRC 0, LVS clean, IR 0.46%, clock slew 87 ps at typical, 23,417 cells placed. The run took 42 minutes. The final top remains the one above.
+The top rebuilt in the same clone against that sector (flows of commits dd0aa8b and 43ca604; runs/pampero-route, Seventh pass) was signed off by hand with ``signoff run signoff/pampero.toml -j 12 --record`` in the clone, after ``make pampero-final``. It ended ``SIGNOFF FAIL`` on two checks. ``slack``: setup -0.031 ns at slow in ``func`` and ``bist`` on the table read from ``u_tables.g_table[1]`` into ``u_regs.access_rdata[3]``, one endpoint. ``clocks``: port-register skew 0.558 ns at slow (at most 0.5), ``u_xing.bc_rd_addr[6]`` at 6.246 ns against a mean of 5.687 ns, three of 192 port registers over. ``levels`` failed too, on the rebuilt sector's verdict. Every other check passed: hold +0.076 ns, DRC 0, LVS clean, IR 0.46%, clock slew 87 ps at typical, 23,417 cells placed. The run took 42 minutes. Its own checks passed (36 chains flush; decap 8.76%, spares 2.83% in the worst tiles), and its flat timing with the rebuilt sector read setup -0.031 ns on the same table read and hold +0.048 ns at fast. The final top remains the one above.
 
 Sixth pass
 ----------

@@ -52,7 +52,7 @@ Open items and weaknesses:
 - Margins are thin. The top's setup is +0.050 ns on a table read into the register file (`u_regs.access_rdata[15]`), and the read-address paths from `clu_bx` have +0.10 ns or more in the top's own run (+0.150 ns flat). Their registers stand 0.45 ns after the port registers' mean, 0.05 ns inside the bar. The top's worst hold is +0.097 ns and the sector's +0.053 ns (fast), the same flat. About 0.6 ns of the read-address path's budget goes to the 5% derates on the 5.7 ns tree, since the input budget counts from a reference register's late arrival and no reconvergence credit applies.
 - Reproduction: the final layouts are the results of the ECO passes as they were run, not of one `make signoff`. In the sector, the first pass used a clock-leaf goal of 0.19 ns (the committed flow uses 0.25 ns), its ten spare tie nets were routed afterwards by `flow/common/route_nets.tcl`, and the `sector_id` bound in its SDC came after the layout. The top's sixth-pass build had its first ECO pass run with the last round's script changed under it, its third pass run twice, and its fourth pass run again after a first version was discarded; the seventh pass added two passes of the committed round by hand (runs/pampero-route). A rebuild from an empty build folder in a clean clone shows what the committed flow gives today (runs/signoff.rst, Seventh pass):
   - The sector (flow of commit d13f401) signed off with setup +0.098 ns and hold +0.048 ns, and failed `clocks`: 13 of 1,464 port registers stood up to 0.512 ns from their mean (at most 0.5), and two clock pins saw 158 ps of slew at typical (at most 150). Its own decap check found one tile at 7.58%.
-  - The top (flows of commits dd0aa8b and 43ca604, against the rebuilt sector) stopped first in its first ECO pass (`ODB-1200`): SHORT INPUT PATHS asked for two repeaters on one clock net, and the second named the net that the first had emptied. Commit 43ca604 fixed that, and `make pampero-final` and the top's sign-off were then run by hand. The root balance added four buffers (register mean 5.286 to 5.653 ns against the sectors' 5.732 ns). Sign-off failed `slack`, -0.031 ns on a table read into `u_regs.access_rdata[3]` (the worst path of the final top too, at +0.050 ns), and `clocks`: SHORT INPUT PATHS counts 0.1 ns a repeater, and its two repeaters put three read-address registers 0.558 ns after the port registers' mean. DRC, LVS, IR (0.46%), hold (+0.076 ns) and every other check passed; `levels` failed on the sector's verdict.
+  - The top (flows of commits dd0aa8b and 43ca604, against the rebuilt sector) stopped first in its first ECO pass (`ODB-1200`): SHORT INPUT PATHS asked for two repeaters on one clock net, and the second named the net that the first had emptied. Commit 43ca604 fixed that, and `make pampero-final` and the top's sign-off were then run by hand. The root balance added four buffers (register mean 5.286 to 5.653 ns against the sectors' 5.732 ns). Sign-off failed `slack`, -0.031 ns on a table read into `u_regs.access_rdata[3]` (the worst path of the final top too, at +0.050 ns), and `clocks`: SHORT INPUT PATHS counts 0.1 ns a repeater, and its two repeaters put three read-address registers 0.558 ns after the port registers' mean. DRC, LVS, IR (0.46%), hold (+0.076 ns) and every other check passed; `levels` failed on the sector's verdict. Its own checks passed (36 chains flush, decap 8.76% and spares 2.83% in the worst tiles), and its flat timing with the rebuilt sector read the same -0.031 ns on the table read, the cluster-input paths not among the worst.
   - So both the sector's last passes and the top's input-skew step need another round before a clean `make signoff` passes.
 - `make signoff` has not run as one command to its end, so its wall time is the sum of the clean rebuild's parts on eight threads: 2 h 52 min for the sector flow and its views, 44 minutes for the top from synthesis to detailed route with the sector's sign-off beside it, 34 minutes for the top's ECO passes, finish and Activ fill, and 42 minutes for the top's sign-off at `-j 12`, about 5 hours with the top's own checks, flat timing and hand-off views in all.
 - Hand-off: the top's timing models refer every arc to the clock port and carry no on-chip variation, and their clock-tree path figures are not usable (doc/integration.rst, Hand-off views).
