@@ -3,7 +3,7 @@ SECTOR_WORK := $(CURDIR)/build/sector/orfs
 SECTOR_RESULTS := $(SECTOR_WORK)/results/ihp-sg13g2/sector/base
 SECTOR_VIEWS := $(CURDIR)/build/sector/views
 SECTOR_PLACED_ODB := $(SECTOR_RESULTS)/3_place.odb
-SECTOR_CORES ?= 8
+SECTOR_CORES ?= 12
 SECTOR_SDC_FILE := $(CURDIR)/constraints/sector.sdc
 
 # The platform allows repair to swap only cells of one outline, which left

@@ -1,5 +1,28 @@
 source [file join $::env(SECTOR_FLOW_DIR) antennas.tcl]
 
+# ROUTING OVER THE SRAMS
+# The SRAM's own obstructions on Metal2 to Metal4 are drawn shape by shape
+# around its Metal4 supply pins, so the router may run wires through the
+# gaps. After the antenna diodes of the second clean run, its incremental
+# route spent over twenty passes on Metal4 shorts and spacing faults with
+# those pins over SRAM 0. The floorplan counts only TopMetal1 across the
+# macros, so Metal2 to Metal4 are closed over each body, 4 um clear of the
+# pin edges.
+set sram_blockages 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set clear [expr {4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach layer {Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [expr {[$box yMin] + $clear}] [$box xMax] [expr {[$box yMax] - $clear}]
+    incr sram_blockages
+  }
+}
+utl::info FLW 809 "$sram_blockages routing blockages over the SRAMs"
+
 # LAYER ADJUSTMENTS AT GLOBAL ROUTE
 # Placement keeps the floorplan's settings (fastroute.tcl); the router alone
 # gets more tracks. With the tree, decap, hold buffers and diodes in place,
