@@ -5,12 +5,12 @@
 # bands X and Y on the horizontal layers beside the SRAM column edges, and
 # with decap and the clock tree in place Metal3 and Metal5 were one track
 # short in 900 tiles there at 60%.
-# TopMetal1 tracks are 2.28 um apart, but a minimum wire and its spacing take
-# 3.28 um, so only 70% of them can be used side by side.
+# TopMetal1 tracks are 3.28 um apart (make_tracks.tcl), each usable; the
+# power straps block their own.
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.3
+set_global_routing_layer_adjustment TopMetal1 0.1
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

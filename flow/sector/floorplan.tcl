@@ -38,11 +38,11 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 # band S and bands X and Y past SRAM0. About 850 nets cross SRAM0's rows
 # (320 window bits, 128 calibrated bits, broadcast and control).
 # Vertical tracks that the global router can use across SRAM0:
-#   TopMetal1 over the 685.5 um macro: 300 tracks at 2.28 um, less about
-#   8 for each 85 um strap pair, at 70%                       165
+#   TopMetal1 over the 685.5 um macro: 209 tracks at 3.28 um, less about
+#   5 for each 85 um strap pair                               169
 #   Metal2 in the margins: 0.48 um pitch at 35%               0.73 a um
 #   Metal4 in the margins: 0.48 um pitch at 85%               1.77 a um
-#   TopMetal1 in the margins, straps out, at 70%              0.24 a um
+#   TopMetal1 in the margins, straps out                      0.24 a um
 # At 2.74 tracks a um, the first floorplan's 2 x 82 um of margin gave 616
 # tracks for 850 nets and overflowed. Margins of 160 um give 1,043, so the
 # crossing takes about 81% and leaves the rest for band S's own wiring in
