@@ -119,7 +119,9 @@ pampero-eco-final: pampero-route
 	else echo "top's last ECO is up to date"; fi
 
 # Every pass ends with a decap top-up (eco_final.tcl), and the tiles are
-# checked on the last pass's layout before the finish. Second to fourth
+# checked on the last pass's layout before the finish. A pass that changed
+# no net leaves the next one the same extraction, so the passes after it
+# are skipped. Second to fourth
 # passes, each from a new extraction, clock the read-address registers
 # later within the port-register bar (SHORT INPUT PATHS in eco_final.tcl),
 # buffer slow data pins on paths near setup (SLOW DATA PINS) and mend what
@@ -129,14 +131,18 @@ pampero-eco-final: pampero-route
 .PHONY: pampero-eco-pass2
 
 pampero-eco-pass2:
-	$(PAMPERO_ORFS) finish \
-	  && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(PAMPERO_ECO_SPEF)/typ.spef \
-	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract$(ECO_LAST_PASS) \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/slow.spef \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/fast.spef \
-	  && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
-	  && ECO_PASS=$(ECO_LAST_PASS) ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc ECO_SKIP_BUFFER_REMOVAL=1 \
-	     $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final$(ECO_LAST_PASS)
+	if [ "$$(cat $(PAMPERO_RESULTS)/5_2_eco_final.changed)" = 0 ]; then \
+	  echo "ECO pass $(ECO_LAST_PASS) skipped: the pass before it changed no net"; \
+	else \
+	  $(PAMPERO_ORFS) finish \
+	    && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(PAMPERO_ECO_SPEF)/typ.spef \
+	       $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract$(ECO_LAST_PASS) \
+	    && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/slow.spef \
+	    && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(PAMPERO_ECO_SPEF)/typ.spef > $(PAMPERO_ECO_SPEF)/fast.spef \
+	    && grep -q '^\*C_UNIT 1.12 PF$$' $(PAMPERO_ECO_SPEF)/slow.spef \
+	    && ECO_PASS=$(ECO_LAST_PASS) ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc ECO_SKIP_BUFFER_REMOVAL=1 \
+	       $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final$(ECO_LAST_PASS); \
+	fi
 
 pampero-final: pampero-eco-final
 	$(PAMPERO_ORFS) finish

@@ -108,20 +108,26 @@ sector-eco-final: sector-eco
 # repeaters' wires in place.
 # Every pass ends with a decap top-up, and the tiles are checked on the last
 # pass's layout before the sector is finished: a tile under 8% stops the
-# flow ahead of the GDS.
+# flow ahead of the GDS. A pass that changed no net leaves the next one the
+# same extraction, so the passes after it are skipped: in the fourth clean
+# run, passes 4 to 6 changed nothing and took 18 minutes.
 .PHONY: sector-eco-pass2
 
 ECO_LAST_PASS ?= 2
 
 sector-eco-pass2:
-	$(SECTOR_ORFS) finish \
-	  && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(SECTOR_ECO_SPEF)/typ.spef \
-	     $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract$(ECO_LAST_PASS) \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.14 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/slow.spef \
-	  && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.86 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/fast.spef \
-	  && grep -q '^\*C_UNIT 1.14 PF$$' $(SECTOR_ECO_SPEF)/slow.spef \
-	  && ECO_PASS=$(ECO_LAST_PASS) ECO_SPEF_DIR=$(SECTOR_ECO_SPEF) ECO_SDC=$(SECTOR_SDC_FILE) \
-	     $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final$(ECO_LAST_PASS)
+	if [ "$$(cat $(SECTOR_RESULTS)/5_2_eco_final.changed)" = 0 ]; then \
+	  echo "ECO pass $(ECO_LAST_PASS) skipped: the pass before it changed no net"; \
+	else \
+	  $(SECTOR_ORFS) finish \
+	    && ECO_SOURCE_ODB=6_final.odb ECO_SPEF=$(SECTOR_ECO_SPEF)/typ.spef \
+	       $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_eco_extract$(ECO_LAST_PASS) \
+	    && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.14 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/slow.spef \
+	    && sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.86 PF/' $(SECTOR_ECO_SPEF)/typ.spef > $(SECTOR_ECO_SPEF)/fast.spef \
+	    && grep -q '^\*C_UNIT 1.14 PF$$' $(SECTOR_ECO_SPEF)/slow.spef \
+	    && ECO_PASS=$(ECO_LAST_PASS) ECO_SPEF_DIR=$(SECTOR_ECO_SPEF) ECO_SDC=$(SECTOR_SDC_FILE) \
+	       $(SECTOR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final$(ECO_LAST_PASS); \
+	fi
 
 sector-final: sector-eco-final
 	$(SECTOR_ORFS) finish

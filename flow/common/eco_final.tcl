@@ -564,6 +564,11 @@ foreach driver $rejoined_drivers {
   }
 }
 utl::info FLW 979 "$changed nets to route again"
+# A pass that changes no net leaves the next pass the same extraction, so
+# the flow skips the passes after it (sector.mk, pampero.mk).
+set changed_file [open $::env(RESULTS_DIR)/5_2_eco_final.changed w]
+puts $changed_file $changed
+close $changed_file
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_final_drc.rpt \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5

@@ -3,7 +3,7 @@
 # held cell stays there (its supply pins then miss the rails). The roots are
 # legalised with the rest from here on.
 foreach band {s x y} {
-  [[ord::get_db_block] findInst clock_band_$band] setPlacementStatus PLACED
+  [[ord::get_db_block] findInst clock_root_$band] setPlacementStatus PLACED
 }
 
 # LONG CLOCK BRANCHES

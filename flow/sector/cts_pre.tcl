@@ -61,7 +61,11 @@ set site_width 480
 set row_height 3780
 set band_nets {}
 foreach band {s x y} centre $band_centres {
-  set root [odb::dbInst_create $block $buffer_master clock_band_$band]
+  # The root cell and its output net take different names: a netlist
+  # with a cell and a wire of one name is refused by Yosys (the fourth clean
+  # run's sign-off stopped on clock_band_s) and left sign-off's parasitics
+  # reader without these three nets.
+  set root [odb::dbInst_create $block $buffer_master clock_root_$band]
   set x [expr {[$core xMin] + $site_width * int(($margin_x - [$core xMin]) / $site_width)}]
   set y [expr {[$core yMin] + $row_height * int(($centre - [$core yMin]) / $row_height)}]
   $root setLocation $x $y
@@ -133,7 +137,7 @@ utl::info FLW 803 "$clones clock gates cloned for registers in another band"
 set moved {0 0 0}
 foreach iterm [$clock_net getITerms] {
   set name [[$iterm getInst] getName]
-  if {[$iterm isOutputSignal] || [string match clock_band_* $name]} {
+  if {[$iterm isOutputSignal] || [string match clock_root_* $name]} {
     continue
   }
   if {[dict exists $gate_band $name]} {
