@@ -16,16 +16,16 @@ pampero,timed_endpoints,15619
 pampero,wire_length_um,3.68319e+06
 sector,bench_cycles_per_crossing,3
 sector,bench_latency_cycles,13
-sector,cell_area_um2,529342
+sector,cell_area_um2,503939
 sector,core_area_um2,1.61591e+06
 sector,die_area_um2,1.63909e+06
-sector,excepted_endpoints,180
-sector,exceptions,12
-sector,hold_slack_ns,0.0528
+sector,excepted_endpoints,198
+sector,exceptions,10
+sector,hold_slack_ns,0.070857
 sector,max_delays_ns,16.666
 sector,period_ns,8.333
-sector,power_mw,26.6038
-sector,setup_slack_ns,0.073585
+sector,power_mw,20.2224
+sector,setup_slack_ns,0.226747
 sector,synth_cells,20895
-sector,timed_endpoints,23701
-sector,wire_length_um,2.73562e+06
+sector,timed_endpoints,23719
+sector,wire_length_um,2.53726e+06

@@ -5,7 +5,7 @@ The sector was taken from the RTL of commit ec12ca2 through the whole flow with 
 
 .. image:: routed.png
 
-The picture is the flow's routing view of ``6_final.odb`` (``clocks.png`` shows the clock tree).
+The picture is the flow's routing view of ``6_final.odb`` from the fifth clean run of ``make signoff`` (commit f75cdbe, Ninth pass below; ``clocks.png`` shows its clock trees, one for each band).
 
 Global routing with the tree, decap, hold buffers and diodes
 ------------------------------------------------------------
@@ -202,3 +202,34 @@ The antenna round of the second clean run
 The second clean run (commit 122a2fd) routed the sector with no violation in 34 minutes. Its antenna round found 159 nets over the ratio and inserted 192 diodes, and its incremental route then converged slowly: 2,514 faults after the first pass, 498 after the ninth, about 120 after the 26th and 4 after the 56th of its 64, over two and a half hours, where the first clean run's round (without the edge diodes) had needed about 27 passes to reach none. The faults lie over SRAM 0 (x 400 to 550 um, y 350 to 600 um), Metal4 shorts and spacing faults with the macro's own Metal4 supply pins, on signal nets that cross the macro (for example ``net3639``, from a window-cut register in band X to a buffer in band S). The SRAM's obstructions on Metal2 to Metal4 are drawn shape by shape, so the detailed router can use the gaps, which the global router does not count.
 
 A trial on the same placement (not committed) closed Metal2 to Metal4 over each SRAM body, 4 um clear of the pin edges, before global routing. The global route was unchanged (same demand, no overflow), the detailed route ended with no violation in 32 minutes, and the antenna round's faults moved up to TopMetal1 over SRAM 0 (spacing and shorts between crossing nets) and fell faster at first: 2,599, 534, 465 and 322 after four passes, 153 after eleven and 41 after fifteen. Neither round had finished when these records were written.
+
+Ninth pass: antennas on the global routes, TopMetal1 at its own pitch
+---------------------------------------------------------------------
+
+The second clean run's detailed route (commit 122a2fd) left 159 nets over the antenna ratio. ``check_antennas -verbose`` on its routed database names them: nearly all have one or two gates at 300 to 500 um from their driver, under the 500 um reach of the far-sink diodes in ``antennas.tcl``: 40 window-cut registers in band X to their port buffers, repair buffers to far loads, and read-address and data nets, the violations on Metal3 to Metal5. Diodes at every gate over 250 um with at most two gates would have been 1,780 cells, of which 124 on a violating net; at 300 um, an earlier floorplan had crowded band X with 2,800.
+
+The antenna check on the global routes of the same database named 131 nets, 113 of them among the 159. A lower bar does not catch the rest: at 40% of the limit it names 381 nets, 125 among the 159, since the detailed router's layer choice decides them. ``global_route_post.tcl`` now runs ``repair_antennas -diode_only`` on the global routes with every other cell held (165 diodes in 9 s on that database), and the antenna round after detailed routing takes what is left.
+
+With Metal2 to Metal4 closed over the SRAM bodies as well (the trial above), the third clean run (commit bf4fc70) stood at 596 faults after nine passes of its detailed route, where the trial had reached 7 after five: 465 were TopMetal1 shorts and spacing faults over SRAM 0. The platform's TopMetal1 tracks stand 2.28 um apart, while a minimum wire and its spacing take 3.28 um (the pitch in the kit's technology view), so neighbouring tracks cannot both be used, and the global router counted every track. The sector's TopMetal1 tracks now follow the technology pitch (commit f78aa72). On the third run's tree-stage database the global route then ended with no overflow and a TopMetal1 demand of 2,696 of 32,625 (5,768 of 56,250 before).
+
+The fourth clean run (commit f78aa72, twelve threads) then took the sector from synthesis to global route in about 18 minutes. The antenna check on its global routes named 125 nets and ``repair_antennas`` placed 188 diodes. The detailed route ended with no violation after seven passes in 16 minutes (17,210, 6,681, 6,517, 189, 8, 1, 0 faults). The antenna round found 33 nets, placed their diodes in one round and routed them clean, and four spare groups followed. The first ECO pass (81 nets routed again, seven repeaters ahead of early port registers) took setup from -0.066 to +0.174 ns and hold to +0.080 ns on the sector's own extraction; passes 4 to 6 changed nothing. Its sign-off passed ``slack``, ``clocks``, ``electrical``, ``antenna``, ``routing``, ``lvs`` and the rest it could read, and stopped on the netlist: the band root cells ``clock_band_s``, ``_x`` and ``_y`` had their output nets' names, which Yosys refuses, and the parasitics check missed those three nets. The roots are now ``clock_root_*`` (commit f75cdbe), and a pass that changes no net ends the ECO passes.
+
+The fifth clean run (commit f75cdbe, twelve threads) took the sector from synthesis to its views in 69 minutes: 13 to global route, 19 of detailed route (no violation), 15 for the antenna and spare round (36 nets, two rounds, four spare groups), 18 for the ECO passes (the first, then the third; the second had no clock buffers to mend and the fourth to sixth were skipped after the third changed no net) and 4 for the finish and the three timing views. The tree step's balance reported band means of 2.163, 2.199 and 2.201 ns (placement estimates, slow). Its sign-off ended ``SIGNOFF PASS`` (runs/signoff.rst, Ninth pass). Before and after, at sign-off:
+
+========================================  ========================  ====================
+Sector at sign-off                        Clean rebuild, d13f401    Fifth clean run,
+                                          (seventh pass)            f75cdbe
+========================================  ========================  ====================
+Port-register skew (slow, at most 0.5)    0.512 ns                  0.402 ns
+Clock-pin slew (at most 150 ps)           158 ps                    59 ps
+Mean register latency, slow               3.1 ns                    2.223 ns
+Mean register latency, fast               not read                  0.955 ns
+Setup, worst mode and corner              +0.098 ns                 +0.227 ns
+Hold, worst mode and corner               +0.048 ns                 +0.071 ns (slow)
+Decap, worst 100 um tile (at least 8%)    7.58%                     8.79%
+Cells placed                              32,089                    31,246
+DRC, LVS                                  0, clean                  0, clean
+Verdict                                   FAIL (``clocks``)         PASS
+========================================  ========================  ====================
+
+The port skew misses the 0.40 ns aimed at by 2 ps; it is inside sign-off's bar of 0.5 ns.
