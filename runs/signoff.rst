@@ -3,6 +3,77 @@ Sign-off
 
 ``signoff run`` was made on the routed sector (``signoff/sector.toml``) and then on the routed top (``signoff/pampero.toml``), every check, in the modes ``func``, ``shift`` and ``bist`` at the slow, typical and fast corners. Everything that fails is listed in ``signoff/pending`` with its figure, and each run's figures are kept in ``runs/signoff.csv`` (``--record``). The seventh pass is recorded first: two more ECO passes on the top, and a sign-off of a sector rebuilt from scratch by ``make signoff``. Then come the sixth pass (the sector signed off, and the top rebuilt from a changed read-address RTL), the fifth pass (a flow change and a rebuild of both levels), the fourth (a rebuild of both levels on a new machine), the third (which rebuilt the top only), the second full pass and the first.
 
+Ninth pass
+----------
+
+``make signoff`` of commit f75cdbe ran from a clean clone with an empty build folder, the sector flow on twelve threads and the top's on eight (``SECTOR_CORES``, ``PAMPERO_CORES``), which runs every step of both levels: the flows with their ECO passes, both sign-offs with ``--record``, the own checks, the stricter antenna check, the flat timing and the hand-off views. When this was written the top's ``drc``, its own checks, the flat timing and the hand-off views had not ended. The clone has no lock folder beside it, so ``lock`` was not applicable there; the lock was compared in the project with ``signoff run --only lock`` at both levels (SIGNOFF PARTIAL, 2 of 2 items each). Three earlier clean runs of this pass stopped at causes fixed before it:
+
+=============  ====================================================================
+Run            What happened
+=============  ====================================================================
+commit         Diodes on the global routes (188) and Metal2 to Metal4 closed over
+bf4fc70        the SRAMs. The detailed route stood at 596 faults after nine
+               passes, 465 of them TopMetal1 shorts and spacing over SRAM 0: the
+               platform's TopMetal1 tracks stand 2.28 um apart, where a wire and
+               its spacing take 3.28 um. Stopped; tracks at 3.28 um in f78aa72.
+commit         Sector to its views in 86 minutes: detailed route clean after seven
+f78aa72        passes, antenna round 33 nets in one round, ECO passes to setup
+               +0.174 ns and hold +0.080 ns (flow's own figures). Its sign-off
+               stopped in seven netlist checks and failed ``parasitics``: the band
+               root cells ``clock_band_s/x/y`` had their nets' names, which Yosys
+               refuses. Every other check passed, ``drc`` too. Renamed in f75cdbe.
+=============  ====================================================================
+
+The sector (fifth clean run, commit f75cdbe): ``signoff run signoff/sector.toml -j 8 --record`` ended ``SIGNOFF PASS``, 28 checks passed, and lock, frozen, rebuilt, levels and faults do not apply (28 minutes, the top's flow running beside it). The figures:
+
+=============  ===========================================================
+Check          Result
+=============  ===========================================================
+slack          setup +0.227 ns (slow, ``func`` and ``bist``), hold +0.071 ns
+               (slow); 23,719 endpoints timed
+clocks         port-register skew 0.402 ns at slow (at most 0.5), clock-pin
+               slew 59 ps, mean register latency 2.223 ns (slow), 1.405 ns
+               (typical), 0.955 ns (fast)
+electrical,    28 of 28 and 15 of 15 items
+corners
+ir             1.65 mV (0.138%), static
+drc, lvs,      0 violations (3 decks), LVS clean, no antenna violation,
+antenna,       router violations 0
+routing
+placement      31,246 cells placed, 20,895 synthesised, utilisation 68.5%
+bench,         14 of 14 bench runs; mutants 28 of 30 (93.3%), control 19 of 20;
+coverage,      coverage 99.1% of lines, 98.8% of branches
+mutants
+gatesim        22 of 22
+=============  ===========================================================
+
+Its own checks (``make sector-own-checks``) passed: 7 chains of 452 flops flush, decap 8.79% and spares 2.43% in the worst tiles, bands S, X and Y at 55.4%, 49.5% and 54.0% at global placement, pin sides and SRAM orientation.
+
+The top (same run): ``signoff run signoff/pampero.toml -j 12 --record`` ended ``SIGNOFF FAIL`` on ``clocks`` alone; when this was written its ``drc`` had not ended, and every other check had passed. The figures:
+
+=============  ===========================================================
+Check          Result
+=============  ===========================================================
+clocks         **fail**: port-register skew 0.577 ns at slow in ``func`` and
+               ``bist`` (at most 0.5), ``u_xing.next_read_base[16]`` at
+               5.334 ns against a mean of 4.757 ns, 19 of 193 port registers
+               over; 22 of 24 items pass
+slack          setup +0.312 ns (slow), hold +0.081 ns (fast), every mode
+lvs, routing,  LVS clean, router violations 0, no antenna violation, gate-level
+antenna,       bench 22 of 22, IR passes
+gatesim, ir
+bench,         15 of 15 bench runs, coverage and mutants pass
+coverage,
+mutants
+drc            not ended when this was written
+=============  ===========================================================
+
+The miss comes from the top's first ECO pass, which put a repeater ahead of three clock leaves whose registers ended input paths short of setup (``FLW-0922``: ``net13896``, 6 pins, setup -0.266 ns before; ``net13906``, 1 pin, -0.058 ns; ``net13891``, 2 pins, -0.040 ns). The step delays every register of the leaf, including ``next_read_base[16]``, whose own input path from ``clu_bcr`` has 2.06 ns of setup. It bounds the leaf 0.40 ns after its own mean of the port registers, 4.873 ns over 147 registers taken at their late arrival, where sign-off's mean is 4.757 ns over 193 registers taken midway between early and late arrival; and it read the leaf at 5.239 ns after the repeater on the flow's parasitics, 5.334 ns at sign-off. The three differences add up to the 0.177 ns by which the bound was passed.
+
+The stricter antenna check (``make antenna-strict``) on the top's final GDS passed in 32.4 minutes: 12 markers on 2 gates, all inside the sector cell, the worst a metal ratio of 212.1 on Metal2 (at most 220). On the seventh pass's top it had found 38 markers over 220 and a worst ratio of 616.7. The top's own checks, the flat timing and the hand-off views ran after its sign-off and had not ended when this was written.
+
+``signoff run signoff/sector.toml --release -j 4`` on the same sector layout, in this repository (where the lock is compared), ended ``SIGNOFF PASS``: 30 checks passed, and frozen, rebuilt, levels and faults do not apply; it notes that the kit's extra rules are not run at a release of over 10,000 cells.
+
 Eighth pass
 -----------
 

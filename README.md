@@ -8,27 +8,28 @@ The picture is the flow's routing view of the seventh pass's routed top level (r
 
 ## State
 
-**Not released, and no layout of the current RTL is signed off.** Version 1.0 is not tagged.
+**Not released. The sector is signed off; the top is not.** Version 1.0 is not tagged.
 
-The last layouts signed off are those of the seventh pass: both levels' `signoff` runs ended **SIGNOFF PASS** (sector 28 checks, top 31), the flat timing met every mode and corner, and `make handoff` wrote the hand-off views (runs/signoff.rst, Seventh pass). They were built from the RTL of commit 4527943, and their last ECO passes were run by hand. Since then the RTL of the top has changed (below), and the project's own stricter antenna check, new in this pass, fails on that top's GDS. They stay in runs/ as the reference for the figures in the table, which are all theirs.
+One `make signoff` of commit f75cdbe ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) and ran every step of both levels (runs/signoff.rst, Ninth pass). The sector took 69 minutes from synthesis to its timing views (08:19 to 09:28 UTC) and the top 73 minutes from synthesis to its filled GDS; the top's sign-off started at 10:41. When this was written (11:30) the top's DRC, its own checks, the flat timing and the hand-off views had not ended, so the run's wall time is not known yet.
 
-This eighth pass worked the misses of the clean rebuild of the seventh pass down at their causes, and started `make signoff` twice from a clean clone with an empty build folder:
+- **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.227 ns, hold +0.071 ns, port-register skew 0.402 ns, clock-pin slew 59 ps, mean register latency 2.223 ns at slow (3.1 ns in the seventh pass), DRC 0, LVS clean, IR 0.138%. Its own checks pass. The sector flow took 69 minutes from synthesis to its timing views. `signoff run signoff/sector.toml --release` on the same layout, in this repository with the lock compared, ended **SIGNOFF PASS** (30 checks).
+- **Top: SIGNOFF FAIL on `clocks`** alone: port-register skew 0.577 ns at slow (at most 0.5), 19 of 193 port registers over, `u_xing.next_read_base[16]` at 5.334 ns against a mean of 4.757 ns. Every other check that had ended passed: setup +0.312 ns (slow), hold +0.081 ns (fast), LVS, IR, routing, antenna, gate-level bench 22 of 22, mutants, bench and coverage; `drc` had not ended. The stricter antenna check of the top's GDS passed: 12 markers on 2 gates, worst ratio 212.1 (at most 220; 616.7 on the seventh pass's top).
+- Cause of the top's miss: the top's first ECO pass put one repeater on each of three clock leaves whose registers end input paths short of setup (SHORT INPUT PATHS in flow/common/eco_final.tcl). The repeater goes ahead of every register of the leaf, not only those that end a short path (`next_read_base[16]` itself has 2.06 ns of setup to spare), and the step judges its bound of 0.40 ns against its own mean (4.873 ns over 147 registers, late arrivals) where sign-off takes 4.757 ns over 193 (midway between early and late), and against the flow's estimate of the leaf after the repeater (5.239 ns, 5.334 at sign-off). The fix is not made or run yet (Open items below).
 
-- Sector clock (`clocks`: port skew 0.512 ns, clock slew 158 ps). The tree crossed SRAM0 and the SRAM1/SRAM2 pair and was routed round them. The sector now has one tree for each band, under roots in the east margin, with clock gates cloned by band (commits e359c75, 122a2fd). At global route, from the same placement, the port registers' spread about their mean fell from 0.469 to 0.206 ns, the worst clock-pin slew at slow from 334 to 67 ps, and the mean register latency from 3.03 to 2.12 ns at slow and from 1.50 to 0.98 ns at fast (runs/sector-route, Eighth pass). A shorter sector tree also shortens the top's tree, which is balanced to it.
-- Decap per tile (one sector tile at 7.58%). Every ECO pass now ends its placement with the decap top-up, and both levels check the tiles before the finish, so the flow stops ahead of the GDS on a short tile (commit 4826fc1).
-- Table read into the register file (`slack`, -0.031 ns). Each table's read word is registered beside the table and the register file takes it a cycle later (commit d2010ee, an RTL change whose reason is that report; the bench passes, and coverage and mutants run in CI).
-- Port skew from SHORT INPUT PATHS (0.558 ns). The step now times each repeater it inserts and stops while the leaf is 0.40 ns from the mean (commits 4826fc1, a2333fd; a trial on the top put one repeater where the old step put six).
-- Margins. The ECO passes repair setup to 0.15 ns and hold to 0.08 ns (were 0.05 and 0.05).
-- Constraints. The BIST modes' case analysis finds its registers by their RTL names, not by Yosys' mapped cell names (commit befec6f).
-- Antennas across the hierarchy. `make antenna-strict` runs the kit's antenna deck, made stricter at run time, on the top's final GDS, beside the top's sign-off in `make signoff` (commit 7886998). On the seventh pass's top it found 38 markers over a ratio of 220: a sector input buffer at 617 behind the top's 520 um Metal2 run, and gates inside the sector's SRAMs up to 279. The sector now puts a diode beside every input port's first gate and every SRAM input pin more than 100 um from its driver (commit 122a2fd).
+This ninth pass fixed what stopped the earlier clean runs:
 
-Two clean runs of `make signoff` were started in this pass (runs/signoff.rst, Eighth pass). The first (commit 0da15f8) took the sector from synthesis to a detailed route with no violation in 43 minutes and through its antenna round in 33 more, and stopped at the finish: the band clock roots stood a few microns off the rows (fixed in commit 122a2fd). The second (commit 122a2fd; its clone took in the later commits up to a2333fd before any step read them) routed the sector with no violation in 34 minutes and was still in its antenna round 3 h 20 min after its start, when these records were written. That round's first incremental route had run 56 of its 64 passes, from 2,514 faults down to 4, nearly all of them over SRAM 0 on nets that cross it: Metal4 wires in the gaps of the macro's own obstructions beside its Metal4 supply pins. A trial with Metal2 to Metal4 blocked over the SRAM bodies (not committed) moved those faults up to TopMetal1 and fell faster at first (153 faults after 11 passes, against 498 after 9 without the block), and stood at 41 after 15 passes, also unfinished. No layout with this pass's changes has therefore been signed off, and the sector's antenna round is the next step of the closure.
+- Antennas after detailed routing (the eighth pass's run was still in its antenna round after three hours). The sector now repairs antennas on the global routes, every other cell held (188 diodes), and the router no longer runs Metal2 to Metal4 over the SRAM bodies; 36 nets were left for the round after the detailed route, which took 15 minutes with the spare groups (commit bf4fc70).
+- TopMetal1 tracks. The platform's TopMetal1 tracks stand 2.28 um apart, where a wire and its spacing take 3.28 um; over SRAM 0 the detailed route stood at 596 faults after nine passes. The sector's TopMetal1 tracks now have the technology pitch (commit f78aa72), and its detailed route ends clean in 19 minutes.
+- Band clock root names. The roots `clock_band_s/x/y` had their nets' names, which Yosys refuses: the netlist checks of sign-off and the scan flush stopped. Renamed (commit f75cdbe).
+- ECO passes stop after a pass that changes no net (the sector's last three passes had done nothing for 18 minutes).
+
+The eighth pass's changes (a clock tree for each band of the sector, decap top-up closing every ECO pass, the table-read register, repeaters timed in SHORT INPUT PATHS, margins of 0.15 ns setup and 0.08 ns hold in the ECO passes, BIST case analysis by RTL name, the stricter antenna check, diodes at the sector's edges) are all in this run.
 
 **RTL freeze** was declared at commit 4527943. The earlier changes and their reports are in runs/pampero-route.
 
 Commit d2010ee changed the top's RTL after it, for the table read above, and commit 0da15f8 changed only simulation code in the SRAM wrappers (the guard assertion's arming); the synthesised sector has the same cells.
 
-The table gives the seventh pass's signed-off layouts (RTL of commit 4527943), with sign-off's figures from extracted parasitics, unless a row says otherwise.
+The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: the sector signed off, the top failing `clocks`), with sign-off's figures from extracted parasitics, unless a row says otherwise. Rows marked *seventh pass* were not yet measured on this run when it was written.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -39,24 +40,24 @@ The table gives the seventh pass's signed-off layouts (RTL of commit 4527943), w
 | Mutants, top level | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 (the same three control survivors) | sign-off `mutants` |
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Gate-level bench (March BIST and the rest) | all pass | 22 of 22 at each level, final netlists | sign-off `gatesim` |
-| Sector cells | | 20,895 synthesised; 32,056 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
-| Top cells | | 13,145 synthesised; 23,338 placed; 89,428 at all levels | sign-off `placement` |
-| Sector utilization per band | at most 65% before repair | S 54.9%, X 49.4%, Y 54.2% at global placement; 69.4%, 70.0%, 67.8% after repair (reported, not bounded) | `check_targets.py` |
+| Sector cells | | 20,895 synthesised; 31,246 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
+| Top cells | | 13,145 synthesised (*seventh pass* figures for the placed counts: 23,338 placed; 89,428 at all levels) | sign-off `placement` |
+| Sector utilization per band | at most 65% before repair | S 55.4%, X 49.5%, Y 54.0% at global placement; 68.5% of the core at sign-off | `check_targets.py`, sign-off `placement` |
 | Top band utilization | at most 65% before repair | 12.5% at global placement; 16.5% after repair | `check_targets.py` |
-| Sector setup and hold (worst of all modes) | 0 ns | setup +0.074 ns (slow), hold +0.053 ns (fast) | runs/signoff.rst |
-| Top setup and hold (worst of all modes) | 0 ns | setup +0.050 ns (slow, a table read into the register file), hold +0.097 ns (fast) | runs/signoff.rst |
-| Port-register skew | at most 0.5 ns | sector 0.445 ns, top 0.453 ns (slow) | sign-off `clocks` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both levels | `make handoff` |
-| Flat timing (both levels as one netlist) | 0 ns | setup +0.050 ns (slow, the top's table read; `clu_bx` into the read address +0.150 ns), hold +0.053 ns (fast); every mode and corner met | runs/flat-timing |
-| IR drop, static | sector 0.6%, top 1.0% | sector VDD 0.23% (2.76 mV), VSS 0.19% (2.32 mV); top VDD 0.48% (5.73 mV), VSS 0.37% (4.44 mV), fed at the six TopMetal2 taps a rail | sign-off `ir` |
-| DRC | none | 0 at both levels (862 rules and the density deck) | sign-off `drc` |
+| Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.227 ns (slow), hold +0.071 ns (slow) | runs/signoff.rst |
+| Top setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.312 ns (slow), hold +0.081 ns (fast) | runs/signoff.rst |
+| Port-register skew | at most 0.5 ns | sector 0.402 ns; **top 0.577 ns, fail** (slow; 19 of 193 port registers over) | sign-off `clocks` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | *seventh pass:* written and checked for both levels; not ended on this run when written | `make handoff` |
+| Flat timing (both levels as one netlist) | 0 ns | *seventh pass:* setup +0.050 ns, hold +0.053 ns; not ended on this run when written | runs/flat-timing |
+| IR drop, static | sector 0.6%, top 1.0% | sector VDD 0.138% (1.65 mV), VSS 0.115% (1.38 mV); top passes (figures in runs/release for the seventh pass) | sign-off `ir` |
+| DRC | none | sector 0 (862 rules and the density deck); top not ended when written | sign-off `drc` |
 | LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
 | Antennas | none | none at either level | sign-off `antenna` |
-| Antennas across the hierarchy | no metal ratio over 220 | **fail** on the top: 38 markers over 220, worst 616.7 (a sector input buffer), gates inside the SRAMs up to 278.6 | `make antenna-strict`, runs/antenna-strict |
+| Antennas across the hierarchy | no metal ratio over 220 | pass on the top: 12 markers on 2 gates, worst 212.1 (a sector gate behind Metal2); 616.7 on the seventh pass's top | `make antenna-strict`, runs/antenna-strict |
 | Global route overflow, router violations | 0 | 0 at both levels | runs/sector-route, runs/pampero-route |
-| Scan | chains of at most 500 flops | 36 chains, 452 flops at most; all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
-| Four-state reset simulation | no unknown control output | pass on the final netlists | `make pampero-own-checks` |
-| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.25% and 2.46%; top 8.98% and 3.21% | `check_tiles.py` |
+| Scan | chains of at most 500 flops | 36 chains, 452 flops at most; the sector's 7 flush on its final netlist (the top's not ended when written) | `make sector-own-checks`, `make pampero-own-checks` |
+| Four-state reset simulation | no unknown control output | *seventh pass:* pass on the final netlists; not ended on this run when written | `make pampero-own-checks` |
+| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.79% and 2.43%; top checked before its finish by the flow (passed) | `check_tiles.py` |
 | IR maps, checklist, BIST and scan excerpts | | both levels | runs/release (`scripts/release_results.py`) |
 | TM2.bR | 5 um | pass | `make check-tm2` |
 | Outline | about 2:1 | 4125.12 x 2209.38 um (1.87:1) | doc/specification.rst |
@@ -65,11 +66,11 @@ The top's final build, its ECO passes and its sign-off read the sector's views w
 
 Open items and weaknesses:
 
-- No layout of the current RTL has been signed off, and `make signoff` has not yet reproduced a passing pair of levels from a clean clone. The seventh pass's layouts were finished with ECO passes run by hand (runs/pampero-route, runs/sector-route). Its clean rebuild failed `clocks` at the sector and `slack` and `clocks` at the top, and the changes above answer those misses, but none of them has been shown at sign-off yet.
-- Antennas across the hierarchy. The stricter deck's 38 markers over 220 on the seventh pass's top stand until a top built with the new sector diodes is checked. The gates inside the SRAMs were located by their nearness to a pin, not traced to a net, so the 100 um rule for SRAM pins is a judgement that no GDS has confirmed yet.
+- The top fails sign-off's `clocks` on port-register skew (0.577 ns, at most 0.5), so the closure is not reached and no `make signoff` has yet given SIGNOFF PASS at both levels. Commit after f75cdbe changes the cause in SHORT INPUT PATHS (flow/common/eco_final.tcl): its bound now counts from sign-off's mean, the mean clock arrival at every register, rather than from the port registers' own mean. That change has not been run. Two more causes stand: the repeater delays every register of its leaf, not only those that end a short path, and the flow's estimate of the leaf after a repeater read 0.095 ns early against sign-off's extraction. Without the repeaters the paths from `clu_bx` into the read-address registers (-0.27 ns before the pass's repair) must be met by repair alone, which no run has shown yet.
+- The sector's port-register skew of 0.402 ns misses the 0.40 ns aimed at by 2 ps (sign-off's bar is 0.5 ns).
+- The top's TopMetal1 tracks keep the platform's 2.28 um pitch, which the sector no longer uses (a wire and its spacing take 3.28 um); the top routed clean with them, at its low density, and was left so.
+- The gates inside the SRAMs that the stricter antenna check flagged on the seventh pass's top were located by their nearness to a pin, not traced to a net. On this run's top the check's 12 markers lie on 2 gates inside the sector cell, the worst at a ratio of 212.1; they were not traced to nets either.
 - The seventh pass's top DRC marker file for the extra rules holds 11 minimum-area markers (M3.d, M4.d) a few microns inside sector instances, while sign-off counts no violation: the sector is a black box at the top and its own run has none. They were not investigated.
-- The wall time of `make signoff` is not known, since no run has ended. In this pass's clean runs on eight threads the sector took 14 to 16 minutes from synthesis to detailed route and 29 to 34 minutes to route; its antenna round took 33 minutes in the first run and over 100 in the second, and its six ECO passes took about an hour in the seventh pass's rebuild. The seventh pass's top took 44 minutes to detailed route, about 35 minutes of ECO passes and 42 minutes of sign-off. The top waits for the whole sector flow, so the 4.5 hours aimed at needs the top to start from the sector's views at the tree stage. ORFS takes the libraries as prerequisites of synthesis and placement, so those views must be kept in a folder of their own, and the top's ECO passes must use ORFS's do- targets once the final views replace them.
-- Margins of the signed-off seventh pass are thin: top setup +0.050 ns, sector hold +0.053 ns.
 - Hand-off: the top's timing models refer every arc to the clock port and carry no on-chip variation, and their clock-tree path figures are not usable (doc/integration.rst, Hand-off views).
 - The sector's sign-off bench took 42 s on a machine at a load of 18 (the top's 31 s at a load of 7), against the 40 s that sign-off advises; the runs now check outputs in the drive step and run the ring at 40 ns where the protocol allows, and what is left is mostly ring writes.
 - Surviving mutants: none of the six survivors of the sign-off mutant runs was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
@@ -105,6 +106,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
     make test
 
-It runs the model's unit tests, the selftests of the own checks (the stricter antenna check's among them), the flat timing, hand-off and Activ fill scripts, the four-state reset simulation, the reset sweep (`make reset-sweep`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. After the tools check the steps run in four groups side by side on about 14 threads: the two function runs, the sector flow through global placement with the top's synthesis and the early and target checks, and the selftests. A run of `.ci/run` in a clean clone of commit 3a1dfda with an empty HOME took 14.8 minutes (17 passed, 0 failed), beside a layout run on eight threads. The two function runs set that time, mostly through their mutants (15 and 14 minutes).
+It runs the model's unit tests, the selftests of the own checks (the stricter antenna check's among them), the flat timing, hand-off and Activ fill scripts, the four-state reset simulation, the reset sweep (`make reset-sweep`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. After the tools check the steps run in four groups side by side on about 14 threads: the two function runs, the sector flow through global placement with the top's synthesis and the early and target checks, and the selftests. A run of `.ci/run` in a clean clone of commit f75cdbe with an empty HOME took 45 minutes (17 passed, 0 failed) at the lowest scheduling priority beside two layout runs; on a quieter machine (commit 3a1dfda) it took 14.8 minutes. The two function runs set that time, mostly through their mutants.
 
-The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes, each ending with a decap top-up, and stops ahead of the GDS if a tile is short of decap (`make sector-final`). The sector's sign-off (`signoff run --record`) and own checks (`make sector-own-checks`) then run in the background while the top is synthesised, placed and routed against the sector's views (`make sector-abstract`). The top's last-violation passes, whose first balances the top's registers against the sector's mean register latency from that sign-off, and its Activ fill follow (`make pampero-final`). The top's sign-off runs on twelve threads beside the stricter antenna check of its GDS, and then come its own checks (`make pampero-own-checks`), the flat timing (`make flat-timing`) and the hand-off views (`make handoff`). Every step runs even when an earlier one fails, and the target fails if any did. In this pass's clean runs on eight threads, the sector took about 20 minutes from synthesis to detailed route and 30 to 34 minutes to route. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make reset-sweep`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), `make activ-fill-selftest` and `make handoff-selftest`.
+The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes, each ending with a decap top-up, and stops ahead of the GDS if a tile is short of decap (`make sector-final`). The sector's sign-off (`signoff run --record`) and own checks (`make sector-own-checks`) then run in the background while the top is synthesised, placed and routed against the sector's views (`make sector-abstract`). The top's last-violation passes, whose first balances the top's registers against the sector's mean register latency from that sign-off, and its Activ fill follow (`make pampero-final`). The top's sign-off runs on twelve threads beside the stricter antenna check of its GDS, and then come its own checks (`make pampero-own-checks`), the flat timing (`make flat-timing`) and the hand-off views (`make handoff`). Every step runs even when an earlier one fails, and the target fails if any did. In the ninth pass's clean run the sector flow took 69 minutes on twelve threads (13 to global route, 19 of detailed route) and the top's flow 73 minutes on eight; the sector's sign-off took 28 minutes beside the top's flow. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make reset-sweep`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), `make activ-fill-selftest` and `make handoff-selftest`.
