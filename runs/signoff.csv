@@ -1,19 +1,19 @@
 name,figure,value
 pampero,bench_cycles_per_crossing,3
 pampero,bench_latency_cycles,13
-pampero,cell_area_um2,344462
+pampero,cell_area_um2,350361
 pampero,core_area_um2,9.06454e+06
 pampero,die_area_um2,9.11396e+06
-pampero,excepted_endpoints,1974
+pampero,excepted_endpoints,2044
 pampero,exceptions,13
-pampero,hold_slack_ns,0.097254
+pampero,hold_slack_ns,0.081062
 pampero,max_delays_ns,24.999
 pampero,period_ns,8.333
-pampero,power_mw,120.439
-pampero,setup_slack_ns,0.04985
-pampero,synth_cells,13145
-pampero,timed_endpoints,15619
-pampero,wire_length_um,3.68319e+06
+pampero,power_mw,95.2554
+pampero,setup_slack_ns,0.312446
+pampero,synth_cells,13348
+pampero,timed_endpoints,15910
+pampero,wire_length_um,3.73825e+06
 sector,bench_cycles_per_crossing,3
 sector,bench_latency_cycles,13
 sector,cell_area_um2,503939

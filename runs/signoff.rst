@@ -6,7 +6,7 @@ Sign-off
 Ninth pass
 ----------
 
-``make signoff`` of commit f75cdbe ran from a clean clone with an empty build folder, the sector flow on twelve threads and the top's on eight (``SECTOR_CORES``, ``PAMPERO_CORES``), which runs every step of both levels: the flows with their ECO passes, both sign-offs with ``--record``, the own checks, the stricter antenna check, the flat timing and the hand-off views. When this was written the top's ``drc``, its own checks, the flat timing and the hand-off views had not ended. The clone has no lock folder beside it, so ``lock`` was not applicable there; the lock was compared in the project with ``signoff run --only lock`` at both levels (SIGNOFF PARTIAL, 2 of 2 items each). Three earlier clean runs of this pass stopped at causes fixed before it:
+``make signoff`` of commit f75cdbe ran from a clean clone with an empty build folder, the sector flow on twelve threads and the top's on eight (``SECTOR_CORES``, ``PAMPERO_CORES``), which runs every step of both levels: the flows with their ECO passes, both sign-offs with ``--record``, the own checks, the stricter antenna check, the flat timing and the hand-off views. When this was written the flat timing and the hand-off views had not ended. The clone has no lock folder beside it, so ``lock`` was not applicable there; the lock was compared in the project with ``signoff run --only lock`` at both levels (SIGNOFF PARTIAL, 2 of 2 items each). Three earlier clean runs of this pass stopped at causes fixed before it:
 
 =============  ====================================================================
 Run            What happened
@@ -49,7 +49,7 @@ gatesim        22 of 22
 
 Its own checks (``make sector-own-checks``) passed: 7 chains of 452 flops flush, decap 8.79% and spares 2.43% in the worst tiles, bands S, X and Y at 55.4%, 49.5% and 54.0% at global placement, pin sides and SRAM orientation.
 
-The top (same run): ``signoff run signoff/pampero.toml -j 12 --record`` ended ``SIGNOFF FAIL`` on ``clocks`` alone; when this was written its ``drc`` had not ended, and every other check had passed. The figures:
+The top (same run): ``signoff run signoff/pampero.toml -j 12 --record`` ended ``SIGNOFF FAIL`` on ``clocks`` alone; 28 checks passed, and lock, frozen, rebuilt and faults do not apply (49 minutes). The figures:
 
 =============  ===========================================================
 Check          Result
@@ -65,12 +65,13 @@ gatesim, ir
 bench,         15 of 15 bench runs, coverage and mutants pass
 coverage,
 mutants
-drc            not ended when this was written
+drc, levels    0 violations (3 decks); ``levels`` passes on the sector's verdict
+placement      23,782 cells placed, 13,348 synthesised, 89,646 at all levels
 =============  ===========================================================
 
 The miss comes from the top's first ECO pass, which put a repeater ahead of three clock leaves whose registers ended input paths short of setup (``FLW-0922``: ``net13896``, 6 pins, setup -0.266 ns before; ``net13906``, 1 pin, -0.058 ns; ``net13891``, 2 pins, -0.040 ns). The step delays every register of the leaf, including ``next_read_base[16]``, whose own input path from ``clu_bcr`` has 2.06 ns of setup. It bounds the leaf 0.40 ns after its own mean of the port registers, 4.873 ns over 147 registers taken at their late arrival, where sign-off's mean is 4.757 ns over 193 registers taken midway between early and late arrival; and it read the leaf at 5.239 ns after the repeater on the flow's parasitics, 5.334 ns at sign-off. The three differences add up to the 0.177 ns by which the bound was passed.
 
-The stricter antenna check (``make antenna-strict``) on the top's final GDS passed in 32.4 minutes: 12 markers on 2 gates, all inside the sector cell, the worst a metal ratio of 212.1 on Metal2 (at most 220). On the seventh pass's top it had found 38 markers over 220 and a worst ratio of 616.7. The top's own checks, the flat timing and the hand-off views ran after its sign-off and had not ended when this was written.
+The stricter antenna check (``make antenna-strict``) on the top's final GDS passed in 32.4 minutes: 12 markers on 2 gates, all inside the sector cell, the worst a metal ratio of 212.1 on Metal2 (at most 220). On the seventh pass's top it had found 38 markers over 220 and a worst ratio of 616.7. The top's own checks (``make pampero-own-checks``) failed one of their parts: the four-state reset simulation found ``scan_out[28]`` unknown in 395 samples after reset. That chain ends on ``u_tables.ring_data[26]``, the table collar register added for the table read (commit d2010ee), which loads the table's read word every cycle, and the table model reads unknown until a word is written. The other parts passed: all 36 chains flush (452 flops at most), decap 8.98% and spares 2.82% in the worst tiles, TM2.bR, pin sides and orientation, and the floorplan and scan targets.
 
 ``signoff run signoff/sector.toml --release -j 4`` on the same sector layout, in this repository (where the lock is compared), ended ``SIGNOFF PASS``: 30 checks passed, and frozen, rebuilt, levels and faults do not apply; it notes that the kit's extra rules are not run at a release of over 10,000 cells.
 

@@ -10,10 +10,10 @@ The picture is the flow's routing view of the seventh pass's routed top level (r
 
 **Not released. The sector is signed off; the top is not.** Version 1.0 is not tagged.
 
-One `make signoff` of commit f75cdbe ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) and ran every step of both levels (runs/signoff.rst, Ninth pass). The sector took 69 minutes from synthesis to its timing views (08:19 to 09:28 UTC) and the top 73 minutes from synthesis to its filled GDS; the top's sign-off started at 10:41. When this was written (11:30) the top's DRC, its own checks, the flat timing and the hand-off views had not ended, so the run's wall time is not known yet.
+One `make signoff` of commit f75cdbe ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) and ran every step of both levels (runs/signoff.rst, Ninth pass). The sector took 69 minutes from synthesis to its timing views (08:19 to 09:28 UTC) and the top 73 minutes from synthesis to its filled GDS; the top's sign-off started at 10:41. The top's sign-off took 49 minutes beside the stricter antenna check (32 minutes). When this was written the flat timing and the hand-off views had not ended, so the run's wall time is not known yet.
 
 - **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.227 ns, hold +0.071 ns, port-register skew 0.402 ns, clock-pin slew 59 ps, mean register latency 2.223 ns at slow (3.1 ns in the seventh pass), DRC 0, LVS clean, IR 0.138%. Its own checks pass. The sector flow took 69 minutes from synthesis to its timing views. `signoff run signoff/sector.toml --release` on the same layout, in this repository with the lock compared, ended **SIGNOFF PASS** (30 checks).
-- **Top: SIGNOFF FAIL on `clocks`** alone: port-register skew 0.577 ns at slow (at most 0.5), 19 of 193 port registers over, `u_xing.next_read_base[16]` at 5.334 ns against a mean of 4.757 ns. Every other check that had ended passed: setup +0.312 ns (slow), hold +0.081 ns (fast), LVS, IR, routing, antenna, gate-level bench 22 of 22, mutants, bench and coverage; `drc` had not ended. The stricter antenna check of the top's GDS passed: 12 markers on 2 gates, worst ratio 212.1 (at most 220; 616.7 on the seventh pass's top).
+- **Top: SIGNOFF FAIL on `clocks`** alone (28 checks passed): port-register skew 0.577 ns at slow (at most 0.5), 19 of 193 port registers over, `u_xing.next_read_base[16]` at 5.334 ns against a mean of 4.757 ns. Every other check passed: setup +0.312 ns (slow), hold +0.081 ns (fast), clock-pin slew 109 ps, mean register latency 4.757 ns (slow), DRC 0, LVS clean, IR 0.311%, `levels` (the sector's sign-off), gate-level bench 22 of 22, mutants 30 of 30. Its own checks pass but one: all 36 chains flush, decap 8.98% and spares 2.82% in the worst tiles, TM2.bR, pin sides and orientation pass, and the **four-state reset simulation fails**: `scan_out[28]` is unknown after reset, since its chain ends on `u_tables.ring_data[26]`, the new table collar register, which takes the table's read word every cycle, and the table model reads unknown until it is written. The stricter antenna check of the top's GDS passed: 12 markers on 2 gates, worst ratio 212.1 (at most 220; 616.7 on the seventh pass's top).
 - Cause of the top's miss: the top's first ECO pass put one repeater on each of three clock leaves whose registers end input paths short of setup (SHORT INPUT PATHS in flow/common/eco_final.tcl). The repeater goes ahead of every register of the leaf, not only those that end a short path (`next_read_base[16]` itself has 2.06 ns of setup to spare), and the step judges its bound of 0.40 ns against its own mean (4.873 ns over 147 registers, late arrivals) where sign-off takes 4.757 ns over 193 (midway between early and late), and against the flow's estimate of the leaf after the repeater (5.239 ns, 5.334 at sign-off). The fix is not made or run yet (Open items below).
 
 This ninth pass fixed what stopped the earlier clean runs:
@@ -41,7 +41,7 @@ The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: th
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Gate-level bench (March BIST and the rest) | all pass | 22 of 22 at each level, final netlists | sign-off `gatesim` |
 | Sector cells | | 20,895 synthesised; 31,246 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
-| Top cells | | 13,145 synthesised (*seventh pass* figures for the placed counts: 23,338 placed; 89,428 at all levels) | sign-off `placement` |
+| Top cells | | 13,348 synthesised; 23,782 placed; 89,646 at all levels | sign-off `placement` |
 | Sector utilization per band | at most 65% before repair | S 55.4%, X 49.5%, Y 54.0% at global placement; 68.5% of the core at sign-off | `check_targets.py`, sign-off `placement` |
 | Top band utilization | at most 65% before repair | 12.5% at global placement; 16.5% after repair | `check_targets.py` |
 | Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.227 ns (slow), hold +0.071 ns (slow) | runs/signoff.rst |
@@ -49,15 +49,15 @@ The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: th
 | Port-register skew | at most 0.5 ns | sector 0.402 ns; **top 0.577 ns, fail** (slow; 19 of 193 port registers over) | sign-off `clocks` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | *seventh pass:* written and checked for both levels; not ended on this run when written | `make handoff` |
 | Flat timing (both levels as one netlist) | 0 ns | *seventh pass:* setup +0.050 ns, hold +0.053 ns; not ended on this run when written | runs/flat-timing |
-| IR drop, static | sector 0.6%, top 1.0% | sector VDD 0.138% (1.65 mV), VSS 0.115% (1.38 mV); top passes (figures in runs/release for the seventh pass) | sign-off `ir` |
-| DRC | none | sector 0 (862 rules and the density deck); top not ended when written | sign-off `drc` |
+| IR drop, static | sector 0.6%, top 1.0% | sector 0.138% (1.65 mV, VDD); top 0.311% (3.73 mV) | sign-off `ir` |
+| DRC | none | 0 at both levels (862 rules and the density deck) | sign-off `drc` |
 | LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
 | Antennas | none | none at either level | sign-off `antenna` |
 | Antennas across the hierarchy | no metal ratio over 220 | pass on the top: 12 markers on 2 gates, worst 212.1 (a sector gate behind Metal2); 616.7 on the seventh pass's top | `make antenna-strict`, runs/antenna-strict |
 | Global route overflow, router violations | 0 | 0 at both levels | runs/sector-route, runs/pampero-route |
-| Scan | chains of at most 500 flops | 36 chains, 452 flops at most; the sector's 7 flush on its final netlist (the top's not ended when written) | `make sector-own-checks`, `make pampero-own-checks` |
-| Four-state reset simulation | no unknown control output | *seventh pass:* pass on the final netlists; not ended on this run when written | `make pampero-own-checks` |
-| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.79% and 2.43%; top checked before its finish by the flow (passed) | `check_tiles.py` |
+| Scan | chains of at most 500 flops | 36 chains, 452 flops at most; all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
+| Four-state reset simulation | no unknown control output | **fail** on the top's final netlist: `scan_out[28]` unknown after reset (its chain ends on the table collar register `u_tables.ring_data[26]`) | `make pampero-own-checks` |
+| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.79% and 2.43%; top 8.98% and 2.82% | `check_tiles.py` |
 | IR maps, checklist, BIST and scan excerpts | | both levels | runs/release (`scripts/release_results.py`) |
 | TM2.bR | 5 um | pass | `make check-tm2` |
 | Outline | about 2:1 | 4125.12 x 2209.38 um (1.87:1) | doc/specification.rst |
@@ -67,6 +67,7 @@ The top's final build, its ECO passes and its sign-off read the sector's views w
 Open items and weaknesses:
 
 - The top fails sign-off's `clocks` on port-register skew (0.577 ns, at most 0.5), so the closure is not reached and no `make signoff` has yet given SIGNOFF PASS at both levels. Commit after f75cdbe changes the cause in SHORT INPUT PATHS (flow/common/eco_final.tcl): its bound now counts from sign-off's mean, the mean clock arrival at every register, rather than from the port registers' own mean. That change has not been run. Two more causes stand: the repeater delays every register of its leaf, not only those that end a short path, and the flow's estimate of the leaf after a repeater read 0.095 ns early against sign-off's extraction. Without the repeaters the paths from `clu_bx` into the read-address registers (-0.27 ns before the pass's repair) must be met by repair alone, which no run has shown yet.
+- The four-state reset simulation fails on the top (above). The fix is one of: end no chain on a register that loads the table's read word (the stitcher in flow/pampero/scan_chains.tcl), or load `ring_data` only on a table read (an RTL change). Neither is made. The simulation's verdict on `scan_out` in the functional mode is the project's own choice, and it stays as it is.
 - The sector's port-register skew of 0.402 ns misses the 0.40 ns aimed at by 2 ps (sign-off's bar is 0.5 ns).
 - The top's TopMetal1 tracks keep the platform's 2.28 um pitch, which the sector no longer uses (a wire and its spacing take 3.28 um); the top routed clean with them, at its low density, and was left so.
 - The gates inside the SRAMs that the stricter antenna check flagged on the seventh pass's top were located by their nearness to a pin, not traced to a net. On this run's top the check's 12 markers lie on 2 gates inside the sector cell, the worst at a ratio of 212.1; they were not traced to nets either.
