@@ -3,6 +3,31 @@ Flat timing of the routed levels
 
 We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
 
+Ninth pass
+----------
+
+Inputs: both sign-off folders of the clean ``make signoff`` of commit f75cdbe (runs/signoff.rst, Ninth pass), the sector signed off and the top failing ``clocks``. ``make flat-timing`` ran inside that make. Every TNS is 0.000; no net is unannotated and no endpoint unconstrained.
+
+=====  ======  =====  ========  ========  ========
+Mode   Corner  Check  Flat WNS  Top WNS   Sector
+                                          WNS
+=====  ======  =====  ========  ========  ========
+func   slow    setup  +0.421    +0.312    +0.227
+func   slow    hold   +0.188    +0.188    +0.071
+func   fast    setup  +2.583    +2.441    +2.300
+func   fast    hold   +0.081    +0.081    +0.083
+shift  slow    setup  +1.764    +1.764    +6.840
+shift  slow    hold   +0.188    +0.188    +0.071
+shift  fast    setup  +6.025    +6.025    +10.055
+shift  fast    hold   +0.081    +0.081    +0.083
+bist   slow    setup  +0.421    +0.312    +0.227
+bist   slow    hold   +0.188    +0.188    +0.071
+bist   fast    setup  +2.583    +2.441    +2.300
+bist   fast    hold   +0.081    +0.081    +0.083
+=====  ======  =====  ========  ========  ========
+
+Every mode and corner meets timing flat. The worst setup path is ``clu_bx[2]`` into ``u_xing.bc_rd_addr[8]`` (+0.421 ns), the worst hold path a scan path into ``u_lookup.table_addr[0]`` (+0.188 ns at slow) and at fast +0.081 ns, the top's own worst. The mean clock arrival over all registers of the flat netlist is 4.649 ns at slow (the top's sign-off 4.757 ns, the sector's own 2.223 ns).
+
 Seventh pass
 ------------
 
