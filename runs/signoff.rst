@@ -6,7 +6,7 @@ Sign-off
 Ninth pass
 ----------
 
-``make signoff`` of commit f75cdbe ran from a clean clone with an empty build folder, the sector flow on twelve threads and the top's on eight (``SECTOR_CORES``, ``PAMPERO_CORES``), which runs every step of both levels: the flows with their ECO passes, both sign-offs with ``--record``, the own checks, the stricter antenna check, the flat timing and the hand-off views. The flat timing (``make flat-timing``, both sign-off folders) met every mode and corner: setup +0.421 ns at slow (``clu_bx[2]`` into ``u_xing.bc_rd_addr[8]``), hold +0.081 ns at fast; no net unannotated, no endpoint unconstrained. When this was written the hand-off views had not ended. The clone has no lock folder beside it, so ``lock`` was not applicable there; the lock was compared in the project with ``signoff run --only lock`` at both levels (SIGNOFF PARTIAL, 2 of 2 items each). Three earlier clean runs of this pass stopped at causes fixed before it:
+``make signoff`` of commit f75cdbe ran from a clean clone with an empty build folder, the sector flow on twelve threads and the top's on eight (``SECTOR_CORES``, ``PAMPERO_CORES``), which runs every step of both levels: the flows with their ECO passes, both sign-offs with ``--record``, the own checks, the stricter antenna check, the flat timing and the hand-off views. The flat timing (``make flat-timing``, both sign-off folders) met every mode and corner: setup +0.421 ns at slow (``clu_bx[2]`` into ``u_xing.bc_rd_addr[8]``), hold +0.081 ns at fast; no net unannotated, no endpoint unconstrained. The hand-off views of both levels were written and checked (``HANDOFF VIEWS PASS`` at each). The whole ``make signoff`` took 3 h 26 min, from 08:19 to 11:45 UTC, and ended with make's error for the top's two misses. The clone has no lock folder beside it, so ``lock`` was not applicable there; the lock was compared in the project with ``signoff run --only lock`` at both levels (SIGNOFF PARTIAL, 2 of 2 items each). Three earlier clean runs of this pass stopped at causes fixed before it:
 
 =============  ====================================================================
 Run            What happened

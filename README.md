@@ -10,7 +10,7 @@ The picture is the flow's routing view of the seventh pass's routed top level (r
 
 **Not released. The sector is signed off; the top is not.** Version 1.0 is not tagged.
 
-One `make signoff` of commit f75cdbe ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) and ran every step of both levels (runs/signoff.rst, Ninth pass). The sector took 69 minutes from synthesis to its timing views (08:19 to 09:28 UTC) and the top 73 minutes from synthesis to its filled GDS; the top's sign-off started at 10:41. The top's sign-off took 49 minutes beside the stricter antenna check (32 minutes). The flat timing met every mode and corner (setup +0.421 ns, hold +0.081 ns). When this was written the hand-off views had not ended, so the run's wall time is not known yet.
+One `make signoff` of commit f75cdbe ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) and ran every step of both levels (runs/signoff.rst, Ninth pass). The sector took 69 minutes from synthesis to its timing views (08:19 to 09:28 UTC) and the top 73 minutes from synthesis to its filled GDS; the top's sign-off started at 10:41. The top's sign-off took 49 minutes beside the stricter antenna check (32 minutes). The flat timing met every mode and corner (setup +0.421 ns, hold +0.081 ns). The hand-off views of both levels were written and checked. The whole run took 3 h 26 min (08:19 to 11:45 UTC) and ended with make's error, for the top's two misses.
 
 - **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.227 ns, hold +0.071 ns, port-register skew 0.402 ns, clock-pin slew 59 ps, mean register latency 2.223 ns at slow (3.1 ns in the seventh pass), DRC 0, LVS clean, IR 0.138%. Its own checks pass. The sector flow took 69 minutes from synthesis to its timing views. `signoff run signoff/sector.toml --release` on the same layout, in this repository with the lock compared, ended **SIGNOFF PASS** (30 checks).
 - **Top: SIGNOFF FAIL on `clocks`** alone (28 checks passed): port-register skew 0.577 ns at slow (at most 0.5), 19 of 193 port registers over, `u_xing.next_read_base[16]` at 5.334 ns against a mean of 4.757 ns. Every other check passed: setup +0.312 ns (slow), hold +0.081 ns (fast), clock-pin slew 109 ps, mean register latency 4.757 ns (slow), DRC 0, LVS clean, IR 0.311%, `levels` (the sector's sign-off), gate-level bench 22 of 22, mutants 30 of 30. Its own checks pass but one: all 36 chains flush, decap 8.98% and spares 2.82% in the worst tiles, TM2.bR, pin sides and orientation pass, and the **four-state reset simulation fails**: `scan_out[28]` is unknown after reset, since its chain ends on `u_tables.ring_data[26]`, the new table collar register, which takes the table's read word every cycle, and the table model reads unknown until it is written. The stricter antenna check of the top's GDS passed: 12 markers on 2 gates, worst ratio 212.1 (at most 220; 616.7 on the seventh pass's top).
@@ -29,7 +29,7 @@ The eighth pass's changes (a clock tree for each band of the sector, decap top-u
 
 Commit d2010ee changed the top's RTL after it, for the table read above, and commit 0da15f8 changed only simulation code in the SRAM wrappers (the guard assertion's arming); the synthesised sector has the same cells.
 
-The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: the sector signed off, the top failing `clocks`), with sign-off's figures from extracted parasitics, unless a row says otherwise. Rows marked *seventh pass* were not yet measured on this run when it was written.
+The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: the sector signed off, the top failing `clocks`), with sign-off's figures from extracted parasitics, unless a row says otherwise. 
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -47,7 +47,7 @@ The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: th
 | Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.227 ns (slow), hold +0.071 ns (slow) | runs/signoff.rst |
 | Top setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.312 ns (slow), hold +0.081 ns (fast) | runs/signoff.rst |
 | Port-register skew | at most 0.5 ns | sector 0.402 ns; **top 0.577 ns, fail** (slow; 19 of 193 port registers over) | sign-off `clocks` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | *seventh pass:* written and checked for both levels; not ended on this run when written | `make handoff` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both levels (the top's from its failing sign-off) | `make handoff` |
 | Flat timing (both levels as one netlist) | 0 ns | setup +0.421 ns (slow, `clu_bx` into the read address), hold +0.081 ns (fast); every mode and corner met | runs/flat-timing, `make flat-timing` |
 | IR drop, static | sector 0.6%, top 1.0% | sector 0.138% (1.65 mV, VDD); top 0.311% (3.73 mV) | sign-off `ir` |
 | DRC | none | 0 at both levels (862 rules and the density deck) | sign-off `drc` |
