@@ -14,7 +14,7 @@ One `make signoff` of commit f75cdbe ran from a clean clone with an empty build 
 
 - **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.227 ns, hold +0.071 ns, port-register skew 0.402 ns, clock-pin slew 59 ps, mean register latency 2.223 ns at slow (3.1 ns in the seventh pass), DRC 0, LVS clean, IR 0.138%. Its own checks pass. The sector flow took 69 minutes from synthesis to its timing views. `signoff run signoff/sector.toml --release` on the same layout, in this repository with the lock compared, ended **SIGNOFF PASS** (30 checks).
 - **Top: SIGNOFF FAIL on `clocks`** alone (28 checks passed): port-register skew 0.577 ns at slow (at most 0.5), 19 of 193 port registers over, `u_xing.next_read_base[16]` at 5.334 ns against a mean of 4.757 ns. Every other check passed: setup +0.312 ns (slow), hold +0.081 ns (fast), clock-pin slew 109 ps, mean register latency 4.757 ns (slow), DRC 0, LVS clean, IR 0.311%, `levels` (the sector's sign-off), gate-level bench 22 of 22, mutants 30 of 30. Its own checks pass but one: all 36 chains flush, decap 8.98% and spares 2.82% in the worst tiles, TM2.bR, pin sides and orientation pass, and the **four-state reset simulation fails**: `scan_out[28]` is unknown after reset, since its chain ends on `u_tables.ring_data[26]`, the new table collar register, which takes the table's read word every cycle, and the table model reads unknown until it is written. The stricter antenna check of the top's GDS passed: 12 markers on 2 gates, worst ratio 212.1 (at most 220; 616.7 on the seventh pass's top).
-- Cause of the top's miss: the top's first ECO pass put one repeater on each of three clock leaves whose registers end input paths short of setup (SHORT INPUT PATHS in flow/common/eco_final.tcl). The repeater goes ahead of every register of the leaf, not only those that end a short path (`next_read_base[16]` itself has 2.06 ns of setup to spare), and the step judges its bound of 0.40 ns against its own mean (4.873 ns over 147 registers, late arrivals) where sign-off takes 4.757 ns over 193 (midway between early and late), and against the flow's estimate of the leaf after the repeater (5.239 ns, 5.334 at sign-off). The fix is not made or run yet (Open items below).
+- Cause of the top's miss: the top's first ECO pass put one repeater on each of three clock leaves whose registers end input paths short of setup (SHORT INPUT PATHS in flow/common/eco_final.tcl). The repeater goes ahead of every register of the leaf, not only those that end a short path (`next_read_base[16]` itself has 2.06 ns of setup to spare), and the step counted its bound of 0.40 ns from the mean of the port registers it found (4.873 ns over 147), where sign-off counts from the mean over every register (4.757 ns); the flow's estimate of the leaf after the repeater also read 5.239 ns, against 5.334 ns at sign-off. The bound now counts from sign-off's mean (commit 26a53cd), which no run has shown yet (Open items below).
 
 This ninth pass fixed what stopped the earlier clean runs:
 
@@ -29,7 +29,7 @@ The eighth pass's changes (a clock tree for each band of the sector, decap top-u
 
 Commit d2010ee changed the top's RTL after it, for the table read above, and commit 0da15f8 changed only simulation code in the SRAM wrappers (the guard assertion's arming); the synthesised sector has the same cells.
 
-The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: the sector signed off, the top failing `clocks`), with sign-off's figures from extracted parasitics, unless a row says otherwise. 
+The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: the sector signed off, the top failing `clocks` and its reset simulation), with sign-off's figures from extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
