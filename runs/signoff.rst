@@ -69,7 +69,7 @@ drc, levels    0 violations (3 decks); ``levels`` passes on the sector's verdict
 placement      23,782 cells placed, 13,348 synthesised, 89,646 at all levels
 =============  ===========================================================
 
-The miss comes from the top's first ECO pass, which put a repeater ahead of three clock leaves whose registers ended input paths short of setup (``FLW-0922``: ``net13896``, 6 pins, setup -0.266 ns before; ``net13906``, 1 pin, -0.058 ns; ``net13891``, 2 pins, -0.040 ns). The step delays every register of the leaf, including ``next_read_base[16]``, whose own input path from ``clu_bcr`` has 2.06 ns of setup. It bounds the leaf 0.40 ns after the mean of the port registers it finds, 4.873 ns over 147, where sign-off counts the skew from the mean clock arrival over every register, 4.757 ns; and it read the leaf at 5.239 ns after the repeater on the flow's parasitics, 5.334 ns at sign-off. The two differences (0.116 and 0.095 ns) exceed the 0.1 ns that the bound keeps for extraction. Since commit 26a53cd the bound counts from sign-off's mean; no run has shown that change yet.
+The miss comes from the top's first ECO pass, which put a repeater ahead of three clock leaves whose registers ended input paths short of setup (``FLW-0922``: ``net13896``, 6 pins, setup -0.266 ns before; ``net13906``, 1 pin, -0.058 ns; ``net13891``, 2 pins, -0.040 ns). The step delays every register of the leaf, including ``next_read_base[16]``, whose own input path from ``clu_bcr`` has 2.06 ns of setup. The step's own timing read the leaf at 5.239 ns after its repeater, 0.366 ns after the mean of 4.873 ns and inside its bound of 0.40 ns; sign-off reads 5.334 ns against a mean of 4.757 ns, 0.577 ns. A change that counted the bound from the mean over every register (commit 26a53cd) was run on a copy of this run's routed top (detailed route from the run's global route, then the ECO passes): it placed the same three repeaters, since in the ECO session the mean over every register is 4.873 ns too, and it was taken out again. The 0.21 ns by which the ECO session places the repeated leaf nearer the mean than sign-off does is not explained.
 
 The stricter antenna check (``make antenna-strict``) on the top's final GDS passed in 32.4 minutes: 12 markers on 2 gates, all inside the sector cell, the worst a metal ratio of 212.1 on Metal2 (at most 220). On the seventh pass's top it had found 38 markers over 220 and a worst ratio of 616.7. The top's own checks (``make pampero-own-checks``) failed one of their parts: the four-state reset simulation found ``scan_out[28]`` unknown in 395 samples after reset. That chain ends on ``u_tables.ring_data[26]``, the table collar register added for the table read (commit d2010ee), which loads the table's read word every cycle, and the table model reads unknown until a word is written. The other parts passed: all 36 chains flush (452 flops at most), decap 8.98% and spares 2.82% in the worst tiles, TM2.bR, pin sides and orientation, and the floorplan and scan targets.
 

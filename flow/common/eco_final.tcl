@@ -334,8 +334,8 @@ utl::info FLW 919 "$detour_repeaters repeaters on clock detours above late port 
 # SHORT INPUT PATHS
 # Registers that end input-port paths short of setup are clocked later by
 # sg13g2_buf_2 repeaters ahead of their clock pins, as long as every
-# register of their leaf stays within input_bound after the mean clock
-# arrival. On the top, the read-address registers ended the clu_bx paths 0.16
+# register of their leaf stays within input_bound after the port registers'
+# mean. On the top, the read-address registers ended the clu_bx paths 0.16
 # to 0.2 ns short while they stood about 0.3 ns after the mean; their
 # outputs to the sectors had 3.7 ns of setup to spare. Each repeater is
 # timed after it goes in, and the next one goes in only if the leaf stays
@@ -344,12 +344,6 @@ utl::info FLW 919 "$detour_repeaters repeaters on clock detours above late port 
 # after the mean at sign-off. The bound keeps 0.1 ns of sign-off's 0.5 ns
 # for the extraction of the repeaters' own wires.
 set input_bound 0.40
-# The bound counts from sign-off's mean, the mean clock arrival at every
-# register (the SDC helper's mean_clock_arrival), not from the port
-# registers' own mean: in the fifth clean run the top's port registers stood
-# 0.116 ns later (4.873 against 4.757 ns at slow), and a leaf held 0.40 ns
-# after their mean stood 0.577 ns after sign-off's.
-set signoff_mean [mean_clock_arrival clk slow]
 set short_ends [dict create]
 foreach path_end [find_timing_paths -from $data_inputs -path_delay max -corner slow \
                     -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
@@ -392,7 +386,7 @@ dict for {net_name slack} $short_ends {
   set step 0.1
   set added 0
   lassign [iterm_xy [sta::sta_to_db_pin [lindex $pins 0]]] x y
-  while { $latest - $start < -$slack && $latest + $step <= $signoff_mean + $input_bound && $added < 6 } {
+  while { $latest - $start < -$slack && $latest + $step <= $port_mean + $input_bound && $added < 6 } {
     insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list $x $y] -buffer_name eco_input_skew_$::env(ECO_PASS)_[incr input_repeaters]
     incr added
@@ -401,7 +395,7 @@ dict for {net_name slack} $short_ends {
     set latest $arrival
   }
   utl::info FLW 922 [format "clock net %s: %d pins, setup %.3f ns, latest arrival %.3f to %.3f ns against a bound of %.3f ns, %d repeaters" \
-    $net_name [llength $pins] $slack $start $latest [expr {$signoff_mean + $input_bound}] $added]
+    $net_name [llength $pins] $slack $start $latest [expr {$port_mean + $input_bound}] $added]
 }
 utl::info FLW 923 "$input_repeaters repeaters ahead of registers that end short input paths"
 

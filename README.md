@@ -14,7 +14,7 @@ One `make signoff` of commit f75cdbe ran from a clean clone with an empty build 
 
 - **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.227 ns, hold +0.071 ns, port-register skew 0.402 ns, clock-pin slew 59 ps, mean register latency 2.223 ns at slow (3.1 ns in the seventh pass), DRC 0, LVS clean, IR 0.138%. Its own checks pass. The sector flow took 69 minutes from synthesis to its timing views. `signoff run signoff/sector.toml --release` on the same layout, in this repository with the lock compared, ended **SIGNOFF PASS** (30 checks).
 - **Top: SIGNOFF FAIL on `clocks`** alone (28 checks passed): port-register skew 0.577 ns at slow (at most 0.5), 19 of 193 port registers over, `u_xing.next_read_base[16]` at 5.334 ns against a mean of 4.757 ns. Every other check passed: setup +0.312 ns (slow), hold +0.081 ns (fast), clock-pin slew 109 ps, mean register latency 4.757 ns (slow), DRC 0, LVS clean, IR 0.311%, `levels` (the sector's sign-off), gate-level bench 22 of 22, mutants 30 of 30. Its own checks pass but one: all 36 chains flush, decap 8.98% and spares 2.82% in the worst tiles, TM2.bR, pin sides and orientation pass, and the **four-state reset simulation fails**: `scan_out[28]` is unknown after reset, since its chain ends on `u_tables.ring_data[26]`, the new table collar register, which takes the table's read word every cycle, and the table model reads unknown until it is written. The stricter antenna check of the top's GDS passed: 12 markers on 2 gates, worst ratio 212.1 (at most 220; 616.7 on the seventh pass's top).
-- Cause of the top's miss: the top's first ECO pass put one repeater on each of three clock leaves whose registers end input paths short of setup (SHORT INPUT PATHS in flow/common/eco_final.tcl). The repeater goes ahead of every register of the leaf, not only those that end a short path (`next_read_base[16]` itself has 2.06 ns of setup to spare), and the step counted its bound of 0.40 ns from the mean of the port registers it found (4.873 ns over 147), where sign-off counts from the mean over every register (4.757 ns); the flow's estimate of the leaf after the repeater also read 5.239 ns, against 5.334 ns at sign-off. The bound now counts from sign-off's mean (commit 26a53cd), which no run has shown yet (Open items below).
+- Cause of the top's miss: the top's first ECO pass put one repeater on each of three clock leaves whose registers end input paths short of setup (SHORT INPUT PATHS in flow/common/eco_final.tcl). The repeater goes ahead of every register of the leaf, not only those that end a short path (`next_read_base[16]` itself has 2.06 ns of setup to spare), and the step's own timing put the leaf 0.366 ns after the mean clock arrival (5.239 against 4.873 ns), inside its bound of 0.40 ns, where sign-off put it 0.577 ns after (5.334 against 4.757 ns). A change that counted the bound from the mean over every register rather than over the port registers (commit 26a53cd) was run on a copy of this run's routed top and changed nothing: in the ECO session both means are 4.873 ns. It was taken out again. The 0.21 ns between the flow's and sign-off's view of the repeated leaf is not explained yet (Open items below).
 
 This ninth pass fixed what stopped the earlier clean runs:
 
@@ -66,7 +66,7 @@ The top's final build, its ECO passes and its sign-off read the sector's views w
 
 Open items and weaknesses:
 
-- The top fails sign-off's `clocks` on port-register skew (0.577 ns, at most 0.5), so the closure is not reached and no `make signoff` has yet given SIGNOFF PASS at both levels. Commit after f75cdbe changes the cause in SHORT INPUT PATHS (flow/common/eco_final.tcl): its bound now counts from sign-off's mean, the mean clock arrival at every register, rather than from the port registers' own mean. That change has not been run. Two more causes stand: the repeater delays every register of its leaf, not only those that end a short path, and the flow's estimate of the leaf after a repeater read 0.095 ns early against sign-off's extraction. Without the repeaters the paths from `clu_bx` into the read-address registers (-0.27 ns before the pass's repair) must be met by repair alone, which no run has shown yet.
+- The top fails sign-off's `clocks` on port-register skew (0.577 ns, at most 0.5), so the closure is not reached and no `make signoff` has yet given SIGNOFF PASS at both levels. The cause lies in SHORT INPUT PATHS (flow/common/eco_final.tcl): the ECO session's timing puts the repeated leaf 0.21 ns nearer the mean than sign-off does (0.366 against 0.577 ns), and the repeater delays every register of its leaf, not only those that end a short path. Counting the bound from the mean over every register was tried on a copy of the routed top and changed nothing (both means are 4.873 ns in that session). Not yet tried: measuring the leaf after the repeater on a new extraction before keeping it, repeating only the short-path registers' pins, or a bound with room for the 0.21 ns. Without the repeaters the paths from `clu_bx` into the read-address registers (-0.27 ns before the pass's repair) must be met by repair alone, which no run has shown yet.
 - The four-state reset simulation fails on the top (above). The fix is one of: end no chain on a register that loads the table's read word (the stitcher in flow/pampero/scan_chains.tcl), or load `ring_data` only on a table read (an RTL change). Neither is made. The simulation's verdict on `scan_out` in the functional mode is the project's own choice, and it stays as it is.
 - The sector's port-register skew of 0.402 ns misses the 0.40 ns aimed at by 2 ps (sign-off's bar is 0.5 ns).
 - The top's TopMetal1 tracks keep the platform's 2.28 um pitch, which the sector no longer uses (a wire and its spacing take 3.28 um); the top routed clean with them, at its low density, and was left so.
