@@ -58,7 +58,7 @@ The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: th
 | Scan | chains of at most 500 flops | 36 chains, 452 flops at most; all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
 | Four-state reset simulation | no unknown control output | **fail** on the top's final netlist: `scan_out[28]` unknown after reset (its chain ends on the table collar register `u_tables.ring_data[26]`) | `make pampero-own-checks` |
 | Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.79% and 2.43%; top 8.98% and 2.82% | `check_tiles.py` |
-| IR maps, checklist, BIST and scan excerpts | | both levels | runs/release (`scripts/release_results.py`) |
+| IR maps, checklist, BIST and scan excerpts | | both levels, from the ninth pass's clean run (the top's from its failing sign-off) | runs/release (`scripts/release_results.py`) |
 | TM2.bR | 5 um | pass | `make check-tm2` |
 | Outline | about 2:1 | 4125.12 x 2209.38 um (1.87:1) | doc/specification.rst |
 
