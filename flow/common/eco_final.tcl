@@ -331,73 +331,14 @@ dict for {net_name found} $detours {
 }
 utl::info FLW 919 "$detour_repeaters repeaters on clock detours above late port registers"
 
-# SHORT INPUT PATHS
-# Registers that end input-port paths short of setup are clocked later by
-# sg13g2_buf_2 repeaters ahead of their clock pins, as long as every
-# register of their leaf stays within input_bound after the port registers'
-# mean. On the top, the read-address registers ended the clu_bx paths 0.16
-# to 0.2 ns short while they stood about 0.3 ns after the mean; their
-# outputs to the sectors had 3.7 ns of setup to spare. Each repeater is
-# timed after it goes in, and the next one goes in only if the leaf stays
-# inside the bound with the last one's delay added: the clean rebuild
-# counted 0.1 ns a repeater, and two of them put three registers 0.558 ns
-# after the mean at sign-off. The bound keeps 0.1 ns of sign-off's 0.5 ns
-# for the extraction of the repeaters' own wires.
-set input_bound 0.40
-set short_ends [dict create]
-foreach path_end [find_timing_paths -from $data_inputs -path_delay max -corner slow \
-                    -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  set clock_pin [get_pins -quiet "[get_full_name [[$path_end pin] instance]]/CLK"]
-  if { $clock_pin eq "" } {
-    continue
-  }
-  set net_name [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
-  set slack [expr {[$path_end slack] * 1e9}]
-  if { ![dict exists $short_ends $net_name] || $slack < [dict get $short_ends $net_name] } {
-    dict set short_ends $net_name $slack
-  }
-}
-
-# The arrivals are read from the timer's paths, which a new buffer leaves
-# stale until the timing is brought up to date.
-proc latest_arrival { pins } {
-  sta::worst_slack_cmd max
-  set latest 0.0
-  foreach pin $pins {
-    set arrival [arrival_slow $pin]
-    if { $arrival ne "" } {
-      set latest [expr {max($latest, $arrival)}]
-    }
-  }
-  return $latest
-}
-
-set input_repeaters 0
-dict for {net_name slack} $short_ends {
-  set net [$block findNet $net_name]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
-      lappend pins [sta_pin $iterm]
-    }
-  }
-  set start [latest_arrival $pins]
-  set latest $start
-  set step 0.1
-  set added 0
-  lassign [iterm_xy [sta::sta_to_db_pin [lindex $pins 0]]] x y
-  while { $latest - $start < -$slack && $latest + $step <= $port_mean + $input_bound && $added < 6 } {
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location [list $x $y] -buffer_name eco_input_skew_$::env(ECO_PASS)_[incr input_repeaters]
-    incr added
-    set arrival [latest_arrival $pins]
-    set step [expr {max($step, $arrival - $latest)}]
-    set latest $arrival
-  }
-  utl::info FLW 922 [format "clock net %s: %d pins, setup %.3f ns, latest arrival %.3f to %.3f ns against a bound of %.3f ns, %d repeaters" \
-    $net_name [llength $pins] $slack $start $latest [expr {$port_mean + $input_bound}] $added]
-}
-utl::info FLW 923 "$input_repeaters repeaters ahead of registers that end short input paths"
+# INPUT PATHS
+# Registers that end input-port paths short of setup are left to timing
+# repair below, with their clocks as the tree built them. Repeaters ahead
+# of their clock pins, timed here on estimated wires, counted 0.1 ns each
+# and put the read-address registers 0.366 ns after the port registers'
+# mean; sign-off, on the routed repeaters, put them 0.577 ns after it (a
+# limit of 0.5) in the fifth clean run, while their clu_bx paths kept
+# 0.31 ns of setup.
 
 # SLOW DATA PINS
 # Along the worst path to each register within slow_margin of setup at slow,

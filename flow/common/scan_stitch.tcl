@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # The first stage of a synchroniser must never end a chain, because its
 # output would then reach a port and the crossing check fails.
-set first_stage_pattern {(^|[./])meta([^A-Za-z0-9_]|$)}
+set ::first_stage_pattern {(^|[./])meta([^A-Za-z0-9_]|$)}
 
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
@@ -36,6 +36,45 @@ proc scan_is_reset {inst} {
     return 0
   }
   return 1
+}
+
+# A flop whose data input a macro output drives, through buffers and
+# inverters only, takes the macro's word every cycle: after reset it holds
+# whatever the macro reads, which is unknown until the macro is written
+# (the top's table collar registers ended chain 28 so, and its scan_out
+# stayed unknown in the four-state reset simulation of the fifth clean run).
+proc scan_reads_macro {inst} {
+  set pin [$inst findITerm D]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] isBlock]} {
+      return 1
+    }
+    set master [[$driver_inst getMaster] getName]
+    if {![string match {*_buf_*} $master] && ![string match {*_inv_*} $master]} {
+      return 0
+    }
+    set input [$driver_inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# A chain may end only on a flop that reset clears, that is no synchroniser
+# first stage and that does not take a macro's word every cycle.
+proc scan_may_end {inst} {
+  return [expr {![regexp $::first_stage_pattern [$inst getName]] && [scan_is_reset $inst] && ![scan_reads_macro $inst]}]
 }
 
 proc scan_clock_root {iterm} {
@@ -130,7 +169,7 @@ dict for {clock flops} $by_clock {
   # nearest one of another chain that has more than one.
   set eligible {}
   foreach inst $ordered {
-    lappend eligible [expr {![regexp $first_stage_pattern [$inst getName]] && [scan_is_reset $inst]}]
+    lappend eligible [scan_may_end $inst]
   }
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $length}]
@@ -172,17 +211,17 @@ dict for {clock flops} $by_clock {
       utl::error FLW 952 "chain scan_in\[$bit\] of $clock has no flops"
     }
 
-    # The chain ends on a flop that reset clears, so that scan_out is known
-    # after reset, and never on a synchroniser's first stage.
+    # The chain ends on a flop that may end it (scan_may_end above), so
+    # that scan_out is known after reset.
     set last [expr {[llength $members] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
       set candidate [lindex $members $index]
-      if {![regexp $first_stage_pattern [$candidate getName]] && [scan_is_reset $candidate]} {
+      if {[scan_may_end $candidate]} {
         break
       }
     }
     if {$index < 0} {
-      utl::error FLW 953 "chain scan_in\[$bit\] has no flop that reset clears outside synchroniser first stages"
+      utl::error FLW 953 "chain scan_in\[$bit\] has no flop that may end it (reset clears, no synchroniser first stage, no macro word)"
     }
     if {$index != $last} {
       set swap [lindex $members $index]
