@@ -247,6 +247,81 @@ dict for {net_name names} $early {
 utl::info FLW 991 [format "port registers: mean clock arrival %.3f ns at slow over %d, %d repeaters ahead of early ones" \
   $port_mean [dict size $arrivals] $port_repeaters]
 
+# SKEW REPEATERS AHEAD OF LATE REGISTERS
+# The top's tree stage (CLUSTER INPUT SKEW in cts_post.tcl) and its global
+# routing (antennas.tcl) clock the cluster-input registers later through
+# chains of sg13g2_buf_2, sized on estimated wires. In the fifth clean run
+# the extraction put eight read-base registers behind such a chain 0.577 ns
+# after the mean clock arrival over every register, from which sign-off
+# counts the port-register window (at most 0.5 ns); this level's own
+# extraction, read as here, gave the same arrivals to the picosecond. So
+# each pass measures every leaf that such a chain drives, and where its
+# latest register stands more than skew_bound after that mean, takes from
+# the chain's end one buffer for each 0.1 ns over (rounded up). Setup on the
+# cluster-input paths is then repaired below, and the next pass measures
+# again on a new extraction. The sinks are moved back by hand, as above.
+set skew_bound 0.45
+set all_mean [register_mean_slow $block]
+proc is_skew_repeater { name } {
+  return [expr {[string match clk_skew_* $name] || [string match clk_route_skew_* $name]}]
+}
+# Every leaf is measured before any chain is shortened, since the timer's
+# arrivals stay as they were until it is brought up to date.
+set late_leaves {}
+foreach inst [$block getInsts] {
+  if { ![is_skew_repeater [$inst getName]] } {
+    continue
+  }
+  set latest ""
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock] } {
+      set arrival [arrival_slow [sta_pin $iterm]]
+      if { $arrival ne "" && ($latest eq "" || $arrival > $latest) } {
+        set latest $arrival
+      }
+    }
+  }
+  if { $latest ne "" && $latest > $all_mean + $skew_bound } {
+    lappend late_leaves [list [$inst getName] $latest]
+  }
+}
+set skew_removed 0
+foreach leaf $late_leaves {
+  lassign $leaf name latest
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  set count [expr {int(ceil(($latest - $all_mean - $skew_bound) / 0.1))}]
+  set removed 0
+  set buffer $inst
+  while { 1 } {
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm getInst] ne $buffer } {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    incr removed
+    set driver [net_driver $in_net]
+    if { $removed >= $count || $driver eq "NULL" || ![is_skew_repeater [[$driver getInst] getName]] } {
+      break
+    }
+    set buffer [$driver getInst]
+  }
+  if { $driver ne "NULL" } {
+    lappend rejoined_drivers $driver
+  }
+  incr skew_removed $removed
+  utl::info FLW 811 [format "%s: latest register %.3f ns against a mean of %.3f ns, %d skew repeaters taken out" \
+    $name $latest $all_mean $removed]
+}
+utl::info FLW 812 "$skew_removed skew repeaters taken out ahead of late registers"
+
 # LATE PORT REGISTERS
 # Clock nets that cross a SRAM in the sector are routed round its side
 # margin: the first pass's buffer beside the far sinks of one such net
