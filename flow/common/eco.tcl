@@ -157,13 +157,89 @@ proc diodes_in_free_sites { args } {
   return $found
 }
 
+# The gates that an antenna report (check_antennas -report_file) shows over
+# a ratio.
+proc antenna_gates { report } {
+  set gates {}
+  set gate ""
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)/[^/\s]+\s} $line -> name] } {
+      set gate $name
+    } elseif { [string match "*(VIOLATED)*" $line] && $gate ne "" && $gate ni $gates } {
+      lappend gates $gate
+    }
+  }
+  close $file
+  return $gates
+}
+
+# A diode goes to the free site nearest its gate. Among the top's OR gates of
+# sector outputs, packed with the diodes of their neighbours, that site lay
+# 15 um away, and the router joined the diode through Metal4, above the
+# Metal3 wire that broke the rule: twelve diodes in three passes left
+# u_merge_west.west[26] at a ratio of 525 (the tenth pass's clean run). So
+# the decap cell nearest each such gate, within reach um across and one row
+# up or down, is taken out first, and the diode finds free sites beside it.
+proc clear_decap_beside { gates reach } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set decaps {}
+  foreach inst [$block getInsts] {
+    if { [string match sg13g2_decap_* [[$inst getMaster] getName]] } {
+      lappend decaps $inst
+    }
+  }
+  set cleared 0
+  foreach name $gates {
+    set gate [$block findInst $name]
+    if { $gate eq "NULL" } {
+      continue
+    }
+    set box [$gate getBBox]
+    set gx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gy [$box yMin]
+    set row [expr {[$box yMax] - [$box yMin]}]
+    set best ""
+    set best_distance 0
+    foreach decap $decaps {
+      if { $decap eq "NULL" } {
+        continue
+      }
+      set dbox [$decap getBBox]
+      set dx [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2 - $gx)}]
+      set dy [expr {abs([$dbox yMin] - $gy)}]
+      if { $dx > $reach * $dbu || $dy > $row } {
+        continue
+      }
+      set distance [expr {$dx + $dy}]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $decap
+        set best_distance $distance
+      }
+    }
+    if { $best ne "" } {
+      set index [lsearch -exact $decaps $best]
+      lset decaps $index NULL
+      odb::dbInst_destroy $best
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 # Diodes in free sites and an incremental detailed route, repeated while
-# nets stay over the antenna ratio, at most three times. Returns the number
-# of rounds.
+# nets stay over the antenna ratio, at most three times. From the second
+# round on, a decap cell beside every gate still over the ratio is taken out
+# first. Returns the number of rounds.
 proc repair_antenna_rounds { drc_report } {
   set round 0
-  while { [check_antennas] && $round < 3 } {
+  set report [file rootname $drc_report]_antenna_round.rpt
+  while { [check_antennas -report_file $report] && $round < 3 } {
     incr round
+    set gates [antenna_gates $report]
+    set cleared [expr {$round > 1 ? [clear_decap_beside $gates 8.0] : 0}]
+    utl::info FLW 813 "antenna round $round: [llength $gates] gates over the ratio, $cleared decap cells beside them taken out"
     diodes_in_free_sites
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
   }
