@@ -40,22 +40,22 @@ Signals inside the block use Metal1 to TopMetal1. TopMetal2 carries the block's 
 
 Each rail (VDD and VSS) has six TopMetal2 taps, three on the north edge and three on the south edge, at about one sixth, one half and five sixths of the die width from the west edge. All twelve taps must be connected.
 
-The block's static drop is measured from these taps, with ideal supplies on them. The top is analysed from the taps and the sector from its own TopMetal1 supply pins, and the sum of the two levels' drops is the block's figure. The chip's own drop up to the taps adds to it. Sign-off runs the analysis at the power of the workload itself (1.0 times), taken from the bench run ``test=workload`` (at the top with ``+ring_period_ns=100``), in which every strip is above its threshold and six clusters come in every crossing. This is the full-occupancy workload of the Pampero-PID specification (Power). At that power the specification's limits are 1.0% for the top and 0.6% for the sector, 1.6% in all, which is 2.0% at 1.25 times the power because a static drop scales with the current. The figures of the seventh pass, with the power at the typical corner:
+The block's static drop is measured from these taps, with ideal supplies on them. The top is analysed from the taps and the sector from its own TopMetal1 supply pins, and the sum of the two levels' drops is the block's figure. The chip's own drop up to the taps adds to it. Sign-off runs the analysis at the power of the workload itself (1.0 times), taken from the bench run ``test=workload`` (at the top with ``+ring_period_ns=100``), in which every strip is above its threshold and six clusters come in every crossing. This is the full-occupancy workload of the Pampero-PID specification (Power). At that power the specification's limits are 1.0% for the top and 0.6% for the sector, 1.6% in all, which is 2.0% at 1.25 times the power because a static drop scales with the current. The figures of the tenth pass's clean run of ``make signoff`` (commit c584565), with the power at the typical corner:
 
 =======  ==================  ==================  =====
 Level    VDD                 VSS                 Limit
 =======  ==================  ==================  =====
-top      5.73 mV (0.478%)    4.44 mV (0.370%)    1.0%
-sector   2.76 mV (0.230%)    2.32 mV (0.193%)    0.6%
-block    0.708%              0.563%              1.6%
+top      4.13 mV (0.344%)    3.62 mV (0.302%)    1.0%
+sector   1.65 mV (0.138%)    1.38 mV (0.115%)    0.6%
+block    0.482%              0.417%              1.6%
 =======  ==================  ==================  =====
 
-The top drew 120.4 mW, with each sector counted at the 26.6 mW of its own run. At 1.25 times that power the block's drop would be 0.89% (VDD) and 0.70% (VSS). The drop maps of both levels are in runs/release.
+The top drew 95.4 mW, with each sector counted at the 20.2 mW of its own run. At 1.25 times that power the block's drop would be 0.60% (VDD) and 0.52% (VSS). The drop maps of both levels are in runs/release.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels into ``build/handoff/sector/`` and ``build/handoff/pampero/`` (never committed). It takes the top from the work folder named by ``PAMPERO_WORK``. The final top was built in ``build/pampero_d`` and signed off into ``build/signoff/pampero_d``, so its views are made with ``make handoff PAMPERO_WORK=build/pampero_d PAMPERO_SIGNOFF=build/signoff/pampero_d``. Each folder holds these files, with ``LEVEL`` standing for ``sector`` or ``pampero``:
+``make handoff`` gathers the views of both levels into ``build/handoff/sector/`` and ``build/handoff/pampero/`` (never committed). It takes the top from the work folder named by ``PAMPERO_WORK``. ``make signoff`` runs it last, on the folders that it built and signed off (the defaults); in the tenth pass's clean run both levels' views were written and checked. Each folder holds these files, with ``LEVEL`` standing for ``sector`` or ``pampero``:
 
 =======  =========================================  ============================================================
 View     File                                       Source
@@ -90,21 +90,21 @@ fast    1.32 V, -40 C    the same extraction, capacitance times 0.88
 
 The SRAM models of the fast corner are characterised at -55 C. The SPEF files divide their paths with ``|``, because the flattened instance names contain ``/``.
 
-Each mode's SDC is the mode as the timer holds it after the mode's constraints are read on the final netlist, with the parasitics of all three corners and propagated clocks. It contains the clocks, uncertainty, derates, exceptions, case analysis, drivers and loads, and needs no file of this machine. The constraints count the port budgets from the mean clock arrival at the registers, so every port delay in the written SDC refers to the clock pin of one register (``-reference_pin``). That register is the one nearest the mean at all three corners, and it can differ from the one that sign-off picks at a single corner. The SDC files therefore need the level's own netlist. These are the means and the reference pins of the seventh pass's layouts:
+Each mode's SDC is the mode as the timer holds it after the mode's constraints are read on the final netlist, with the parasitics of all three corners and propagated clocks. It contains the clocks, uncertainty, derates, exceptions, case analysis, drivers and loads, and needs no file of this machine. The constraints count the port budgets from the mean clock arrival at the registers, so every port delay in the written SDC refers to the clock pin of one register (``-reference_pin``). That register is the one nearest the mean at all three corners, and it can differ from the one that sign-off picks at a single corner. The SDC files therefore need the level's own netlist. These are the means and the reference pins of the tenth pass's clean run of ``make signoff`` (commit c584565; the top's views come from its failing sign-off, runs/signoff.rst):
 
 =======  ========  ======================  =================================================
 Level    Clock     Mean at slow/typ/fast   Reference pin
 =======  ========  ======================  =================================================
-top      clk       5.672, 3.591, 2.470 ns  ``u_bist.element[1]$_DFFE_PN0P_/CLK``
-top      ring_clk  1.281, 0.823, 0.567 ns  ``u_bridge.ring_state[3]$_DFF_PN0_/CLK``
-sector   clk       3.140, 2.043, 1.434 ns  ``spare_3_0_1_5/CLK`` (a spare flop on the tree)
+top      clk       4.837, 3.074, 2.121 ns  ``spare_22_3_0_5/CLK`` (a spare flop on the tree)
+top      ring_clk  1.233, 0.789, 0.543 ns  ``u_bridge.access_wdata[6]$_DFFE_PP_/CLK``
+sector   clk       2.225, 1.406, 0.955 ns  ``g_band[0].u_ring_read/g_buffer[0].g_word[1].high_word[19]$_DFF_P_/CLK``
 =======  ========  ======================  =================================================
 
-The eighth pass's tree for each band lowers the sector's mean arrival (about 2.2 ns at slow at global route, against 3.1 ns), so these figures will change with the next signed-off layout.
+The sector's tree for each band (eighth pass) brought its mean arrival from 3.14 to 2.23 ns at slow, and the top's from 5.67 to 4.84 ns. The figures change with every layout.
 
 The SDC files that the flow writes with its stages (``6_final.sdc``) carry a hold uncertainty at the sector clock pins that only the hold repair uses, so they are not hand-off views.
 
-The timing models refer every arc to the clock port, so they include the clock tree, about 5.7 ns to the top's registers at slow. Inputs therefore have a negative setup and a long hold, and outputs a long clock to output. Some of the top's arcs in the views of the final layout, at 23.4 fF on the outputs (the worst bit in each case):
+The timing models refer every arc to the clock port, so they include the clock tree, about 4.8 ns to the top's registers at slow. Inputs therefore have a negative setup and a long hold, and outputs a long clock to output. Some of the top's arcs in the views of the seventh pass's final layout (not read again from the tenth pass's views), at 23.4 fF on the outputs (the worst bit in each case):
 
 =========  ===============  =======  =======  =======
 Port       Arc              slow     typ      fast
@@ -124,7 +124,7 @@ Figures are in ns. The models differ from sign-off's timing in these ways:
 * The clock ports have no driving cell, because ``write_timing_model`` would add that cell's delay to every arc. The SDC keeps ``sg13g2_buf_4`` on them.
 * Each corner's model is written in a session of its own. With the slow and fast corners loaded together, the top's fast model got clock to output of 2.30 to 10.32 ns in place of 0.96 to 4.75 ns, slower than the slow model on ``res_data``, which would hide hold misses at the chip.
 * ``VDD`` and ``VSS`` appear as input pins of no capacitance rather than as supply pins, at both levels.
-* The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` do not give its insertion delay. At slow, on the rising edge, they are 2.36 and 2.50 ns, about the arrival at the sector clock pins, while the top's registers see the clock 5.67 ns after the port on average (sign-off's mean) and the sector's model adds 2.34 to 3.65 ns behind its pin. A tool that balances the chip's tree on these attributes must be given the real figures.
+* The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` do not give its insertion delay. In the seventh pass's views, at slow on the rising edge, they were 2.36 and 2.50 ns, about the arrival at the sector clock pins, while the top's registers saw the clock 5.67 ns after the port on average (sign-off's mean) and the sector's model added 2.34 to 3.65 ns behind its pin. A tool that balances the chip's tree on these attributes must be given the real figures.
 
 Before anything is written, the final database, the GDS and the mode constraints of each level are compared by SHA-256 with the inputs recorded in that level's sign-off report. The sign-off netlist and parasitics and the sector's views must be newer than the final database. The top's target also holds the sector's GDS, LEF and Liberty to the top's report. A layout rebuilt after sign-off therefore stops the target. The views are written into ``LEVEL.part``, and the folder takes its final name only once ``flow/handoff/check.py`` passes. The check needs every view present and not empty, the level's structure in the GDS, LEF and Liberty pins equal to the netlist's ports in name and direction, SPEF files of the level, SDC files with clocks and no machine path, and every clock-to-output value lower at fast than at typ and lower at typ than at slow. ``make handoff-selftest`` shows each of these failing on a spoiled view (``tests/cases/handoff``). ``make handoff`` takes a little over a minute on four threads.
 
@@ -158,7 +158,7 @@ A March C- run tests all 18 macros at once:
 
 The written count restarts at the end of the run. A running counter keeps its alignment, and no new ``clu_bcr`` is needed.
 
-The gate-level bench ran ``test=bist`` on both final netlists of the seventh pass from four start states (three seeds and all ones), and every run passed (runs/release, ``sector_bist.txt`` and ``pampero_bist.txt``). The bench's logs do not count the March's own cycles. The 83,538 cycles given there are those of the whole run.
+The gate-level bench ran ``test=bist`` on both final netlists of the tenth pass's clean run from four start states (three seeds and all ones), and every run passed (runs/release, ``sector_bist.txt`` and ``pampero_bist.txt``). The bench's logs do not count the March's own cycles. The 83,816 cycles given there at each level are those of the whole run.
 
 Scan
 ----
@@ -179,10 +179,9 @@ Known limits
 
 The README gives the current state of sign-off and every item still open, with its figure. The open items at present are:
 
-* The block is not released. Both levels were signed off on the layouts of the seventh pass, but ``make signoff`` does not yet reproduce them from a clean checkout. The clean rebuild failed ``clocks`` at the sector (skew 0.512 ns, clock slew 158 ps) and ``slack`` (-0.031 ns on a table read) and ``clocks`` (skew 0.558 ns) at the top, and one sector tile kept 7.58% decap.
-* No layout of the current RTL has been signed off. The table read was registered in the RTL after the seventh pass, and the sector's tree for each band, its edge diodes and the measured input repeaters of the top exist only in the flow so far.
-* Margins are thin on the signed-off layouts: setup +0.050 ns at the top, hold +0.053 ns in the sector, and the top's read-address registers 0.05 ns inside the port-register skew limit.
+* The block is not released. In the tenth pass's clean run of ``make signoff`` (commit c584565) the sector was signed off and the top failed sign-off's antenna check on one net (ratio 525 on Metal3, from a sector output to a merge-stage gate); every other check of the top passed. The flow's fix for it has not yet been through a clean run.
+* Margins at sign-off in that run: setup +0.226 ns at the top and +0.181 ns in the sector, hold +0.089 and +0.076 ns, port-register skew 0.425 and 0.405 ns (limit 0.5).
 * The timing models carry no on-chip variation, and their clock-tree path attributes cannot be used for the insertion delay (Hand-off views).
-* The stricter antenna check on the top's GDS is open. It found 38 markers over a ratio of 220 on the seventh pass's top, and the diodes added for them have not yet been through a routed top.
+* The stricter antenna check on the top's GDS passes on the tenth pass's top (worst metal ratio 211.4, at most 220); its markers were not traced to nets.
 * Eight branch arms stay uncovered in the sign-off coverage runs. Six cannot be reached from the ports, and the other two are reached only by the reset sweep, which is not one of the sign-off bench runs.
 * Six mutant survivors are argued from the interface and the RTL not to change the ports under any stimulus that the interface allows, but this is not proved.

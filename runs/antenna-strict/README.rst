@@ -3,6 +3,19 @@ Stricter antenna check
 
 Sign-off's antenna check reads the routed database, and it cannot see a gate behind a net that crosses into the sector's abstract, nor the input gates of the SRAMs, whose views give no gate area. The kit's KLayout deck reads the GDS, but it credits a gate with a diode that only a higher metal joins. ``make antenna-strict`` derives a stricter copy of the kit's deck at run time (three edits, checked before the run), runs it with KLayout on the top's final GDS and fails on a metal ratio over 220, on any marker of another rule, and on a run that crashes, stops early or leaves an unreadable report. ``make signoff`` runs it beside the top's sign-off. Its selftest (``make antenna-strict-selftest``, in CI) feeds it ten cases, among them a report over the limit, a via marker, a marker without a ratio, a truncated report and the kit's own deck.
 
+Tenth pass's top
+----------------
+
+The check ran inside the clean ``make signoff`` of commit c584565 on the top's final GDS, beside the top's sign-off, in 21.4 minutes of KLayout, and passed::
+
+    markers: 40
+    gates marked: 8
+    worst ratio: 211.4 (Ant.b_Metal2) at pampero (1383.965, 556.740)
+    every marker is a metal ratio of at most 220
+    ANTENNA STRICT PASS
+
+Its other markers stand at 202.2 (Metal3), 200.6 (Metal3) and 200.1 (Metal4). None lies at the OR gate ``_18011_`` (about x = 908, y = 508 um), whose net sign-off's own antenna check failed in the same run (ratio 525 on Metal3): the flat GDS holds the sector's output driver, whose diffusion the sector's abstract does not give to sign-off. The markers were not traced to nets.
+
 Seventh pass's top
 ------------------
 

@@ -3,6 +3,31 @@ Flat timing of the routed levels
 
 We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
 
+Tenth pass
+----------
+
+Inputs: both sign-off folders of the clean ``make signoff`` of commit c584565 (runs/signoff.rst, Tenth pass), the sector signed off and the top failing ``antenna`` on one net. ``make flat-timing`` ran inside that make. Every TNS is 0.000; no net is unannotated and no endpoint unconstrained.
+
+=====  ======  =====  ========  ========  ========
+Mode   Corner  Check  Flat WNS  Top WNS   Sector
+                                          WNS
+=====  ======  =====  ========  ========  ========
+func   slow    setup  +0.328    +0.226    +0.181
+func   slow    hold   +0.260    +0.314    +0.076
+func   fast    setup  +2.582    +2.434    +2.275
+func   fast    hold   +0.081    +0.089    +0.081
+shift  slow    setup  +1.060    +1.060    +6.875
+shift  slow    hold   +0.284    +0.314    +0.076
+shift  fast    setup  +5.791    +5.791    +10.077
+shift  fast    hold   +0.081    +0.089    +0.081
+bist   slow    setup  +0.328    +0.226    +0.181
+bist   slow    hold   +0.260    +0.314    +0.076
+bist   fast    setup  +2.582    +2.434    +2.275
+bist   fast    hold   +0.081    +0.089    +0.081
+=====  ======  =====  ========  ========  ========
+
+Every mode and corner meets timing flat. The worst setup path is ``clu_bx[2]`` into ``u_xing.bc_rd_addr[8]`` (+0.328 ns), the worst hold at fast +0.081 ns. The mean clock arrival over all registers of the flat netlist is 4.739 ns at slow (the top's sign-off 4.837 ns, the sector's own 2.225 ns).
+
 Ninth pass
 ----------
 

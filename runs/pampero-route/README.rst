@@ -3,11 +3,11 @@ Top level from placement to GDS
 
 The top level is taken from synthesis to a filled GDS with ``make pampero-final`` on six threads (eight from the fifth pass), against the views of the routed sector (``6_final``, one corner a session). The GDS takes in the sector's own final GDS. The sector is 1006.08 x 1629.18 um, so the die is 4125.12 x 2209.38 um.
 
-The current layout is that of the seventh pass (section Seventh pass): the sixth pass's final layout taken through two more ECO passes of the flow of commit c1104cc, in a work folder of its own (``PAMPERO_WORK=build/pampero_d``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
+The current layout is that of the tenth pass's clean run of ``make signoff`` (commit c584565, section Tenth pass). The seventh pass's layout (section Seventh pass) was the sixth pass's final layout taken through two more ECO passes of the flow of commit c1104cc, in a work folder of its own (``PAMPERO_WORK=build/pampero_d``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
 
 .. image:: layout.png
 
-The picture is the flow's routing view of the seventh pass's ``6_final.odb``, the sectors drawn as their abstracts.
+The picture is the flow's routing view of the tenth pass's ``6_final.odb`` (commit c584565), the sectors drawn as their abstracts.
 
 Clock tree
 ----------
@@ -297,6 +297,26 @@ ECO pass 4 (commit 41c31eb)     from the third pass's layout: buffers beside 13 
 ================================  ============================================================
 
 The second build's second pass was also signed off in full before the third pass was ready: setup -0.037 ns on one endpoint (``bc_rd_addr[8]``), the rest as far as it ran. That run was stopped for the third pass's. The third pass's layout was signed off in full (``SIGNOFF PASS``, setup +0.032 ns, hold +0.097 ns) and recorded at commit 5d40e72 before the fourth pass replaced it. The whole sign-off of the final layout is in runs/signoff.rst (Sixth pass).
+
+Tenth pass
+----------
+
+The clean run of ``make signoff`` of commit c584565 built the top in 85 minutes on eight threads, from synthesis (13:47 UTC) to its filled GDS, three ECO passes among them (runs/signoff.rst, Tenth pass):
+
+=====  ==========================================  ================================================
+Pass   Flow's figures at its start (slow/fast)      What it did
+=====  ==========================================  ================================================
+1      setup +0.008 ns, hold -0.155 ns              root balance, 4 buffers; 2 skew-chain buffers
+                                                    out (``FLW-0811``: leaves at 5.316 and 5.313 ns
+                                                    against a mean of 4.830 ns); 8 slow-data-pin
+                                                    buffers; 27 nets routed again
+2      setup +0.209 ns, hold +0.075 ns              2 more skew-chain buffers out (5.266 and 5.291
+                                                    ns against 4.814 ns); 1 slow-data-pin buffer
+3      setup +0.238 ns, hold +0.082 ns              nothing late, no net changed; passes 4 to 6
+                                                    skipped
+=====  ==========================================  ================================================
+
+Each pass's antenna rounds left one net over the ratio, ``u_merge_west.west[26]``, which failed sign-off's ``antenna`` (runs/signoff.rst, Tenth pass, cause and fix). Sign-off: port-register skew 0.425 ns, setup +0.226 ns, hold +0.089 ns, DRC 0, LVS clean.
 
 Seventh pass
 ------------

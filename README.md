@@ -4,32 +4,28 @@ Pampero-PID is the preshower photon/pi0 discriminator block of a forward calorim
 
 ![Top level, routed](runs/pampero-route/layout.png)
 
-The picture is the flow's routing view of the seventh pass's routed top level (runs/pampero-route): four sectors, drawn as their abstracts, over the top band with the two tables.
+The picture is the flow's routing view of the top level from the tenth pass's clean run of `make signoff` (commit c584565, runs/pampero-route): four sectors, drawn as their abstracts, over the top band with the two tables.
 
 ## State
 
 **Not released. The sector is signed off; the top is not.** Version 1.0 is not tagged.
 
-One `make signoff` of commit f75cdbe ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) and ran every step of both levels (runs/signoff.rst, Ninth pass). The sector took 69 minutes from synthesis to its timing views (08:19 to 09:28 UTC) and the top 73 minutes from synthesis to its filled GDS; the top's sign-off started at 10:41. The top's sign-off took 49 minutes beside the stricter antenna check (32 minutes). The flat timing met every mode and corner (setup +0.421 ns, hold +0.081 ns). The hand-off views of both levels were written and checked. The whole run took 3 h 26 min (08:19 to 11:45 UTC) and ended with make's error, for the top's two misses.
+One `make signoff` of commit c584565 ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) and ran every step of both levels, from 12:44 to 15:55 UTC, 3 h 11 min (runs/signoff.rst, Tenth pass). The sector took 63 minutes from synthesis to its timing views, the top 85 minutes to its filled GDS and its sign-off 42 minutes. It ended with make's error for the top's one miss.
 
-- **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.227 ns, hold +0.071 ns, port-register skew 0.402 ns, clock-pin slew 59 ps, mean register latency 2.223 ns at slow (3.1 ns in the seventh pass), DRC 0, LVS clean, IR 0.138%. Its own checks pass. The sector flow took 69 minutes from synthesis to its timing views. `signoff run signoff/sector.toml --release` on the same layout, in this repository with the lock compared, ended **SIGNOFF PASS** (30 checks).
-- **Top: SIGNOFF FAIL on `clocks`** alone (28 checks passed): port-register skew 0.577 ns at slow (at most 0.5), 19 of 193 port registers over, `u_xing.next_read_base[16]` at 5.334 ns against a mean of 4.757 ns. Every other check passed: setup +0.312 ns (slow), hold +0.081 ns (fast), clock-pin slew 109 ps, mean register latency 4.757 ns (slow), DRC 0, LVS clean, IR 0.311%, `levels` (the sector's sign-off), gate-level bench 22 of 22, mutants 30 of 30. Its own checks pass but one: all 36 chains flush, decap 8.98% and spares 2.82% in the worst tiles, TM2.bR, pin sides and orientation pass, and the **four-state reset simulation fails**: `scan_out[28]` is unknown after reset, since its chain ends on `u_tables.ring_data[26]`, the new table collar register, which takes the table's read word every cycle, and the table model reads unknown until it is written. The stricter antenna check of the top's GDS passed: 12 markers on 2 gates, worst ratio 212.1 (at most 220; 616.7 on the seventh pass's top).
-- Cause of the top's miss: the top's first ECO pass put one repeater on each of three clock leaves whose registers end input paths short of setup (SHORT INPUT PATHS in flow/common/eco_final.tcl). The repeater goes ahead of every register of the leaf, not only those that end a short path (`next_read_base[16]` itself has 2.06 ns of setup to spare), and the step's own timing put the leaf 0.366 ns after the mean clock arrival (5.239 against 4.873 ns), inside its bound of 0.40 ns, where sign-off put it 0.577 ns after (5.334 against 4.757 ns). A change that counted the bound from the mean over every register rather than over the port registers (commit 26a53cd) was run on a copy of this run's routed top and changed nothing: in the ECO session both means are 4.873 ns. It was taken out again. The 0.21 ns between the flow's and sign-off's view of the repeated leaf is not explained yet (Open items below).
+- **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.181 ns, hold +0.076 ns, port-register skew 0.405 ns, clock-pin slew 59 ps, mean register latency 2.225 ns at slow, DRC 0, LVS clean, IR 0.138%. Its own checks pass.
+- **Top: SIGNOFF FAIL on `antenna`** alone (28 checks passed): one net, `u_merge_west.west[26]`, over the ratio on Metal3 at an OR gate of the west merge stage (525, at most 200). Every other check passed: `clocks` with port-register skew 0.425 ns (0.577 ns in the ninth pass) and clock-pin slew 91 ps, setup +0.226 ns (slow), hold +0.089 ns (fast), DRC 0, LVS clean, IR 0.344%, `levels`, gate-level bench 22 of 22, mutants 30 of 30. Its own checks all pass, the four-state reset simulation among them (it failed in the ninth pass), and the stricter antenna check of its GDS passes (worst ratio 211.4, at most 220). The flat timing meets every mode and corner (setup +0.328 ns, hold +0.081 ns), and the hand-off views of both levels were written and checked.
+- Cause of the top's miss: the ECO passes' antenna rounds put twelve diodes on that net, each in the free site nearest its gate, 15 to 25 um away among the packed OR gates of sector outputs and their diodes, and the router joined them through Metal4, above the Metal3 wire that breaks the rule. Fix (commit 17595e1): from the second antenna round on, a decap cell beside each gate still over the ratio is taken out first, so that the diode lands beside the gate. On a copy of this run's routed top, one more ECO pass of that flow left no net over the ratio, and that copy's whole sign-off (not a clean run) passed 29 checks, `antenna` among them (port-register skew 0.425 ns, setup +0.226 ns, hold +0.089 ns, DRC 0, LVS clean); it failed `record` alone, because the copy's runs/signoff.csv still held the ninth run's figures (2,044 excepted endpoints against 2,038). A clean run of commit 17595e1 started at 15:30 UTC had not ended when this was written.
 
-This ninth pass fixed what stopped the earlier clean runs:
+This pass fixed the ninth pass's two misses of the top at their causes (runs/signoff.rst, Tenth pass):
 
-- Antennas after detailed routing (the eighth pass's run was still in its antenna round after three hours). The sector now repairs antennas on the global routes, every other cell held (188 diodes), and the router no longer runs Metal2 to Metal4 over the SRAM bodies; 36 nets were left for the round after the detailed route, which took 15 minutes with the spare groups (commit bf4fc70).
-- TopMetal1 tracks. The platform's TopMetal1 tracks stand 2.28 um apart, where a wire and its spacing take 3.28 um; over SRAM 0 the detailed route stood at 596 faults after nine passes. The sector's TopMetal1 tracks now have the technology pitch (commit f78aa72), and its detailed route ends clean in 19 minutes.
-- Band clock root names. The roots `clock_band_s/x/y` had their nets' names, which Yosys refuses: the netlist checks of sign-off and the scan flush stopped. Renamed (commit f75cdbe).
-- ECO passes stop after a pass that changes no net (the sector's last three passes had done nothing for 18 minutes).
-
-The eighth pass's changes (a clock tree for each band of the sector, decap top-up closing every ECO pass, the table-read register, repeaters timed in SHORT INPUT PATHS, margins of 0.15 ns setup and 0.08 ns hold in the ECO passes, BIST case analysis by RTL name, the stricter antenna check, diodes at the sector's edges) are all in this run.
+- Port-register skew (0.577 ns). Timed again, the flow's own extraction and sign-off's gave the same clock arrivals to 1 ps. The registers over 0.5 ns sat behind skew chains that the top's tree stage sizes on placement estimates, and behind the ECO step SHORT INPUT PATHS, whose session had no parasitics for the nets that its repeaters made. SHORT INPUT PATHS is taken out (commit df15736), and every ECO pass now measures each leaf behind a skew chain on its new extraction and shortens the chain where the leaf stands more than 0.45 ns after the mean over every register (commit c584565).
+- Four-state reset simulation. A chain ended on the table collar register `u_tables.ring_data[26]`, which takes the table's read word every cycle. The scan stitch ends no chain on a flop whose data input a macro drives through buffers and inverters (commit df15736).
 
 **RTL freeze** was declared at commit 4527943. The earlier changes and their reports are in runs/pampero-route.
 
-Commit d2010ee changed the top's RTL after it, for the table read above, and commit 0da15f8 changed only simulation code in the SRAM wrappers (the guard assertion's arming); the synthesised sector has the same cells.
+Commit d2010ee changed the top's RTL after it, to register the table read word beside each table, and commit 0da15f8 changed only simulation code in the SRAM wrappers (the guard assertion's arming); the synthesised sector has the same cells.
 
-The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: the sector signed off, the top failing `clocks` and its reset simulation), with sign-off's figures from extracted parasitics, unless a row says otherwise.
+The table gives the tenth pass's clean run of `make signoff` (commit c584565: the sector signed off, the top failing `antenna` on one net), with sign-off's figures from extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -40,25 +36,25 @@ The table gives the ninth pass's clean run of `make signoff` (commit f75cdbe: th
 | Mutants, top level | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 (the same three control survivors) | sign-off `mutants` |
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Gate-level bench (March BIST and the rest) | all pass | 22 of 22 at each level, final netlists | sign-off `gatesim` |
-| Sector cells | | 20,895 synthesised; 31,246 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
-| Top cells | | 13,348 synthesised; 23,782 placed; 89,646 at all levels | sign-off `placement` |
+| Sector cells | | 20,895 synthesised; 31,231 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
+| Top cells | | 13,348 synthesised; 23,672 placed; 89,646 at all levels | sign-off `placement` |
 | Sector utilization per band | at most 65% before repair | S 55.4%, X 49.5%, Y 54.0% at global placement; 68.5% of the core at sign-off | `check_targets.py`, sign-off `placement` |
-| Top band utilization | at most 65% before repair | 12.5% at global placement; 16.5% after repair | `check_targets.py` |
-| Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.227 ns (slow), hold +0.071 ns (slow) | runs/signoff.rst |
-| Top setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.312 ns (slow), hold +0.081 ns (fast) | runs/signoff.rst |
-| Port-register skew | at most 0.5 ns | sector 0.402 ns; **top 0.577 ns, fail** (slow; 19 of 193 port registers over) | sign-off `clocks` |
+| Top band utilization | at most 65% before repair | 12.7% at global placement; 16.7% after repair | `check_targets.py` |
+| Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.181 ns (slow), hold +0.076 ns (slow) | runs/signoff.rst |
+| Top setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.226 ns (slow), hold +0.089 ns (fast) | runs/signoff.rst |
+| Port-register skew | at most 0.5 ns (0.40 and 0.45 aimed at) | sector 0.405 ns; top 0.425 ns (slow; 0.577 ns in the ninth pass) | sign-off `clocks` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both levels (the top's from its failing sign-off) | `make handoff` |
-| Flat timing (both levels as one netlist) | 0 ns | setup +0.421 ns (slow, `clu_bx` into the read address), hold +0.081 ns (fast); every mode and corner met | runs/flat-timing, `make flat-timing` |
-| IR drop, static | sector 0.6%, top 1.0% | sector 0.138% (1.65 mV, VDD); top 0.311% (3.73 mV) | sign-off `ir` |
+| Flat timing (both levels as one netlist) | 0 ns | setup +0.328 ns (slow), hold +0.081 ns (fast); every mode and corner met | runs/flat-timing, `make flat-timing` |
+| IR drop, static | sector 0.6%, top 1.0% | sector 0.138% (1.65 mV, VDD); top 0.344% (4.13 mV, VDD) | sign-off `ir` |
 | DRC | none | 0 at both levels (862 rules and the density deck) | sign-off `drc` |
 | LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
-| Antennas | none | none at either level | sign-off `antenna` |
-| Antennas across the hierarchy | no metal ratio over 220 | pass on the top: 12 markers on 2 gates, worst 212.1 (a sector gate behind Metal2); 616.7 on the seventh pass's top | `make antenna-strict`, runs/antenna-strict |
+| Antennas | none | sector none; **top one net, fail** (`u_merge_west.west[26]`, Metal3, ratio 525) | sign-off `antenna` |
+| Antennas across the hierarchy | no metal ratio over 220 | pass on the top: 40 markers on 8 gates, worst 211.4 (Metal2); 616.7 on the seventh pass's top | `make antenna-strict`, runs/antenna-strict |
 | Global route overflow, router violations | 0 | 0 at both levels | runs/sector-route, runs/pampero-route |
 | Scan | chains of at most 500 flops | 36 chains, 452 flops at most; all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
-| Four-state reset simulation | no unknown control output | **fail** on the top's final netlist: `scan_out[28]` unknown after reset (its chain ends on the table collar register `u_tables.ring_data[26]`) | `make pampero-own-checks` |
-| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.79% and 2.43%; top 8.98% and 2.82% | `check_tiles.py` |
-| IR maps, checklist, BIST and scan excerpts | | both levels, from the ninth pass's clean run (the top's from its failing sign-off) | runs/release (`scripts/release_results.py`) |
+| Four-state reset simulation | no unknown control output | pass on the top's final netlist (400 idle cycles); it failed in the ninth pass on `scan_out[28]` | `make pampero-own-checks` |
+| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.79% and 2.43%; top 8.78% and 3.13% | `check_tiles.py` |
+| IR maps, checklist, BIST and scan excerpts | | both levels, from the tenth pass's clean run (the top's from its failing sign-off) | runs/release (`scripts/release_results.py`) |
 | TM2.bR | 5 um | pass | `make check-tm2` |
 | Outline | about 2:1 | 4125.12 x 2209.38 um (1.87:1) | doc/specification.rst |
 
@@ -66,9 +62,10 @@ The top's final build, its ECO passes and its sign-off read the sector's views w
 
 Open items and weaknesses:
 
-- The top fails sign-off's `clocks` on port-register skew (0.577 ns, at most 0.5), so the closure is not reached and no `make signoff` has yet given SIGNOFF PASS at both levels. The cause lies in SHORT INPUT PATHS (flow/common/eco_final.tcl): the ECO session's timing puts the repeated leaf 0.21 ns nearer the mean than sign-off does (0.366 against 0.577 ns), and the repeater delays every register of its leaf, not only those that end a short path. Counting the bound from the mean over every register was tried on a copy of the routed top and changed nothing (both means are 4.873 ns in that session). Not yet tried: measuring the leaf after the repeater on a new extraction before keeping it, repeating only the short-path registers' pins, or a bound with room for the 0.21 ns. Without the repeaters the paths from `clu_bx` into the read-address registers (-0.27 ns before the pass's repair) must be met by repair alone, which no run has shown yet.
-- The four-state reset simulation fails on the top (above). The fix is one of: end no chain on a register that loads the table's read word (the stitcher in flow/pampero/scan_chains.tcl), or load `ring_data` only on a table read (an RTL change). Neither is made. The simulation's verdict on `scan_out` in the functional mode is the project's own choice, and it stays as it is.
-- The sector's port-register skew of 0.402 ns misses the 0.40 ns aimed at by 2 ps (sign-off's bar is 0.5 ns).
+- The top fails sign-off's `antenna` on one net in the tenth pass's clean run, so the closure is not reached and no `make signoff` has yet given SIGNOFF PASS at both levels. The fix (commit 17595e1, antenna rounds that clear a decap cell beside the gate) was shown on a copy of that run's routed top, not in a clean run.
+- The sector's flow is not bit-for-bit repeatable at a fixed thread count: the ninth and tenth passes' sector databases matched through the tree stage and differed after global routing (setup +0.227 against +0.181 ns at sign-off). The cause was not found.
+- The sector's port-register skew of 0.405 ns misses the 0.40 ns aimed at by 5 ps (sign-off's bar is 0.5 ns).
+- The ECO passes' step for skew chains moves registers 0.1 ns a buffer, and the pass that takes a buffer out times the rejoined leaf without parasitics; the next pass measures it again on a new extraction, but the last pass that changes a net is not measured before sign-off. In the tenth pass's run the third pass changed nothing, so the figures at sign-off are those that pass measured.
 - The top's TopMetal1 tracks keep the platform's 2.28 um pitch, which the sector no longer uses (a wire and its spacing take 3.28 um); the top routed clean with them, at its low density, and was left so.
 - The gates inside the SRAMs that the stricter antenna check flagged on the seventh pass's top were located by their nearness to a pin, not traced to a net. On this run's top the check's 12 markers lie on 2 gates inside the sector cell, the worst at a ratio of 212.1; they were not traced to nets either.
 - The seventh pass's top DRC marker file for the extra rules holds 11 minimum-area markers (M3.d, M4.d) a few microns inside sector instances, while sign-off counts no violation: the sector is a black box at the top and its own run has none. They were not investigated.
@@ -107,6 +104,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
     make test
 
-It runs the model's unit tests, the selftests of the own checks (the stricter antenna check's among them), the flat timing, hand-off and Activ fill scripts, the four-state reset simulation, the reset sweep (`make reset-sweep`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. After the tools check the steps run in four groups side by side on about 14 threads: the two function runs, the sector flow through global placement with the top's synthesis and the early and target checks, and the selftests. A run of `.ci/run` in a clean clone of commit f75cdbe with an empty HOME took 45 minutes (17 passed, 0 failed) at the lowest scheduling priority beside two layout runs; on a quieter machine (commit 3a1dfda) it took 14.8 minutes. The two function runs set that time, mostly through their mutants.
+It runs the model's unit tests, the selftests of the own checks (the stricter antenna check's among them), the flat timing, hand-off and Activ fill scripts, the four-state reset simulation, the reset sweep (`make reset-sweep`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. After the tools check the steps run in four groups side by side on about 14 threads: the two function runs, the sector flow through global placement with the top's synthesis and the early and target checks, and the selftests. A run of `.ci/run` in a clean clone of commit c584565 with an empty HOME took 16 minutes (17 passed, 0 failed) at the lowest scheduling priority beside one layout run; one of commit f75cdbe beside two layout runs took 45 minutes. The two function runs set that time, mostly through their mutants.
 
-The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes, each ending with a decap top-up, and stops ahead of the GDS if a tile is short of decap (`make sector-final`). The sector's sign-off (`signoff run --record`) and own checks (`make sector-own-checks`) then run in the background while the top is synthesised, placed and routed against the sector's views (`make sector-abstract`). The top's last-violation passes, whose first balances the top's registers against the sector's mean register latency from that sign-off, and its Activ fill follow (`make pampero-final`). The top's sign-off runs on twelve threads beside the stricter antenna check of its GDS, and then come its own checks (`make pampero-own-checks`), the flat timing (`make flat-timing`) and the hand-off views (`make handoff`). Every step runs even when an earlier one fails, and the target fails if any did. In the ninth pass's clean run the sector flow took 69 minutes on twelve threads (13 to global route, 19 of detailed route) and the top's flow 73 minutes on eight; the sector's sign-off took 28 minutes beside the top's flow. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make reset-sweep`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), `make activ-fill-selftest` and `make handoff-selftest`.
+The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes, each ending with a decap top-up, and stops ahead of the GDS if a tile is short of decap (`make sector-final`). The sector's sign-off (`signoff run --record`) and own checks (`make sector-own-checks`) then run in the background while the top is synthesised, placed and routed against the sector's views (`make sector-abstract`). The top's last-violation passes, whose first balances the top's registers against the sector's mean register latency from that sign-off and each of which shortens the tree's skew chains ahead of late registers, and its Activ fill follow (`make pampero-final`). The top's sign-off runs on twelve threads beside the stricter antenna check of its GDS, and then come its own checks (`make pampero-own-checks`), the flat timing (`make flat-timing`) and the hand-off views (`make handoff`). Every step runs even when an earlier one fails, and the target fails if any did. In the tenth pass's clean run the sector flow took 63 minutes on twelve threads (13 to global route, 18 of detailed route) and the top's flow 85 minutes on eight; the sector's sign-off took 24 minutes beside the top's flow, and the whole `make signoff` 3 h 11 min. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make reset-sweep`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), `make activ-fill-selftest` and `make handoff-selftest`.
