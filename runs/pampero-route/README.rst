@@ -290,7 +290,7 @@ ECO pass 4, first version         buffers beside the last select of six bits wit
                                   ``bc_rd_addr[0]``, whose long wire (43 fF, 0.64 ns of slew)
                                   came one gate earlier; flat -0.246 ns. The third pass's
                                   layout was restored from its copy
-ECO pass 4 (commit 41c31eb)     from the third pass's layout: buffers beside 13 drivers along
+ECO pass 4 (commit 41c31eb)       from the third pass's layout: buffers beside 13 drivers along
                                   the worst paths to registers within 0.25 ns of setup, each
                                   the only load of its net at over 0.3 ns of slew; 14 nets
                                   routed again with no violation. This is the final layout
