@@ -14,7 +14,7 @@ One `make signoff` of commit c584565 ran from a clean clone with an empty build 
 
 - **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.181 ns, hold +0.076 ns, port-register skew 0.405 ns, clock-pin slew 59 ps, mean register latency 2.225 ns at slow, DRC 0, LVS clean, IR 0.138%. Its own checks pass.
 - **Top: SIGNOFF FAIL on `antenna`** alone (28 checks passed): one net, `u_merge_west.west[26]`, over the ratio on Metal3 at an OR gate of the west merge stage (525, at most 200). Every other check passed: `clocks` with port-register skew 0.425 ns (0.577 ns in the ninth pass) and clock-pin slew 91 ps, setup +0.226 ns (slow), hold +0.089 ns (fast), DRC 0, LVS clean, IR 0.344%, `levels`, gate-level bench 22 of 22, mutants 30 of 30. Its own checks all pass, the four-state reset simulation among them (it failed in the ninth pass), and the stricter antenna check of its GDS passes (worst ratio 211.4, at most 220). The flat timing meets every mode and corner (setup +0.328 ns, hold +0.081 ns), and the hand-off views of both levels were written and checked.
-- Cause of the top's miss: the ECO passes' antenna rounds put twelve diodes on that net, each in the free site nearest its gate, 15 to 25 um away among the packed OR gates of sector outputs and their diodes, and the router joined them through Metal4, above the Metal3 wire that breaks the rule. Fix (commit 17595e1): from the second antenna round on, a decap cell beside each gate still over the ratio is taken out first, so that the diode lands beside the gate. On a copy of this run's routed top, one more ECO pass of that flow left no net over the ratio, and that copy's whole sign-off (not a clean run) passed 29 checks, `antenna` among them (port-register skew 0.425 ns, setup +0.226 ns, hold +0.089 ns, DRC 0, LVS clean); it failed `record` alone, because the copy's runs/signoff.csv still held the ninth run's figures (2,044 excepted endpoints against 2,038). A clean run of commit 17595e1 started at 15:30 UTC had not ended when this was written.
+- Cause of the top's miss: the ECO passes' antenna rounds put twelve diodes on that net, each in the free site nearest its gate, 15 to 25 um away among the packed OR gates of sector outputs and their diodes, and the router joined them through Metal4, above the Metal3 wire that breaks the rule. Fix (commit 17595e1): from the second antenna round on, a decap cell beside each gate still over the ratio is taken out first, so that the diode lands beside the gate. On a copy of this run's routed top, one more ECO pass of that flow left no net over the ratio, and that copy's whole sign-off (not a clean run) passed 29 checks, `antenna` among them (port-register skew 0.425 ns, setup +0.226 ns, hold +0.089 ns, DRC 0, LVS clean); it failed `record` alone, because the copy's runs/signoff.csv still held the ninth run's figures (2,044 excepted endpoints against 2,038). A clean run of `make signoff` of commit 17595e1 started at 15:30 UTC: its sector was signed off (SIGNOFF PASS, setup +0.254 ns, hold +0.070 ns, port-register skew 0.403 ns, own checks pass), and its top's three ECO passes ended with no net over the antenna ratio in the flow's own check (setup +0.133 ns and hold +0.087 ns in the flow's timing at the third pass). The top's sign-off had not ended when this was written, so this run is not recorded as the closure.
 
 This pass fixed the ninth pass's two misses of the top at their causes (runs/signoff.rst, Tenth pass):
 
