@@ -289,21 +289,21 @@ These came out of the clean rebuilds of the seventh to tenth passes and the work
      - serious
      - SHORT INPUT PATHS is taken out. Every ECO pass measures each leaf behind a skew chain on its new extraction and takes one chain buffer out for each 0.1 ns by which it stands over 0.45 ns after the mean over every register.
      - Top sign-off ``clocks`` (port-register skew)
-     - closed: 0.417 ns on a copy of the ninth run's routed top, 0.425 ns in the tenth pass's clean run
+     - closed: 0.417 ns on a copy of the ninth run's routed top, 0.425 and 0.404 ns in the tenth pass's two clean runs
    * - F20
      - The four-state reset simulation found ``scan_out[28]`` unknown after reset (ninth pass): its chain ended on the table collar register ``u_tables.ring_data[26]``, which takes the table's read word every cycle.
      - moderate
      - The scan stitch ends no chain on a flop whose data input a macro output drives through buffers and inverters.
      - ``make pampero-own-checks`` (four-state reset simulation)
-     - closed: the simulation passes on the tenth pass's final netlist
+     - closed: the simulation passes on the final netlists of both clean runs of the tenth pass
    * - F21
      - Sign-off's antenna check failed the tenth pass's top on one net from a sector output to an OR gate of the west merge stage (ratio 525 on Metal3). The ECO passes' twelve diodes went to the free sites nearest the gate, 15 to 25 um away in the packed merge stage, and the router joined them through Metal4. The sector's abstract gives its output pins no diffusion area.
      - serious
      - From the second antenna round on, the decap cell nearest each gate still over the ratio is taken out first, so that the diode lands beside the gate (commit 17595e1).
      - Top sign-off ``antenna``
-     - fixed in the flow: on a copy of the tenth run's routed top, one more ECO pass left no net over the ratio. Pending a clean run.
+     - closed: the second clean run of the tenth pass (commit 17595e1) cleared one such gate in its first ECO pass, and its top's sign-off found no net over a ratio
    * - F22
-     - Noticed, not a fault. The sector's databases of the ninth and tenth passes' clean runs matched through the tree stage and differed after global routing, with the same log lines; setup at sign-off came out +0.227 and +0.181 ns. Runs on a fixed thread count are therefore not bit-for-bit repeatable from global routing on.
+     - Noticed, not a fault. The sector's databases of the ninth and tenth passes' clean runs matched through the tree stage and differed after global routing, with the same log lines; setup at sign-off came out +0.227 and +0.181 ns, and +0.254 ns in the tenth pass's second run. Runs on a fixed thread count are therefore not bit-for-bit repeatable from global routing on.
      - minor
      - None yet
      - None

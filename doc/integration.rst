@@ -40,17 +40,17 @@ Signals inside the block use Metal1 to TopMetal1. TopMetal2 carries the block's 
 
 Each rail (VDD and VSS) has six TopMetal2 taps, three on the north edge and three on the south edge, at about one sixth, one half and five sixths of the die width from the west edge. All twelve taps must be connected.
 
-The block's static drop is measured from these taps, with ideal supplies on them. The top is analysed from the taps and the sector from its own TopMetal1 supply pins, and the sum of the two levels' drops is the block's figure. The chip's own drop up to the taps adds to it. Sign-off runs the analysis at the power of the workload itself (1.0 times), taken from the bench run ``test=workload`` (at the top with ``+ring_period_ns=100``), in which every strip is above its threshold and six clusters come in every crossing. This is the full-occupancy workload of the Pampero-PID specification (Power). At that power the specification's limits are 1.0% for the top and 0.6% for the sector, 1.6% in all, which is 2.0% at 1.25 times the power because a static drop scales with the current. The figures of the tenth pass's clean run of ``make signoff`` (commit c584565), with the power at the typical corner:
+The block's static drop is measured from these taps, with ideal supplies on them. The top is analysed from the taps and the sector from its own TopMetal1 supply pins, and the sum of the two levels' drops is the block's figure. The chip's own drop up to the taps adds to it. Sign-off runs the analysis at the power of the workload itself (1.0 times), taken from the bench run ``test=workload`` (at the top with ``+ring_period_ns=100``), in which every strip is above its threshold and six clusters come in every crossing. This is the full-occupancy workload of the Pampero-PID specification (Power). At that power the specification's limits are 1.0% for the top and 0.6% for the sector, 1.6% in all, which is 2.0% at 1.25 times the power because a static drop scales with the current. The figures of the tenth pass's second clean run of ``make signoff`` (commit 17595e1, both levels signed off), with the power at the typical corner:
 
 =======  ==================  ==================  =====
 Level    VDD                 VSS                 Limit
 =======  ==================  ==================  =====
-top      4.13 mV (0.344%)    3.62 mV (0.302%)    1.0%
+top      3.87 mV (0.323%)    3.58 mV (0.298%)    1.0%
 sector   1.65 mV (0.138%)    1.38 mV (0.115%)    0.6%
-block    0.482%              0.417%              1.6%
+block    0.461%              0.413%              1.6%
 =======  ==================  ==================  =====
 
-The top drew 95.4 mW, with each sector counted at the 20.2 mW of its own run. At 1.25 times that power the block's drop would be 0.60% (VDD) and 0.52% (VSS). The drop maps of both levels are in runs/release.
+The top drew 95.4 mW, with each sector counted at the 20.2 mW of its own run. At 1.25 times that power the block's drop would be 0.58% (VDD) and 0.52% (VSS). The drop maps of both levels are in runs/release.
 
 Hand-off views
 --------------
@@ -90,21 +90,21 @@ fast    1.32 V, -40 C    the same extraction, capacitance times 0.88
 
 The SRAM models of the fast corner are characterised at -55 C. The SPEF files divide their paths with ``|``, because the flattened instance names contain ``/``.
 
-Each mode's SDC is the mode as the timer holds it after the mode's constraints are read on the final netlist, with the parasitics of all three corners and propagated clocks. It contains the clocks, uncertainty, derates, exceptions, case analysis, drivers and loads, and needs no file of this machine. The constraints count the port budgets from the mean clock arrival at the registers, so every port delay in the written SDC refers to the clock pin of one register (``-reference_pin``). That register is the one nearest the mean at all three corners, and it can differ from the one that sign-off picks at a single corner. The SDC files therefore need the level's own netlist. These are the means and the reference pins of the tenth pass's clean run of ``make signoff`` (commit c584565; the top's views come from its failing sign-off, runs/signoff.rst):
+Each mode's SDC is the mode as the timer holds it after the mode's constraints are read on the final netlist, with the parasitics of all three corners and propagated clocks. It contains the clocks, uncertainty, derates, exceptions, case analysis, drivers and loads, and needs no file of this machine. The constraints count the port budgets from the mean clock arrival at the registers, so every port delay in the written SDC refers to the clock pin of one register (``-reference_pin``). That register is the one nearest the mean at all three corners, and it can differ from the one that sign-off picks at a single corner. The SDC files therefore need the level's own netlist. These are the means and the reference pins of the tenth pass's second clean run of ``make signoff`` (commit 17595e1, both levels signed off, runs/signoff.rst):
 
 =======  ========  ======================  =================================================
 Level    Clock     Mean at slow/typ/fast   Reference pin
 =======  ========  ======================  =================================================
-top      clk       4.837, 3.074, 2.121 ns  ``spare_22_3_0_5/CLK`` (a spare flop on the tree)
-top      ring_clk  1.233, 0.789, 0.543 ns  ``u_bridge.access_wdata[6]$_DFFE_PP_/CLK``
-sector   clk       2.225, 1.406, 0.955 ns  ``g_band[0].u_ring_read/g_buffer[0].g_word[1].high_word[19]$_DFF_P_/CLK``
+top      clk       4.703, 2.990, 2.062 ns  ``spare_5_1_0_5/CLK`` (a spare flop on the tree)
+top      ring_clk  1.052, 0.672, 0.460 ns  ``u_ring.frame[6]$_DFFE_PN0P_/CLK``
+sector   clk       2.224, 1.406, 0.955 ns  ``g_band[0].u_ring_read/g_buffer[1].g_word[0].high_word[30]$_DFF_P_/CLK``
 =======  ========  ======================  =================================================
 
-The sector's tree for each band (eighth pass) brought its mean arrival from 3.14 to 2.23 ns at slow, and the top's from 5.67 to 4.84 ns. The figures change with every layout.
+The sector's tree for each band (eighth pass) brought its mean arrival from 3.14 to 2.23 ns at slow, and the top's from 5.67 to 4.70 ns. The figures change with every layout.
 
 The SDC files that the flow writes with its stages (``6_final.sdc``) carry a hold uncertainty at the sector clock pins that only the hold repair uses, so they are not hand-off views.
 
-The timing models refer every arc to the clock port, so they include the clock tree, about 4.8 ns to the top's registers at slow. Inputs therefore have a negative setup and a long hold, and outputs a long clock to output. Some of the top's arcs in the views of the seventh pass's final layout (not read again from the tenth pass's views), at 23.4 fF on the outputs (the worst bit in each case):
+The timing models refer every arc to the clock port, so they include the clock tree, about 4.7 ns to the top's registers at slow. Inputs therefore have a negative setup and a long hold, and outputs a long clock to output. Some of the top's arcs in the views of the seventh pass's final layout (not read again from the tenth pass's views), at 23.4 fF on the outputs (the worst bit in each case):
 
 =========  ===============  =======  =======  =======
 Port       Arc              slow     typ      fast
@@ -158,7 +158,7 @@ A March C- run tests all 18 macros at once:
 
 The written count restarts at the end of the run. A running counter keeps its alignment, and no new ``clu_bcr`` is needed.
 
-The gate-level bench ran ``test=bist`` on both final netlists of the tenth pass's clean run from four start states (three seeds and all ones), and every run passed (runs/release, ``sector_bist.txt`` and ``pampero_bist.txt``). The bench's logs do not count the March's own cycles. The 83,816 cycles given there at each level are those of the whole run.
+The gate-level bench ran ``test=bist`` on both final netlists of the tenth pass's second clean run from four start states (three seeds and all ones), and every run passed (runs/release, ``sector_bist.txt`` and ``pampero_bist.txt``). The bench's logs do not count the March's own cycles. The 83,816 cycles given there at each level are those of the whole run.
 
 Scan
 ----
@@ -179,9 +179,9 @@ Known limits
 
 The README gives the current state of sign-off and every item still open, with its figure. The open items at present are:
 
-* The block is not released. In the tenth pass's clean run of ``make signoff`` (commit c584565) the sector was signed off and the top failed sign-off's antenna check on one net (ratio 525 on Metal3, from a sector output to a merge-stage gate); every other check of the top passed. The flow's fix for it has not yet been through a clean run.
-* Margins at sign-off in that run: setup +0.226 ns at the top and +0.181 ns in the sector, hold +0.089 and +0.076 ns, port-register skew 0.425 and 0.405 ns (limit 0.5).
+* The block is not released: both levels were signed off in the tenth pass's second clean run of ``make signoff`` (commit 17595e1), but ``signoff run --release`` has not been run on them and no version is tagged.
+* Margins at sign-off in that run: setup +0.146 ns at the top and +0.254 ns in the sector, hold +0.089 and +0.070 ns, port-register skew 0.404 and 0.403 ns (limit 0.5); flat, setup +0.230 ns and hold +0.083 ns.
 * The timing models carry no on-chip variation, and their clock-tree path attributes cannot be used for the insertion delay (Hand-off views).
-* The stricter antenna check on the top's GDS passes on the tenth pass's top (worst metal ratio 211.4, at most 220); its markers were not traced to nets.
+* The stricter antenna check on the top's GDS passes on the signed-off top (worst metal ratio 209.8, at most 220); its markers were not traced to nets.
 * Eight branch arms stay uncovered in the sign-off coverage runs. Six cannot be reached from the ports, and the other two are reached only by the reset sweep, which is not one of the sign-off bench runs.
 * Six mutant survivors are argued from the interface and the RTL not to change the ports under any stimulus that the interface allows, but this is not proved.

@@ -1,31 +1,31 @@
 name,figure,value
 pampero,bench_cycles_per_crossing,3
 pampero,bench_latency_cycles,13
-pampero,cell_area_um2,347844
+pampero,cell_area_um2,346501
 pampero,core_area_um2,9.06454e+06
 pampero,die_area_um2,9.11396e+06
 pampero,excepted_endpoints,2038
 pampero,exceptions,13
-pampero,hold_slack_ns,0.088533
+pampero,hold_slack_ns,0.088562
 pampero,max_delays_ns,24.999
 pampero,period_ns,8.333
-pampero,power_mw,95.3911
-pampero,setup_slack_ns,0.225708
+pampero,power_mw,95.3795
+pampero,setup_slack_ns,0.145832
 pampero,synth_cells,13348
 pampero,timed_endpoints,15907
-pampero,wire_length_um,3.72325e+06
+pampero,wire_length_um,3.73364e+06
 sector,bench_cycles_per_crossing,3
 sector,bench_latency_cycles,13
-sector,cell_area_um2,503866
+sector,cell_area_um2,503902
 sector,core_area_um2,1.61591e+06
 sector,die_area_um2,1.63909e+06
 sector,excepted_endpoints,198
 sector,exceptions,10
-sector,hold_slack_ns,0.075578
+sector,hold_slack_ns,0.070461
 sector,max_delays_ns,16.666
 sector,period_ns,8.333
-sector,power_mw,20.2278
-sector,setup_slack_ns,0.181217
+sector,power_mw,20.2268
+sector,setup_slack_ns,0.253932
 sector,synth_cells,20895
 sector,timed_endpoints,23719
-sector,wire_length_um,2.53303e+06
+sector,wire_length_um,2.5385e+06

@@ -6,6 +6,8 @@ Sign-off's antenna check reads the routed database, and it cannot see a gate beh
 Tenth pass's top
 ----------------
 
+On the signed-off top of the second clean run (commit 17595e1) the check passed in 19.2 minutes: 20 markers on 4 gates, worst ratio 209.8 (``Ant.b_Metal2``, inside a sector), every marker a metal ratio of at most 220. The first run's result follows.
+
 The check ran inside the clean ``make signoff`` of commit c584565 on the top's final GDS, beside the top's sign-off, in 21.4 minutes of KLayout, and passed::
 
     markers: 40

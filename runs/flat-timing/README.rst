@@ -6,6 +6,8 @@ We time the routed top with its four routed sectors as one netlist in OpenSTA (`
 Tenth pass
 ----------
 
+In the second clean run of the tenth pass (commit 17595e1, both levels signed off), ``make flat-timing`` met every mode and corner too: setup +0.230 ns at slow (``clu_bx[2]`` into ``u_xing.bc_rd_addr[8]``; top +0.146 ns, sector +0.254 ns in their own sign-offs), hold +0.083 ns at fast, every TNS 0.000, no net unannotated and no endpoint unconstrained; the flat mean clock arrival was 4.623 ns at slow. The table below is the first run's.
+
 Inputs: both sign-off folders of the clean ``make signoff`` of commit c584565 (runs/signoff.rst, Tenth pass), the sector signed off and the top failing ``antenna`` on one net. ``make flat-timing`` ran inside that make. Every TNS is 0.000; no net is unannotated and no endpoint unconstrained.
 
 =====  ======  =====  ========  ========  ========

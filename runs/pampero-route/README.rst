@@ -3,11 +3,11 @@ Top level from placement to GDS
 
 The top level is taken from synthesis to a filled GDS with ``make pampero-final`` on six threads (eight from the fifth pass), against the views of the routed sector (``6_final``, one corner a session). The GDS takes in the sector's own final GDS. The sector is 1006.08 x 1629.18 um, so the die is 4125.12 x 2209.38 um.
 
-The current layout is that of the tenth pass's clean run of ``make signoff`` (commit c584565, section Tenth pass). The seventh pass's layout (section Seventh pass) was the sixth pass's final layout taken through two more ECO passes of the flow of commit c1104cc, in a work folder of its own (``PAMPERO_WORK=build/pampero_d``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
+The current layout is that of the tenth pass's second clean run of ``make signoff`` (commit 17595e1, section Tenth pass), signed off at both levels. The seventh pass's layout (section Seventh pass) was the sixth pass's final layout taken through two more ECO passes of the flow of commit c1104cc, in a work folder of its own (``PAMPERO_WORK=build/pampero_d``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
 
 .. image:: layout.png
 
-The picture is the flow's routing view of the tenth pass's ``6_final.odb`` (commit c584565), the sectors drawn as their abstracts.
+The picture is the flow's routing view of the tenth pass's signed-off ``6_final.odb`` (commit 17595e1), the sectors drawn as their abstracts.
 
 Clock tree
 ----------
@@ -317,6 +317,8 @@ Pass   Flow's figures at its start (slow/fast)      What it did
 =====  ==========================================  ================================================
 
 Each pass's antenna rounds left one net over the ratio, ``u_merge_west.west[26]``, which failed sign-off's ``antenna`` (runs/signoff.rst, Tenth pass, cause and fix). Sign-off: port-register skew 0.425 ns, setup +0.226 ns, hold +0.089 ns, DRC 0, LVS clean.
+
+The second clean run, of commit 17595e1, built the top in 60 minutes. Its first ECO pass (setup -0.206 ns, hold -0.118 ns at its start) added 2 root buffers, took 4 gates over the antenna ratio through three rounds and cleared one decap cell beside a gate; the second (setup +0.083 ns, hold -0.037 ns) routed 13 nets again and cleared the last gate in one round; the third (setup +0.133 ns, hold +0.087 ns) changed nothing. No skew-chain buffer was taken out in any pass. Sign-off: ``SIGNOFF PASS``, port-register skew 0.404 ns, setup +0.146 ns, hold +0.089 ns.
 
 Seventh pass
 ------------

@@ -4,19 +4,21 @@ Pampero-PID is the preshower photon/pi0 discriminator block of a forward calorim
 
 ![Top level, routed](runs/pampero-route/layout.png)
 
-The picture is the flow's routing view of the top level from the tenth pass's clean run of `make signoff` (commit c584565, runs/pampero-route): four sectors, drawn as their abstracts, over the top band with the two tables.
+The picture is the flow's routing view of the top level from the tenth pass's second clean run of `make signoff` (commit 17595e1, runs/pampero-route): four sectors, drawn as their abstracts, over the top band with the two tables.
 
 ## State
 
-**Not released. The sector is signed off; the top is not.** Version 1.0 is not tagged.
+**Signed off at both levels; not yet released.** Version 1.0 is not tagged: `signoff run --release` has not been run on this layout.
 
-One `make signoff` of commit c584565 ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) and ran every step of both levels, from 12:44 to 15:55 UTC, 3 h 11 min (runs/signoff.rst, Tenth pass). The sector took 63 minutes from synthesis to its timing views, the top 85 minutes to its filled GDS and its sign-off 42 minutes. It ended with make's error for the top's one miss.
+One `make signoff` of commit 17595e1 ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) from 15:30 to 18:02 UTC, 2 h 31 min, and ended with exit 0: both sign-offs, every own check, the flat timing and the hand-off views passed (runs/signoff.rst, Tenth pass). The sector took 52 minutes from synthesis to its timing views and the top 60 minutes to its GDS.
 
-- **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.181 ns, hold +0.076 ns, port-register skew 0.405 ns, clock-pin slew 59 ps, mean register latency 2.225 ns at slow, DRC 0, LVS clean, IR 0.138%. Its own checks pass.
-- **Top: SIGNOFF FAIL on `antenna`** alone (28 checks passed): one net, `u_merge_west.west[26]`, over the ratio on Metal3 at an OR gate of the west merge stage (525, at most 200). Every other check passed: `clocks` with port-register skew 0.425 ns (0.577 ns in the ninth pass) and clock-pin slew 91 ps, setup +0.226 ns (slow), hold +0.089 ns (fast), DRC 0, LVS clean, IR 0.344%, `levels`, gate-level bench 22 of 22, mutants 30 of 30. Its own checks all pass, the four-state reset simulation among them (it failed in the ninth pass), and the stricter antenna check of its GDS passes (worst ratio 211.4, at most 220). The flat timing meets every mode and corner (setup +0.328 ns, hold +0.081 ns), and the hand-off views of both levels were written and checked.
-- Cause of the top's miss: the ECO passes' antenna rounds put twelve diodes on that net, each in the free site nearest its gate, 15 to 25 um away among the packed OR gates of sector outputs and their diodes, and the router joined them through Metal4, above the Metal3 wire that breaks the rule. Fix (commit 17595e1): from the second antenna round on, a decap cell beside each gate still over the ratio is taken out first, so that the diode lands beside the gate. On a copy of this run's routed top, one more ECO pass of that flow left no net over the ratio, and that copy's whole sign-off (not a clean run) passed 29 checks, `antenna` among them (port-register skew 0.425 ns, setup +0.226 ns, hold +0.089 ns, DRC 0, LVS clean); it failed `record` alone, because the copy's runs/signoff.csv still held the ninth run's figures (2,044 excepted endpoints against 2,038). A clean run of `make signoff` of commit 17595e1 started at 15:30 UTC: its sector was signed off (SIGNOFF PASS, setup +0.254 ns, hold +0.070 ns, port-register skew 0.403 ns, own checks pass), and its top's three ECO passes ended with no net over the antenna ratio in the flow's own check (setup +0.133 ns and hold +0.087 ns in the flow's timing at the third pass). The top's sign-off had not ended when this was written, so this run is not recorded as the closure.
+- **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.254 ns, hold +0.070 ns, port-register skew 0.403 ns, clock-pin slew 59 ps, mean register latency 2.224 ns at slow, DRC 0, LVS clean, IR 0.138%. Its own checks pass.
+- **Top: SIGNOFF PASS** (29 checks; lock, frozen, rebuilt and faults not applicable in the clone, `record` written by `--record`). Setup +0.146 ns (slow), hold +0.089 ns (fast), port-register skew 0.404 ns, clock-pin slew 91 ps, mean register latency 4.703 ns at slow, DRC 0, LVS clean, no antenna violation, IR 0.323%, `levels`, gate-level bench 22 of 22, mutants 30 of 30. Its own checks all pass: 36 chains flush, the four-state reset simulation, decap and spare tiles, TM2.bR, pin sides and targets, and the stricter antenna check of its GDS (20 markers on 4 gates, worst ratio 209.8, at most 220).
+- The flat timing meets every mode and corner: setup +0.230 ns at slow (`clu_bx[2]` into `u_xing.bc_rd_addr[8]`), hold +0.083 ns at fast. The hand-off views of both levels were written and checked.
 
-This pass fixed the ninth pass's two misses of the top at their causes (runs/signoff.rst, Tenth pass):
+The run before it, of commit c584565 (12:44 to 15:55 UTC), signed off the sector and failed the top on sign-off's `antenna` alone, on one net (`u_merge_west.west[26]`, ratio 525 on Metal3 at an OR gate of the west merge stage): the ECO passes' diodes went to free sites 15 to 25 um from the gate and the router joined them through Metal4. Commit 17595e1 takes a decap cell out beside each gate still over the ratio from the second antenna round on, so that the diode lands beside it; in this run the top's first ECO pass cleared one decap cell so, and after the second pass's antenna round no net was over the ratio.
+
+This pass also fixed the ninth pass's two misses of the top at their causes (runs/signoff.rst, Tenth pass):
 
 - Port-register skew (0.577 ns). Timed again, the flow's own extraction and sign-off's gave the same clock arrivals to 1 ps. The registers over 0.5 ns sat behind skew chains that the top's tree stage sizes on placement estimates, and behind the ECO step SHORT INPUT PATHS, whose session had no parasitics for the nets that its repeaters made. SHORT INPUT PATHS is taken out (commit df15736), and every ECO pass now measures each leaf behind a skew chain on its new extraction and shortens the chain where the leaf stands more than 0.45 ns after the mean over every register (commit c584565).
 - Four-state reset simulation. A chain ended on the table collar register `u_tables.ring_data[26]`, which takes the table's read word every cycle. The scan stitch ends no chain on a flop whose data input a macro drives through buffers and inverters (commit df15736).
@@ -25,7 +27,7 @@ This pass fixed the ninth pass's two misses of the top at their causes (runs/sig
 
 Commit d2010ee changed the top's RTL after it, to register the table read word beside each table, and commit 0da15f8 changed only simulation code in the SRAM wrappers (the guard assertion's arming); the synthesised sector has the same cells.
 
-The table gives the tenth pass's clean run of `make signoff` (commit c584565: the sector signed off, the top failing `antenna` on one net), with sign-off's figures from extracted parasitics, unless a row says otherwise.
+The table gives the tenth pass's second clean run of `make signoff` (commit 17595e1: both levels SIGNOFF PASS), with sign-off's figures from extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -36,25 +38,25 @@ The table gives the tenth pass's clean run of `make signoff` (commit c584565: th
 | Mutants, top level | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 (the same three control survivors) | sign-off `mutants` |
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Gate-level bench (March BIST and the rest) | all pass | 22 of 22 at each level, final netlists | sign-off `gatesim` |
-| Sector cells | | 20,895 synthesised; 31,231 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
-| Top cells | | 13,348 synthesised; 23,672 placed; 89,646 at all levels | sign-off `placement` |
+| Sector cells | | 20,895 synthesised; 31,239 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
+| Top cells | | 13,348 synthesised; 23,576 placed; 89,646 at all levels | sign-off `placement` |
 | Sector utilization per band | at most 65% before repair | S 55.4%, X 49.5%, Y 54.0% at global placement; 68.5% of the core at sign-off | `check_targets.py`, sign-off `placement` |
-| Top band utilization | at most 65% before repair | 12.7% at global placement; 16.7% after repair | `check_targets.py` |
-| Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.181 ns (slow), hold +0.076 ns (slow) | runs/signoff.rst |
-| Top setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.226 ns (slow), hold +0.089 ns (fast) | runs/signoff.rst |
-| Port-register skew | at most 0.5 ns (0.40 and 0.45 aimed at) | sector 0.405 ns; top 0.425 ns (slow; 0.577 ns in the ninth pass) | sign-off `clocks` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both levels (the top's from its failing sign-off) | `make handoff` |
-| Flat timing (both levels as one netlist) | 0 ns | setup +0.328 ns (slow), hold +0.081 ns (fast); every mode and corner met | runs/flat-timing, `make flat-timing` |
-| IR drop, static | sector 0.6%, top 1.0% | sector 0.138% (1.65 mV, VDD); top 0.344% (4.13 mV, VDD) | sign-off `ir` |
+| Top band utilization | at most 65% before repair | 12.6% at global placement; 16.6% after repair | `check_targets.py` |
+| Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.254 ns (slow), hold +0.070 ns (slow) | runs/signoff.rst |
+| Top setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.146 ns (slow), hold +0.089 ns (fast) | runs/signoff.rst |
+| Port-register skew | at most 0.5 ns (0.40 and 0.45 aimed at) | sector 0.403 ns; top 0.404 ns (slow; 0.577 ns in the ninth pass) | sign-off `clocks` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both levels | `make handoff` |
+| Flat timing (both levels as one netlist) | 0 ns | setup +0.230 ns (slow), hold +0.083 ns (fast); every mode and corner met | runs/flat-timing, `make flat-timing` |
+| IR drop, static | sector 0.6%, top 1.0% | sector 0.138% (1.65 mV, VDD); top 0.323% (3.87 mV, VDD) | sign-off `ir` |
 | DRC | none | 0 at both levels (862 rules and the density deck) | sign-off `drc` |
 | LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
-| Antennas | none | sector none; **top one net, fail** (`u_merge_west.west[26]`, Metal3, ratio 525) | sign-off `antenna` |
-| Antennas across the hierarchy | no metal ratio over 220 | pass on the top: 40 markers on 8 gates, worst 211.4 (Metal2); 616.7 on the seventh pass's top | `make antenna-strict`, runs/antenna-strict |
+| Antennas | none | none at either level (the run of c584565 left one net at the top) | sign-off `antenna` |
+| Antennas across the hierarchy | no metal ratio over 220 | pass on the top: 20 markers on 4 gates, worst 209.8 (Metal2, inside a sector); 616.7 on the seventh pass's top | `make antenna-strict`, runs/antenna-strict |
 | Global route overflow, router violations | 0 | 0 at both levels | runs/sector-route, runs/pampero-route |
 | Scan | chains of at most 500 flops | 36 chains, 452 flops at most; all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (400 idle cycles); it failed in the ninth pass on `scan_out[28]` | `make pampero-own-checks` |
-| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.79% and 2.43%; top 8.78% and 3.13% | `check_tiles.py` |
-| IR maps, checklist, BIST and scan excerpts | | both levels, from the tenth pass's clean run (the top's from its failing sign-off) | runs/release (`scripts/release_results.py`) |
+| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.79% and 2.43%; top 8.68% and 3.35% | `check_tiles.py` |
+| IR maps, checklist, BIST and scan excerpts | | both levels, from the tenth pass's second clean run (both signed off) | runs/release (`scripts/release_results.py`) |
 | TM2.bR | 5 um | pass | `make check-tm2` |
 | Outline | about 2:1 | 4125.12 x 2209.38 um (1.87:1) | doc/specification.rst |
 
@@ -62,10 +64,10 @@ The top's final build, its ECO passes and its sign-off read the sector's views w
 
 Open items and weaknesses:
 
-- The top fails sign-off's `antenna` on one net in the tenth pass's clean run, so the closure is not reached and no `make signoff` has yet given SIGNOFF PASS at both levels. The fix (commit 17595e1, antenna rounds that clear a decap cell beside the gate) was shown on a copy of that run's routed top, not in a clean run.
-- The sector's flow is not bit-for-bit repeatable at a fixed thread count: the ninth and tenth passes' sector databases matched through the tree stage and differed after global routing (setup +0.227 against +0.181 ns at sign-off). The cause was not found.
-- The sector's port-register skew of 0.405 ns misses the 0.40 ns aimed at by 5 ps (sign-off's bar is 0.5 ns).
-- The ECO passes' step for skew chains moves registers 0.1 ns a buffer, and the pass that takes a buffer out times the rejoined leaf without parasitics; the next pass measures it again on a new extraction, but the last pass that changes a net is not measured before sign-off. In the tenth pass's run the third pass changed nothing, so the figures at sign-off are those that pass measured.
+- Release 1.0: `signoff run --release` at both levels and the `v1.0` tag have not been done on the signed-off layout.
+- The sector's flow is not bit-for-bit repeatable at a fixed thread count: the ninth and tenth passes' sector databases matched through the tree stage and differed after global routing (setup +0.227 against +0.181 ns at sign-off; +0.254 ns in the second run of the tenth pass). The cause was not found.
+- The sector's port-register skew of 0.403 ns misses the 0.40 ns aimed at by 3 ps (sign-off's bar is 0.5 ns).
+- The ECO passes' step for skew chains moves registers 0.1 ns a buffer, and the pass that takes a buffer out times the rejoined leaf without parasitics; the next pass measures it again on a new extraction, but the last pass that changes a net is not measured before sign-off. In both runs of the tenth pass the third pass changed nothing, so the figures at sign-off are those that pass measured.
 - The top's TopMetal1 tracks keep the platform's 2.28 um pitch, which the sector no longer uses (a wire and its spacing take 3.28 um); the top routed clean with them, at its low density, and was left so.
 - The gates inside the SRAMs that the stricter antenna check flagged on the seventh pass's top were located by their nearness to a pin, not traced to a net. On this run's top the check's 12 markers lie on 2 gates inside the sector cell, the worst at a ratio of 212.1; they were not traced to nets either.
 - The seventh pass's top DRC marker file for the extra rules holds 11 minimum-area markers (M3.d, M4.d) a few microns inside sector instances, while sign-off counts no violation: the sector is a black box at the top and its own run has none. They were not investigated.
@@ -106,4 +108,4 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
 It runs the model's unit tests, the selftests of the own checks (the stricter antenna check's among them), the flat timing, hand-off and Activ fill scripts, the four-state reset simulation, the reset sweep (`make reset-sweep`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. After the tools check the steps run in four groups side by side on about 14 threads: the two function runs, the sector flow through global placement with the top's synthesis and the early and target checks, and the selftests. A run of `.ci/run` in a clean clone of commit c584565 with an empty HOME took 16 minutes (17 passed, 0 failed) at the lowest scheduling priority beside one layout run; one of commit f75cdbe beside two layout runs took 45 minutes. The two function runs set that time, mostly through their mutants.
 
-The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes, each ending with a decap top-up, and stops ahead of the GDS if a tile is short of decap (`make sector-final`). The sector's sign-off (`signoff run --record`) and own checks (`make sector-own-checks`) then run in the background while the top is synthesised, placed and routed against the sector's views (`make sector-abstract`). The top's last-violation passes, whose first balances the top's registers against the sector's mean register latency from that sign-off and each of which shortens the tree's skew chains ahead of late registers, and its Activ fill follow (`make pampero-final`). The top's sign-off runs on twelve threads beside the stricter antenna check of its GDS, and then come its own checks (`make pampero-own-checks`), the flat timing (`make flat-timing`) and the hand-off views (`make handoff`). Every step runs even when an earlier one fails, and the target fails if any did. In the tenth pass's clean run the sector flow took 63 minutes on twelve threads (13 to global route, 18 of detailed route) and the top's flow 85 minutes on eight; the sector's sign-off took 24 minutes beside the top's flow, and the whole `make signoff` 3 h 11 min. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make reset-sweep`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), `make activ-fill-selftest` and `make handoff-selftest`.
+The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes, each ending with a decap top-up, and stops ahead of the GDS if a tile is short of decap (`make sector-final`). The sector's sign-off (`signoff run --record`) and own checks (`make sector-own-checks`) then run in the background while the top is synthesised, placed and routed against the sector's views (`make sector-abstract`). The top's last-violation passes, whose first balances the top's registers against the sector's mean register latency from that sign-off and each of which shortens the tree's skew chains ahead of late registers, and its Activ fill follow (`make pampero-final`). The top's sign-off runs on twelve threads beside the stricter antenna check of its GDS, and then come its own checks (`make pampero-own-checks`), the flat timing (`make flat-timing`) and the hand-off views (`make handoff`). Every step runs even when an earlier one fails, and the target fails if any did. In the tenth pass's second clean run (commit 17595e1) the sector flow took 52 minutes on twelve threads and the top's flow 60 minutes on eight; the sector's sign-off took 18 minutes beside the top's flow, and the whole `make signoff` 2 h 31 min. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make reset-sweep`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), `make activ-fill-selftest` and `make handoff-selftest`.
