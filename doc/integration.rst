@@ -179,7 +179,7 @@ Known limits
 
 The README gives the current state of sign-off and every item still open, with its figure. The open items at present are:
 
-* The block is not released: both levels were signed off in the tenth pass's second clean run of ``make signoff`` (commit 17595e1), but ``signoff run --release`` has not been run on them and no version is tagged.
+* Release 1.0 is the tenth pass's second clean run of ``make signoff`` (commit 17595e1): both levels signed off, and ``signoff run --release`` passed at both (the kit's extra rules are not run at a release of over 10,000 cells).
 * Margins at sign-off in that run: setup +0.146 ns at the top and +0.254 ns in the sector, hold +0.089 and +0.070 ns, port-register skew 0.404 and 0.403 ns (limit 0.5); flat, setup +0.230 ns and hold +0.083 ns.
 * The timing models carry no on-chip variation, and their clock-tree path attributes cannot be used for the insertion delay (Hand-off views).
 * The stricter antenna check on the top's GDS passes on the signed-off top (worst metal ratio 209.8, at most 220); its markers were not traced to nets.

@@ -8,7 +8,7 @@ The picture is the flow's routing view of the top level from the tenth pass's se
 
 ## State
 
-**Signed off at both levels; not yet released.** Version 1.0 is not tagged: `signoff run --release` has not been run on this layout.
+**Released as v1.0: signed off at both levels** (Release 1.0 below).
 
 One `make signoff` of commit 17595e1 ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) from 15:30 to 18:02 UTC, 2 h 31 min, and ended with exit 0: both sign-offs, every own check, the flat timing and the hand-off views passed (runs/signoff.rst, Tenth pass). The sector took 52 minutes from synthesis to its timing views and the top 60 minutes to its GDS.
 
@@ -64,7 +64,6 @@ The top's final build, its ECO passes and its sign-off read the sector's views w
 
 Open items and weaknesses:
 
-- Release 1.0: `signoff run --release` at both levels and the `v1.0` tag have not been done on the signed-off layout.
 - The sector's flow is not bit-for-bit repeatable at a fixed thread count: the ninth and tenth passes' sector databases matched through the tree stage and differed after global routing (setup +0.227 against +0.181 ns at sign-off; +0.254 ns in the second run of the tenth pass). The cause was not found.
 - The sector's port-register skew of 0.403 ns misses the 0.40 ns aimed at by 3 ps (sign-off's bar is 0.5 ns).
 - The ECO passes' step for skew chains moves registers 0.1 ns a buffer, and the pass that takes a buffer out times the rejoined leaf without parasitics; the next pass measures it again on a new extraction, but the last pass that changes a net is not measured before sign-off. In both runs of the tenth pass the third pass changed nothing, so the figures at sign-off are those that pass measured.
@@ -82,6 +81,10 @@ Open items and weaknesses:
   These are arguments, not proofs in the repository. In a second check (run, not kept), a copy of the testbench drove the original design and a copy with all five mutants behind a switch from the same pins, and compared `res_data`, `res_valid`, `ring_do` and each sector's `win_data` and `cfg_rdata` in every cycle. It ran every bench run, a run of 30,000 cycles with many aborted frames and a sweep of 195 core resets and 195 ring resets across ring cycles 41 to 55 of a frame, each from an all-zero and an all-one start. No port differed for any mutant. The condition of the `access_valid` mutant and that of the `next_word` mutant never occurred. The extra `ring_done` came 12 to 744 times a run, never while the ring receiver waits for it. The `last_full` condition occurred up to 19,120 times a run, and in its tightest case, 6 cycles after a frame's `read_first`, the windows stayed equal.
 - Uncovered lines: eight branch arms stay uncovered in the sign-off coverage runs (`coverage/uncovered.txt` of each level). Six cannot be reached from the ports: the default arms of three state machines (unused state codes), the `access_addr` arm above 47 in `sector_regs.sv` (the top enables a sector's registers only for offsets 0 to 47 and its status), the `!ack_ring` else arm in `reg_bridge.sv` (the acknowledge has fallen long before the next frame is loaded) and the `lookup_idle` else arm in `top_regs.sv` (table accesses are refused while `run` is 1, and the lookup drains within 13 cycles of `run` falling, over 1,000 cycles before the next access can arrive). Two can: the saturation of `FRAME_ABORT` (at least 32,768 cycles) and a restart in the cycle that a March ends. `make reset-sweep` reaches both, but it is not one of the sign-off bench runs, which already stand near the 40 s that sign-off advises.
 - The reset sweep (`make reset-sweep`, in CI) asserts each reset alone and both together at every core cycle of one register-ring transfer, sends a ring frame while `ring_rst_n` is low (it must have no effect), and starts twice from a random state with both clocks running before the resets. The bench's model counts `RANGE_MISS` when a cluster arrives, as the interface specifies, and the sweep reads it after aborted frames too. Two weaknesses remain: neighbouring seeds give almost the same random start (seeds 11 and 12 both ran 98 or 99 free cycles), and the sweep skips its `RANGE_MISS` read, without saying so, when a frame falls in the uncertain band near the range limits.
+
+## Release 1.0
+
+Release 1.0 is the layout of the clean run of `make signoff` of commit 17595e1 above (15:30 to 18:02 UTC), whose build folder `signoff run --release` then read in this repository, with the lock compared: `signoff/sector.toml` ended **SIGNOFF PASS** (30 checks, lock and record among them) and `signoff/pampero.toml` **SIGNOFF PASS** (31 checks). Both note that the kit's extra rules were not run, since a release of over 10,000 cells leaves them out. The tag `v1.0` is on the commit that records this; it differs from 17595e1 only in documents and run records (README, doc/, runs/). The deliverables are those of `make signoff` and `make handoff` from that commit: the filled GDS, netlists, constraints and timing views of both levels (doc/integration.rst), with the IR, checklist, BIST and scan results in runs/release.
 
 ## Layout of the repository
 
