@@ -71,7 +71,7 @@ Open items and weaknesses:
 - The gates inside the SRAMs that the stricter antenna check flagged on the seventh pass's top were located by their nearness to a pin, not traced to a net. On this run's top the check's 12 markers lie on 2 gates inside the sector cell, the worst at a ratio of 212.1; they were not traced to nets either.
 - The seventh pass's top DRC marker file for the extra rules holds 11 minimum-area markers (M3.d, M4.d) a few microns inside sector instances, while sign-off counts no violation: the sector is a black box at the top and its own run has none. They were not investigated.
 - Hand-off: the top's timing models refer every arc to the clock port and carry no on-chip variation, and their clock-tree path figures are not usable (doc/integration.rst, Hand-off views).
-- The sector's sign-off bench took 42 s on a machine at a load of 18 (the top's 31 s at a load of 7), against the 40 s that sign-off advises; the runs now check outputs in the drive step and run the ring at 40 ns where the protocol allows, and what is left is mostly ring writes.
+- Bench time: in the signed-off run the eleven sign-off bench runs took 24.0 s at the sector and 19.9 s at the top, summed from the wall times in their Verilator logs, against the 40 s that sign-off advises. The earlier figures of 42 s (sector, at a load of 18) and 31 s (top, at a load of 7) may not have been counted the same way, and the machine's load during these runs was not recorded.
 - Surviving mutants: none of the six survivors of the sign-off mutant runs was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
   - `reg_bridge.sv` line 121 (`ring_done` in every state): the extra `ring_done` comes only in the two ring cycles after a completed access, while the reply frame is already being sent and `access_done` is ignored. A new access is at least 88 ring cycles away.
   - `reg_bridge.sv` line 172 (`access_valid` without `regs_busy`): the core side is idle while the register file is busy only after a ring reset alone, for at most three cycles. The next request needs a whole frame, over 45 ring cycles.
