@@ -35,7 +35,7 @@ First review
      - serious
      - Each collar registers its own ``*_BIST_EN`` and holds ``MEN`` and ``BIST_MEN`` low in the cycle before and after each change. BIST start and table access are refused unless ``run`` = 0. The tables are reloaded after BIST.
      - Assertion in both SRAM wrappers, ``test=bist`` on RTL and netlists
-     - closed on RTL by the assertion and ``test=bist``, and on netlists by ``test=bist`` alone: it passes on both final netlists of the seventh pass from all four start states (three seeds and all ones). The guard assertion is in the RTL wrappers only and does not run on a netlist.
+     - closed on RTL by the assertion and ``test=bist``, and on netlists by ``test=bist`` alone: it passes on both final netlists of the seventh pass and of the tenth pass's second clean run (commit 17595e1) from all four start states (three seeds and all ones). The guard assertion is in the RTL wrappers only and does not run on a netlist.
    * - R4
      - Any lateness in 2 to 160 read its slot even when the slot had not been written since reset or BIST. In the first cycle after release a tag of 254 gave L = 2 and read slot 168, holding X, an old crossing or the March background.
      - serious
@@ -59,19 +59,19 @@ First review
      - serious
      - Staging, write data, crossing buffers, buffer select and window cut moved to bands X and Y. Band heights come from a per-band area table, each band near 53% at the start and never over 65%.
      - Per-band area table and band utilization in ``runs/sector-place`` (52.9, 52.8 and 52.4% at the floorplan), ``scripts/check_targets.py``
-     - closed at placement: the signed-off sector of the seventh pass stands at 54.9, 49.4 and 54.2% (S, X, Y) before repair
+     - closed at placement: the signed-off sector of the tenth pass's second clean run stands at 55.4, 49.5 and 54.0% (S, X, Y) before repair (54.9, 49.4 and 54.2% in the seventh pass)
    * - R8
      - Tables 60 um above the die edge reached y = 251.3 um, into sectors starting at y = 250 um. Only Metal5 crossed the tables, about 650 tracks for about 656 wires at W = 8 and 784 at W = 10.
      - serious
      - Windows are ORed S0 with S1 and S2 with S3 before the centre. Table 0 stands west and table 1 east of the centre logic. The top band is 270 um high, and the track budget at the table cuts is worked for W = 10.
      - Top placement with no macro overlap, top global route (``runs/pampero-place``)
-     - fixed: with a 550 um band (321 um corridor) the signed-off top of the seventh pass has no macro overlap, no global-route overflow and no router violation
+     - closed: with a 550 um band (321 um corridor) the signed-off tops of the seventh pass and of the tenth pass's second clean run have no macro overlap, no global-route overflow and no router violation
    * - R9
      - About 630 wires between band S and bands X/Y pass SRAM0, against about 470 usable Metal2 and Metal4 tracks in the two side margins.
      - moderate
      - TopMetal1 over the macros is the main vertical resource (about 300 tracks a macro), with the TopMetal1 power straps pitched to leave it. Bands X and Y share the bus of calibrated strips.
      - Sector global route (``runs/sector-place``), zero overflow after F1
-     - closed: no global-route overflow in the signed-off sector of the seventh pass
+     - closed: no global-route overflow in the signed-off sectors of the seventh pass and of the tenth pass's second clean run (commit 17595e1)
 
 These items were worked through as well and found sound: the SRAM read path (about 0.7 ns of setup slack at the slow corner with 5% derate and 250 ps uncertainty), the table read (about 1 ns), the I/O budgets, the ring depth of 170 slots, the scan chain counts and the drop along the top's north TopMetal2 straps (about 4 to 6 mV of the top's 12 mV).
 
@@ -147,13 +147,13 @@ These came out of the runs, not out of a review. F1 and F2 change the floorplan,
      - serious
      - The sector is 1006.08 um wide with 160.3 um margins (1,043 tracks), and Metal3 keeps 60% of its tracks.
      - Sector global route (``runs/sector-place``)
-     - closed: no global-route overflow in the signed-off sector of the seventh pass
+     - closed: no global-route overflow in the signed-off sectors of the seventh pass and of the tenth pass's second clean run (commit 17595e1)
    * - F2
      - Tables under the sectors' window pins left an 18 um corridor, and the top's global route overflowed by 88,688.
      - serious
      - The top band is 450 um, the tables stand 37.8 um above the die edge and 700 um apart, and the die follows the sector's abstract.
      - Top global route (``runs/pampero-place``)
-     - fixed: with a 550 um band (321 um corridor) the signed-off top of the seventh pass has no macro overlap, no global-route overflow and no router violation
+     - closed: with a 550 um band (321 um corridor) the signed-off tops of the seventh pass and of the tenth pass's second clean run have no macro overlap, no global-route overflow and no router violation
    * - F3
      - A frame cut short by a new ``clu_first`` in its cycle 1 made the next frame refill the crossing buffer that the frame before was still being cut from, so its third pair read mixed words.
      - serious
@@ -187,19 +187,19 @@ This review covers the floorplan after the first routed runs of both levels, as 
      - moderate
      - None in the floorplan. With this growth a final 65% needs a start of at most 47.8% in band X, which F4 rules out, so the limit must be read before repair as in F4.
      - Project target check on the routed sector after its antenna and electrical repairs
-     - open: the limit is read before repair, where the signed-off sector of the seventh pass stands at 54.9, 49.4 and 54.2% (S, X, Y). After its repairs it ends at 69.4, 70.0 and 67.8%.
+     - open: the limit is read before repair, where the signed-off sector of the tenth pass's second clean run stands at 55.4, 49.5 and 54.0% (S, X, Y) at global placement. After its repairs it ends at 67.3, 64.4 and 66.8% (68.5% of the core).
    * - F6
      - Decap and spares are asked as shares of each tile's cell area, so a tile without free rows keeps less. At the top the merge-stage registers are packed where the stages meet the sectors' south edge. In the routed top those tiles kept 3.8% decap and 1.1% spares with 10% and 2.8% asked, and 5.99% and 1.75% with 13% and 4% asked. The plan's 10% and 3.6% are below both.
      - serious
      - Limit the merge stages at global placement to about 65% of each tile's rows (cell padding or a density limit over their columns). That leaves room for 3.6% spares, the tree, 10% decap and about 20% of later growth (0.65 x 1.036 x 1.10 x 1.2 = 0.89).
      - Project per-tile decap and spare check on the routed top
-     - fixed: the merge columns are two flops wide and a top-up adds decap and spares in short tiles after the edge diodes. The signed-off top of the seventh pass keeps 8.98% decap and 3.21% spares in its worst tiles.
+     - fixed: the merge columns are two flops wide and a top-up adds decap and spares in short tiles after the edge diodes. The signed-off top of the seventh pass kept 8.98% decap and 3.21% spares in its worst tiles, and that of the tenth pass's second clean run 8.68% and 3.35%.
    * - F7
      - The split 4.5 + 3.58 + 0.25 = 8.333 ns leaves nothing for the 5% derate on the clock paths that the two levels do not share. The top's registers sit 5.33 ns into the tree and the sector pins 2.59 ns, so a path from a top register into a sector register pays 0.05 x (5.33 + 5.25) = 0.53 ns at slow. The sector's own check charges 0.13 ns of it on its 2.66 ns tree, and the other 0.40 ns falls in neither share. A path that meets 4.5 ns at the top and 3.58 ns in the sector fails flat by 0.40 ns, and ``win_data`` into the merge stages does the same the other way.
      - moderate
      - Keep the derate out of the split, for example 4.1 ns outside the sector with the present tree. Or take the top's core tree off the trunk at its centre split, so that most of the trunk is common to both ends and about 0.14 ns stays outside the shares.
      - Flat timing of both levels at slow with 5% OCV (``make flat-timing``)
-     - closed on the seventh pass's layouts: their flat timing meets every mode and corner, with setup +0.050 ns at slow (the top's table read, ``clu_bx`` paths +0.150 ns) and hold +0.053 ns at fast (runs/flat-timing)
+     - closed: the flat timing of the tenth pass's second clean run meets every mode and corner, with setup +0.230 ns at slow (``clu_bx`` into the read address) and hold +0.083 ns at fast (runs/flat-timing); on the seventh pass's layouts it was +0.050 and +0.053 ns
    * - F8
      - The sector budgets count from the mean clock arrival, and nothing in the plan keeps a port register near that mean. The plan gates the window registers that drive ``win_data`` and the crossing buffers, but not the broadcast registers at the sector edge or the cut selects. In the routed sector the ungated registers see the edge 1.0 to 1.9 ns after ``clk`` and the gated ones about 2.5 ns. ``bc_pos`` into a select copy then has about 2.1 ns instead of 3.58 ns for 632 um (band X) or 1,253 um (band Y) of wire from the south edge, the offset adder, two compares and the fanout, and the sector reads -1.83 ns there.
      - serious
@@ -211,7 +211,7 @@ This review covers the floorplan after the first routed runs of both levels, as 
      - serious
      - Keep the part of the slot arithmetic that depends only on the crossing in registers that step once a crossing (the write slot less the crossing number, mod 170, and three times it). The pin path then holds one add of ``clu_bx`` with its corrections, beside the range compares. Otherwise register ``clu_bx`` at the pins and spend the spare stage, which moves ``bc_rd_*`` one cycle later and the result latency from 13 to 14 cycles.
      - Top sign-off slack at slow in func and bist, ``test=range`` (L = 2 and 160, across the tag wrap)
-     - closed on the seventh pass's layout: ``clu_bx`` into the read address has +0.10 ns in the top's own sign-off and +0.150 ns flat
+     - closed: ``clu_bx`` into the read address has +0.146 ns in the top's own sign-off of the tenth pass's second clean run and +0.230 ns flat (+0.10 and +0.150 ns on the seventh pass's layout)
    * - F10
      - Several figures of the plan no longer hold for the new floorplan. The broadcast runs up to about 2.5 mm from the centre to the far ends of sectors 0 and 3, not 1.4 mm (latency table, edge 1). The strip path crosses the 550 um band, not 270 um, and only 4.5 - 3.3 = 1.2 ns of it belongs to the top. The 321.06 um table corridor has 668 tracks a layer at the 0.48 um pitch of Metal3 and Metal5, not 764. The longest chain is 452 flops with the select copies, so the sector can grow about 10% before a chain reaches 500, not 16%. The integration notes still give a die of about 4125 x 2209 um.
      - minor
@@ -265,7 +265,7 @@ These came out of the clean rebuilds of the seventh to tenth passes and the work
      - minor
      - A procedure in the SDC finds each register by its RTL name among all registers, and stops if not exactly one matches.
      - Sign-off ``sdc`` and ``constrained`` checks in the ``bist`` mode
-     - fixed, and checked by reading the SDC in ``sta`` on both final netlists of the seventh pass
+     - closed: checked by reading the SDC in ``sta`` on both final netlists of the seventh pass, and sign-off's ``sdc`` and ``constrained`` checks pass in every mode on the tenth pass's signed-off layouts
    * - F16
      - Sign-off's antenna check cannot see nets that cross into the sector's abstract, and the SRAM views carry no gate area. On the seventh pass's top GDS, the kit's antenna deck made stricter found 38 markers over a ratio of 220. A sector input buffer stood at 617 behind the top's 520 um Metal2 run, and gates inside the sector's SRAMs at up to 279.
      - serious
