@@ -11,17 +11,24 @@ proc electrical_violators {} {
   with_output_to_variable report {
     report_check_types -max_slew -max_capacitance -violators -digits 3
   }
-  set iterms {}
+  set names {}
   foreach line [split $report "\n"] {
-    if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack] } {
-      continue
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack] } {
+      lappend names $name
     }
+  }
+
+  # Sorted by pin name, never by object handle: a handle holds a heap
+  # address, which moves from run to run, so its order made two builds of
+  # one commit insert and name their buffers differently.
+  set iterms {}
+  foreach name [lsort -unique $names] {
     set pin [get_pins -quiet $name]
     if { $pin ne "" } {
       lappend iterms [sta::sta_to_db_pin $pin]
     }
   }
-  return [lsort -unique $iterms]
+  return $iterms
 }
 
 proc net_driver { net } {
@@ -89,17 +96,19 @@ proc drive_harder { slew cap prefix } {
     set_max_transition $slew [current_design]
     set_max_capacitance $cap [current_design]
   }
-  set nets {}
+  set net_names {}
   foreach iterm [electrical_violators] {
     set net [$iterm getNet]
     if { $net ne "NULL" } {
-      lappend nets $net
+      lappend net_names [$net getName]
     }
   }
+  set block [ord::get_db_block]
   set upsized 0
   set buffered 0
   set skipped 0
-  foreach net [lsort -unique $nets] {
+  foreach net_name [lsort -unique $net_names] {
+    set net [$block findNet $net_name]
     set driver [net_driver $net]
     if { $driver eq "NULL" || [clock_like $net] } {
       incr skipped
