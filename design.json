@@ -94,7 +94,7 @@
  },
  "goal": {
   "figure": "bench_latency_cycles",
-  "claimed": 13
+  "claimed": 14
  },
  "lineage": {
   "kind": "own",

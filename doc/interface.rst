@@ -113,7 +113,7 @@ Lookup:
 Results
 -------
 
-The result of the cluster in lane l at the pins in cycle t is at ``res_data[16l+15:16l]`` in cycle t + 13, with ``res_valid[l]`` = 1. ``res_valid[l]`` is 1 exactly when ``clu_valid[l]`` was 1 in cycle t within a frame that is not aborted, and ``CTRL.run`` was 1. When ``res_valid[l]`` is 0, ``res_data[16l+15:16l]`` is 0. The latency is 13 cycles for every cluster of a frame. With ``CTRL.run`` = 0 no result is given and the tables belong to the ring.
+The result of the cluster in lane l at the pins in cycle t is at ``res_data[16l+15:16l]`` in cycle t + 14, with ``res_valid[l]`` = 1. ``res_valid[l]`` is 1 exactly when ``clu_valid[l]`` was 1 in cycle t within a frame that is not aborted, and ``CTRL.run`` was 1. When ``res_valid[l]`` is 0, ``res_data[16l+15:16l]`` is 0. The latency is 14 cycles for every cluster of a frame. With ``CTRL.run`` = 0 no result is given and the tables belong to the ring.
 
 Register ring
 -------------
@@ -238,7 +238,12 @@ Port              Dir   Width  Function
 Timing of the partition ports, for the frame whose cycle 0 is at the top's pins in cycle T and for a strip beat at the pins in cycle P:
 
 * ``bc_phase``, ``bc_wr_en`` and ``bc_wr_addr`` for the beat of cycle P are at the sector's ports in cycle P + 2. The sector writes word k of crossing c (beat 0 at the pins in cycle 3c) into port A of all four SRAMs at the edge that ends cycle 3c + 6 + k.
-* ``bc_rd_*`` for word k are at the sector's ports in cycle T + 1 + k. The sector registers them at its edge and drives SRAM port B from that register, so word k is latched by the SRAM at the end of cycle T + 2 + k and captured from DOUT into a crossing buffer at the end of cycle T + 3 + k. A frame's reads go to the crossing buffer that the last frame with all three words read did not use, so a frame cut short leaves its buffer to the next frame.
-* ``bc_cut_*`` and ``bc_pos`` for pair j (j = 0 to 2) are at the sector's ports in cycle T + 5 + j. The cut uses the buffer filled by the reads whose ``bc_rd_first`` came 4 cycles before ``bc_cut_first``. The window is registered at the sector's output and is at ``win_data`` in cycle T + 7 + j. A lane with ``bc_cut_lane`` = 0 gives zero windows.
+* ``bc_rd_*`` for word k are at the sector's ports in cycle T + 2 + k. The sector registers them at its edge and drives SRAM port B from that register, so word k is latched by the SRAM at the end of cycle T + 3 + k and captured from DOUT into a crossing buffer at the end of cycle T + 4 + k. A frame's reads go to the crossing buffer that the last frame with all three words read did not use, so a frame cut short leaves its buffer to the next frame.
+* ``bc_cut_*`` and ``bc_pos`` for pair j (j = 0 to 2) are at the sector's ports in cycle T + 6 + j. The cut uses the buffer filled by the reads whose ``bc_rd_first`` came 4 cycles before ``bc_cut_first``. The window is registered at the sector's output and is at ``win_data`` in cycle T + 8 + j. A lane with ``bc_cut_lane`` = 0 gives zero windows.
 * ``cfg_rdata`` holds the addressed register's value from cycle A + 2 of an access with ``cfg_en`` in cycle A until the next access to that sector. A write is performed at the end of cycle A + 1. ``cfg_en`` is 1 for one cycle, at most once every 4 cycles.
 * A BIST operation at the sector's ports in cycle B is performed at the macros at the end of cycle B + 1, its read data are captured at the end of cycle B + 2 and compared at the end of cycle B + 3. ``bist_en`` changes only with at least 3 idle cycles before and after.
+
+Revisions
+---------
+
+* The result latency is 14 cycles, one more than before, because ``clu_bx`` is now registered at the pins and the read address is formed in the next cycle. The read and cut broadcasts to the sectors and the windows come one cycle later against the top's pins. The write side, the lateness and range rules, the status counts, the register ring, BIST and the resets are unchanged at the ports.

@@ -12,7 +12,7 @@ Each sector receives the 48 strip sums of its part of the detector (24 strips of
 
 Clusters arrive up to 160 crossings after the crossing they belong to, in frames of three cycles with two clusters a cycle, and each frame carries its crossing tag ``clu_bx``. The top computes the lateness of the frame. If the crossing is still held and was written since the last restart, the top broadcasts the read address and the cluster positions to all four sectors. Each sector reads the crossing back and cuts a window of W strips a plane around each cluster. A sector's window is zero outside the sector's 24 strips, and the top ORs the four windows into one.
 
-The top then finds the peaks in each plane's window, bins the separation and asymmetry, and reads the discriminant for each lane from that lane's table. The result leaves 13 cycles after the cluster arrived, in the same lane.
+The top then finds the peaks in each plane's window, bins the separation and asymmetry, and reads the discriminant for each lane from that lane's table. The result leaves 14 cycles after the cluster arrived, in the same lane.
 
 Before clusters give results, the gains, thresholds, ``PEAK_THR``, ``EBIN_THR`` and both tables are loaded over the register ring, ``CTRL.run`` is set, and the cluster source sends ``clu_bcr`` to align the crossing counter with the strip streams. The Pampero-PID integration notes give the sequence.
 
@@ -83,23 +83,26 @@ The functional rules (calibration, windows, the peak and bin rules, lateness and
 Pipeline and latency
 --------------------
 
-We count latency in register stages from the cluster input register to the result output register, with the input latches of the SRAMs counted as stages. A single register has latency 1. The path has 13 stages against the limit of 14, and the result is at the pins 13 cycles after the cluster. The stages, for the first cluster pair of a frame, are:
+We count latency in register stages from the cluster input register to the result output register, with the input latches of the SRAMs counted as stages. A single register has latency 1. The path has 14 stages, which is the limit, so no stage is spare. The result is at the pins 14 cycles after the cluster. The stages, for the first cluster pair of a frame, are:
 
 =====  =================  ==============================================================
 Edge   Place              Stage
 =====  =================  ==============================================================
-0      top, centre        cluster input registers at the pins
-1      sector, band S     ``bc_*`` registered at the sector edge (up to 2.5 mm of wire)
-2-4    SRAM port B        words 0, 1 and 2 latched by the SRAM
-3-5    sector, bands X/Y  words captured beside DOUT into crossing buffer A or B
-6      sector, band S     window cut in bands X/Y, registered at the sector output
-7      top, west/east     windows of S0 and S1, and of S2 and S3, registered and ORed
-8      top, centre        final merge, peak flags
-9      top, centre        peak count, two highest peaks
-10     top, centre        separation, asymmetry, energy bin, table address registered
-11     table              table latches the address
-12     top, centre        table word in the output register at the pins
+0      top, centre        cluster input registers at the pins, ``clu_bx`` among them
+1      top, centre        lateness, range and first read address, ``bc_rd_*`` registered
+2      sector, band S     ``bc_*`` registered at the sector edge (up to 2.5 mm of wire)
+3-5    SRAM port B        words 0, 1 and 2 latched by the SRAM
+4-6    sector, bands X/Y  words captured beside DOUT into crossing buffer A or B
+7      sector, band S     window cut in bands X/Y, registered at the sector output
+8      top, west/east     windows of S0 and S1, and of S2 and S3, registered and ORed
+9      top, centre        final merge, peak flags
+10     top, centre        peak count, two highest peaks
+11     top, centre        separation, asymmetry, energy bin, table address registered
+12     table              table latches the address
+13     top, centre        table word in the output register at the pins
 =====  =================  ==============================================================
+
+The tag is registered at the pins together with the counter state of its cycle, and the range check and the first read address are formed from those registers in edge 1. Formed in the cycle of the tag, the address logic (about 3.4 ns at slow) followed the 4.2 ns input delay and left almost no setup margin. Every cluster pin now ends in a register with no logic before it, except ``clu_bcr``, which passes one gate into the crossing counter's load. The cluster pairs wait one more stage in ``cluster_in``, so that they reach the cut with their words.
 
 The second and third pairs of a frame use the same crossing buffer one and two cycles later and see the same latency. Frames alternate between buffers A and B. Back-to-back frames need only two buffers, because a frame's last cut ends before the frame after next starts to fill the same buffer.
 

@@ -158,9 +158,10 @@ utl::info FLW 945 "$::diode_count diodes at the sector edges, placement violatio
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] global_route.tcl]
 
 # CLUSTER INPUT SKEW ON A TRIAL ROUTE
-# The tree stage's estimate put the crossing's read address registers
-# (u_xing.bc_rd_addr) near the mean clock arrival, and sign-off found them
-# 0.6 ns before it, 0.55 ns short of setup from clu_bx. A global route's
+# When the read address was still computed from the clu_bx pins, the tree
+# stage's estimate put its registers (u_xing.bc_rd_addr) near the mean
+# clock arrival, and sign-off found them 0.6 ns before it, 0.55 ns short of
+# setup from clu_bx. A global route's
 # estimate with the SDC read again gave the same path within 0.06 ns of
 # sign-off, so the top is routed once here, and the registers that end
 # cluster-input paths with less than skew_goal of setup slack are clocked

@@ -460,9 +460,10 @@ source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # CLUSTER INPUT SKEW
-# The read address is computed from clu_bx in the cycle it arrives, after the
-# 4.2 ns input delay, and the 5% derates on a 4.5 ns tree take another 0.45
-# ns. Registers whose worst path starts at a cluster pin and has less than
+# Cluster inputs have 4.2 ns of input delay, and the 5% derates on a 4.5 ns
+# tree take another 0.45 ns. Since clu_bx is registered at its pin, no
+# cluster path comes near the threshold, and this step is kept for any that
+# does. Registers whose worst path starts at a cluster pin and has less than
 # skew_threshold of slack are therefore clocked later, by repeaters ahead of
 # their clock pins, up to skew_target after the mean. Port registers may
 # stand 0.5 ns from the mean, so the target leaves 0.15 ns for routing. The

@@ -89,15 +89,14 @@ set gap_high [expr {double([lindex $tables 1 0]) / $dbu - 12.0}]
 place_stage u_merge_centre $gap_low $gap_high [expr {double([lindex $tables 0 3]) / $dbu}]
 
 # CROSSING CONTROL AND BROADCAST
-# The read address is computed from clu_bx in the cycle it arrives, which
-# leaves 3.9 ns after the 4.2 ns input delay. The crossing control and the
-# broadcast registers are therefore placed over the cluster pins, in every
-# other column, so that the address logic can sit between them. The cluster
-# pin registers are left to the placer, which keeps them at their pins.
+# The crossing control and the broadcast registers are placed over the
+# cluster pins, in every other column, so that the address logic can sit
+# between them. The cluster pin registers, clu_bx's among them, are left to
+# the placer, which keeps them at their pins.
 set control_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [[$inst getMaster] isSequential] &&
+  if { [[$inst getMaster] isSequential] && ![string match u_xing.bx_pin* $name] &&
        ([string match u_xing.* $name] || [string match u_cluster.bc_* $name]) } {
     lappend control_flops [list $name $inst]
   }
@@ -127,12 +126,11 @@ set columns [expr {min(8, int(($gap_high - $gap_low + $flop_width) / (2 * $flop_
 set span [expr {(2 * $columns - 1) * $flop_width}]
 set x_low [expr {max($gap_low, min($gap_high - $span, $cluster_centre - $span / 2))}]
 
-# The read address's registers (u_xing.bc_rd_addr) end the path from clu_bx.
-# In the grid their nine bits spread over 240 um, and the routed top had
-# 0.86 ns of its 3.7 ns after the read-address logic, in the select and
-# wire to the farthest bit. They now stand in a block three columns wide,
-# 1.5 flops apart, over the clu_bx pins and nearest them; the rest of the
-# grid starts above that block.
+# The read address's registers (u_xing.bc_rd_addr) stand in a block three
+# columns wide, 1.5 flops apart, over the clu_bx pins, and the rest of the
+# grid starts above that block. Spread over the grid, their nine bits took
+# 0.86 ns of wire and select after the read-address logic, when that logic
+# still started at the clu_bx pins.
 set read_flops {}
 set other_flops {}
 foreach flop $control_flops {

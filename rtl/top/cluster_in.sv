@@ -9,6 +9,8 @@ module cluster_in (
   input  logic [9:0]  ebin_thr,
   input  logic        frame_in_range,
   input  logic        frame_read,
+  input  logic        read_first,     // bc_rd_first
+  output logic        first_pin,
   output logic        bc_cut_first,
   output logic [1:0]  bc_cut_lane,
   output logic [27:0] bc_pos,
@@ -27,7 +29,6 @@ module cluster_in (
   // PIN REGISTERS
   logic [47:0] data_pin;
   logic [1:0]  valid_pin;
-  logic        first_pin;
   logic        run_pin;
 
   always_ff @(posedge clk) begin
@@ -99,43 +100,53 @@ module cluster_in (
 
   // PAIR PIPELINE TO THE CUT
   // Stages 2 and 3 hold the pairs that an abort seen at the pin registers kills.
-  logic [1:0]  lane_stage [2:4];
-  logic [1:0]  ebin_stage [2:4];
-  logic [27:0] pos_stage  [2:4];
-  logic        run_stage  [2:4];
-  logic        read_stage [2:4];
-  logic        first_stage [2:4];
+  // The read broadcast leaves a cycle after the pin registers, so the pairs
+  // take four stages to meet their words at the cut. The read start enters
+  // at stage 3 from the broadcast register itself.
+  logic [1:0]  lane_stage [2:5];
+  logic [1:0]  ebin_stage [2:5];
+  logic [27:0] pos_stage  [2:5];
+  logic        run_stage  [2:5];
+  logic        read_stage [2:5];
+  logic        first_stage [3:5];
 
   always_ff @(posedge clk) begin
     pos_stage[2] <= pos_in;
     pos_stage[3] <= pos_stage[2];
     pos_stage[4] <= pos_stage[3];
+    pos_stage[5] <= pos_stage[4];
     ebin_stage[2] <= ebin_in;
     ebin_stage[3] <= ebin_stage[2];
     ebin_stage[4] <= ebin_stage[3];
+    ebin_stage[5] <= ebin_stage[4];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 2; s <= 4; s++) begin
+      for (int s = 2; s <= 5; s++) begin
         lane_stage[s] <= 2'b00;
         run_stage[s] <= 1'b0;
         read_stage[s] <= 1'b0;
+      end
+      for (int s = 3; s <= 5; s++) begin
         first_stage[s] <= 1'b0;
       end
     end else begin
       lane_stage[2] <= lane_in;
       lane_stage[3] <= abort ? 2'b00 : lane_stage[2];
       lane_stage[4] <= abort_older ? 2'b00 : lane_stage[3];
+      lane_stage[5] <= lane_stage[4];
       run_stage[2] <= run_pin;
       run_stage[3] <= run_stage[2];
       run_stage[4] <= run_stage[3];
+      run_stage[5] <= run_stage[4];
       read_stage[2] <= frame_reads;
       read_stage[3] <= read_stage[2];
       read_stage[4] <= read_stage[3];
-      first_stage[2] <= frame_read;
-      first_stage[3] <= first_stage[2];
+      read_stage[5] <= read_stage[4];
+      first_stage[3] <= read_first;
       first_stage[4] <= first_stage[3];
+      first_stage[5] <= first_stage[4];
     end
   end
 
@@ -144,7 +155,7 @@ module cluster_in (
   logic [1:0] ebin_result;
 
   always_ff @(posedge clk) begin
-    bc_pos <= pos_stage[4];
+    bc_pos <= pos_stage[5];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,14 +164,14 @@ module cluster_in (
       bc_cut_lane <= 2'b00;
       lane_result <= 2'b00;
     end else begin
-      bc_cut_first <= first_stage[4];
-      bc_cut_lane <= read_stage[4] ? lane_stage[4] : 2'b00;
-      lane_result <= run_stage[4] ? lane_stage[4] : 2'b00;
+      bc_cut_first <= first_stage[5];
+      bc_cut_lane <= read_stage[5] ? lane_stage[5] : 2'b00;
+      lane_result <= run_stage[5] ? lane_stage[5] : 2'b00;
     end
   end
 
   always_ff @(posedge clk) begin
-    ebin_result <= ebin_stage[4];
+    ebin_result <= ebin_stage[5];
   end
 
   // RESULT LANES TO THE LOOKUP
@@ -199,6 +210,7 @@ module cluster_in (
              || (run_stage[2] && lane_stage[2] != 2'b00)
              || (run_stage[3] && lane_stage[3] != 2'b00)
              || (run_stage[4] && lane_stage[4] != 2'b00)
+             || (run_stage[5] && lane_stage[5] != 2'b00)
              || |{lane_result, lane_cut, lane_window, lane_merged, lane_peaks, lane_lookup};
 
   // COUNTS FOR THE STATUS REGISTERS

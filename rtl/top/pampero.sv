@@ -238,12 +238,14 @@ module pampero
   logic [1:0]  bc_cut_lane;
   logic [27:0] bc_pos;
   logic        frame_in_range;
+  logic        frame_read;
+  logic        cluster_first;
 
   xing_ctrl u_xing (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .clu_bcr        (clu_bcr),
-    .clu_first      (clu_first),
+    .first_pin      (cluster_first),
     .clu_bx         (clu_bx),
     .bist_busy      (bist_busy),
     .bist_finish    (bist_finish),
@@ -254,6 +256,7 @@ module pampero
     .bc_rd_first    (bc_rd_first),
     .bc_rd_addr     (bc_rd_addr),
     .frame_in_range (frame_in_range),
+    .frame_read     (frame_read),
     .running        (counter_running),
     .crossing       (crossing),
     .written        (written)
@@ -276,7 +279,9 @@ module pampero
     .run             (run),
     .ebin_thr        (ebin_thr),
     .frame_in_range  (frame_in_range),
-    .frame_read      (bc_rd_first),
+    .frame_read      (frame_read),
+    .read_first      (bc_rd_first),
+    .first_pin       (cluster_first),
     .bc_cut_first    (bc_cut_first),
     .bc_cut_lane     (bc_cut_lane),
     .bc_pos          (bc_pos),

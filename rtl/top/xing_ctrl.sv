@@ -5,7 +5,7 @@ module xing_ctrl
   input  logic       clk,
   input  logic       rst_n,
   input  logic       clu_bcr,
-  input  logic       clu_first,
+  input  logic       first_pin,     // clu_first at its pin register
   input  logic [7:0] clu_bx,
   input  logic       bist_busy,
   input  logic       bist_finish,
@@ -16,6 +16,7 @@ module xing_ctrl
   output logic       bc_rd_first,
   output logic [8:0] bc_rd_addr,
   output logic       frame_in_range,
+  output logic       frame_read,
   output logic       running,
   output logic [7:0] crossing,
   output logic [7:0] written
@@ -34,7 +35,7 @@ module xing_ctrl
   // The second base's offset undoes the wrap of the slot (mod 170). A wrap of
   // the lateness (mod 256) adds 3 x 256, which is 256 mod 512, so it flips
   // bit 8 of the sum. The lags give the tag below which the slot wraps, so
-  // the path from clu_bx is one add in parallel with compares, then a select.
+  // the path from the tag is one add in parallel with compares, then a select.
   function automatic logic [8:0] base_offset(input int k);
     return k == 1 ? RING_SPAN : 9'd0;
   endfunction
@@ -150,9 +151,10 @@ module xing_ctrl
   end
 
   // RANGE WINDOW
-  // Tags in range for the next cycle, lowest to highest (mod 256), from a
-  // lateness of LATE_MAX or the written count less one down to LATE_MIN.
-  logic [7:0] step_late_max;
+  // Tags in range for the cycle at the pins, lowest to highest (mod 256),
+  // from a lateness of LATE_MAX or the written count less one down to
+  // LATE_MIN. They are compared with the registered tag in the next cycle.
+  logic [7:0] late_max;
   logic       range_open;
   logic [7:0] range_low;
   logic [7:0] range_high;
@@ -160,9 +162,9 @@ module xing_ctrl
   logic [7:0] window_low;
   logic [7:0] window_high;
 
-  assign step_late_max = step_written > 8'(LATE_MAX) ? 8'(LATE_MAX) : step_written - 8'd1;
-  assign window_low = step_crossing - step_late_max;
-  assign window_high = step_crossing - 8'(LATE_MIN);
+  assign late_max = next_written > 8'(LATE_MAX) ? 8'(LATE_MAX) : next_written - 8'd1;
+  assign window_low = next_crossing - late_max;
+  assign window_high = next_crossing - 8'(LATE_MIN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,7 +173,7 @@ module xing_ctrl
       range_high <= 8'd0;
       range_wraps <= 1'b0;
     end else begin
-      range_open <= !restart && !bist_finish && step_running && step_written > 8'(LATE_MIN);
+      range_open <= !restart && next_running && next_written > 8'(LATE_MIN);
       range_low <= window_low;
       range_high <= window_high;
       range_wraps <= window_low > window_high;
@@ -221,31 +223,46 @@ module xing_ctrl
     end
   end
 
+  // TAG AT THE PINS
+  // The tag is registered at the pins beside the bases and lag of its cycle,
+  // and the range and first read address are formed from these registers in
+  // the next cycle, so no logic stands between clu_bx and its register.
+  logic [7:0]        bx_pin;
+  logic signed [9:0] current_lag;
+  logic [8:0]        current_read_base [2];
+
+  always_ff @(posedge clk) begin
+    bx_pin <= clu_bx;
+    current_lag <= next_lag;
+    for (int k = 0; k < 2; k++) begin
+      current_read_base[k] <= next_read_base[k];
+    end
+  end
+
   // LATENESS AND RANGE
   logic               above_low;
   logic               below_high;
   logic               in_range;
   logic [8:0]         first_address;
 
-  assign above_low = clu_bx >= range_low;
-  assign below_high = clu_bx <= range_high;
-  assign in_range = range_open && !restart
-                 && (range_wraps ? above_low || below_high : above_low && below_high);
+  assign above_low = bx_pin >= range_low;
+  assign below_high = bx_pin <= range_high;
+  assign in_range = range_open && (range_wraps ? above_low || below_high : above_low && below_high);
 
   read_address u_read_address (
-    .clu_bx        (clu_bx),
-    .next_crossing (next_crossing),
-    .next_lag      (next_lag),
-    .read_base_0   (next_read_base[0]),
-    .read_base_1   (next_read_base[1]),
+    .tag           (bx_pin),
+    .crossing      (crossing),
+    .lag           (current_lag),
+    .read_base_0   (current_read_base[0]),
+    .read_base_1   (current_read_base[1]),
     .first_address (first_address)
   );
 
   // READ BROADCAST
-  logic       frame_read;
   logic [1:0] words_left;
 
-  assign frame_read = clu_first && in_range && !bist_busy;
+  assign frame_in_range = in_range;
+  assign frame_read = first_pin && in_range && !bist_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,23 +270,19 @@ module xing_ctrl
       bc_rd_first <= 1'b0;
       bc_rd_addr <= 9'd0;
       words_left <= 2'd0;
-      frame_in_range <= 1'b0;
+    end else if (first_pin) begin
+      bc_rd_en <= frame_read;
+      bc_rd_first <= frame_read;
+      words_left <= frame_read ? 2'd2 : 2'd0;
+      bc_rd_addr <= first_address;
+    end else if (words_left != 2'd0) begin
+      bc_rd_en <= 1'b1;
+      bc_rd_first <= 1'b0;
+      bc_rd_addr <= bc_rd_addr + 9'd1;
+      words_left <= words_left - 2'd1;
     end else begin
-      frame_in_range <= in_range;
-      if (clu_first) begin
-        bc_rd_en <= frame_read;
-        bc_rd_first <= frame_read;
-        words_left <= frame_read ? 2'd2 : 2'd0;
-        bc_rd_addr <= first_address;
-      end else if (words_left != 2'd0) begin
-        bc_rd_en <= 1'b1;
-        bc_rd_first <= 1'b0;
-        bc_rd_addr <= bc_rd_addr + 9'd1;
-        words_left <= words_left - 2'd1;
-      end else begin
-        bc_rd_en <= 1'b0;
-        bc_rd_first <= 1'b0;
-      end
+      bc_rd_en <= 1'b0;
+      bc_rd_first <= 1'b0;
     end
   end
 
