@@ -272,9 +272,14 @@ def range_case():
 
     specials = {170: 1, 171: 2, 172: 160, 173: 161, 174: 0, 175: 255,
                 200: 160, 201: 161, 202: 1, 203: 2, 230: 255, 231: 0}
+
+    # The same limits in the last cycle of a crossing
+    last_phase = {178: 160, 180: 1, 182: 161, 184: 2}
     for c in range(9, 256):
         if c in specials:
             frame(bcr, c, 0, c - specials[c])
+        elif c in last_phase:
+            frame(bcr, c, 2, c - last_phase[c])
         elif c <= 160 and c % 17 == 0:
             frame(bcr, c, 0, 0)
         elif c <= 160 and c % 17 == 1:
@@ -288,8 +293,12 @@ def range_case():
     frame(bcr, 257, 1, 257 - 160)
     frame(bcr, 258, 2, 258 - 161)
     frame(bcr, 259, 0, 259 - 2)
-    for c in range(260, 266):
+    for c in range(260, 265):
         frame(bcr, c, 1, c - rng.randint(2, 160), rng.randint(1, 6))
+
+    # A frame in the cycle before the restart, with both clusters in its cycle 0, is judged
+    # against the old numbering.
+    frame(bcr, 266, 1, 266 - 5, 2)
 
     # Restart in mid-traffic, old tags afterwards
     frame(restart, 0, 1, 264)

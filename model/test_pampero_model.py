@@ -292,7 +292,7 @@ class RangeTest(unittest.TestCase):
     def check(self, outputs, bcr, lateness_by_crossing, hits):
         found = {cycle: address for cycle, _, address in results(outputs)}
         for c, late in lateness_by_crossing.items():
-            address = found[bcr + 3 * c + 1 + 13]
+            address = found[bcr + 3 * c + 1 + 14]
             if c in hits:
                 self.assertEqual(marks(address), expected_marks(c - late), f"crossing {c}")
             else:
@@ -324,7 +324,7 @@ class RangeTest(unittest.TestCase):
         case.put_frame(40, 0, [MARK_CLUSTER])
         model = loaded_model()
         outputs = run(model, case)
-        self.assertEqual(results(outputs), [(18, 0, 0), (18, 1, 1), (53, 0, 0)])
+        self.assertEqual(results(outputs), [(19, 0, 0), (19, 1, 1), (54, 0, 0)])
         self.assertEqual(model.range_miss, 3)
 
     def test_restart_and_written_count(self):
@@ -391,9 +391,9 @@ class FrameTest(unittest.TestCase):
         case.put_frame(30, 8, [MARK_CLUSTER, None, MARK_CLUSTER, MARK_CLUSTER, None, MARK_CLUSTER])
         outputs = run(loaded_model(), case)
         self.assertEqual([(cycle, lane) for cycle, lane, _ in results(outputs)],
-                         [(43, 0), (44, 0), (44, 1), (45, 1)])
-        self.assertEqual(outputs[43][0], 1)
-        self.assertEqual(outputs[43][1] >> 16, 0)
+                         [(44, 0), (45, 0), (45, 1), (46, 1)])
+        self.assertEqual(outputs[44][0], 1)
+        self.assertEqual(outputs[44][1] >> 16, 0)
 
     def test_abort_in_cycle_1(self):
         case = self.stream()
@@ -402,7 +402,7 @@ class FrameTest(unittest.TestCase):
         model = loaded_model()
         outputs = run(model, case)
         self.assertEqual([(cycle, lane) for cycle, lane, _ in results(outputs)],
-                         [(44, 0), (44, 1), (45, 1)])
+                         [(45, 0), (45, 1), (46, 1)])
         self.assertEqual(model.frame_abort, 2)
 
     def test_abort_in_cycle_2(self):
@@ -411,7 +411,7 @@ class FrameTest(unittest.TestCase):
         case.put_frame(32, 8, [None, MARK_CLUSTER])
         model = loaded_model()
         outputs = run(model, case)
-        self.assertEqual([(cycle, lane) for cycle, lane, _ in results(outputs)], [(45, 1)])
+        self.assertEqual([(cycle, lane) for cycle, lane, _ in results(outputs)], [(46, 1)])
         self.assertEqual(model.frame_abort, 3)
 
     def test_stray_valid_is_ignored(self):
@@ -422,7 +422,7 @@ class FrameTest(unittest.TestCase):
         case.put_frame(30, 8, [MARK_CLUSTER])
         model = loaded_model()
         outputs = run(model, case)
-        self.assertEqual([cycle for cycle, _, _ in results(outputs)], [43])
+        self.assertEqual([cycle for cycle, _, _ in results(outputs)], [44])
         self.assertEqual((model.range_miss, model.frame_abort), (0, 0))
 
     def test_tag_sampled_in_cycle_0(self):

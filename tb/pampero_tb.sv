@@ -20,7 +20,7 @@ module pampero_tb;
   localparam logic [1:0] CORE_RESET = 2'b10;
   localparam logic [1:0] REFUSED    = 2'b11;
 
-  localparam int LATENCY      = 13;
+  localparam int LATENCY      = 14;
   localparam int WIN          = 10;
   localparam int ANSWER_LIMIT = 40;        // ring cycles from the last bit to the reply
   localparam int FORWARD_LIMIT = 4;
@@ -1385,12 +1385,13 @@ module pampero_tb;
 
     // Frames cut in test mode see the word that each macro put out last, from before the March.
     // test_mode is held over their ring-buffer reads only, because it blocks the table lookups too.
+    // The last read is latched at the edge that ends cycle 5 of the frame.
     view_held();
     for (int frame = 0; frame < 2; frame++) begin
       at_mid();
       test_mode = 1'b1;
       send_group_frame(frame, 5);
-      wait_cycles(3);
+      wait_cycles(4);
       test_mode = 1'b0;
       wait_cycles(LATENCY + 1);
     end
