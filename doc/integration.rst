@@ -74,7 +74,11 @@ LEF      ``LEVEL.lef``                              abstract with the occupied l
                                                     ``write_abstract_lef`` on the final database for the top
 Liberty  ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,     timing models of the func mode, from ``make sector-abstract``
          ``LEVEL_fast.lib``                         for the sector and from ``write_timing_model`` with
-                                                    sign-off's parasitics for the top
+                                                    sign-off's parasitics for the top, with supply pins and
+                                                    measured clock tree paths
+Clocks   ``LEVEL_slow_clock_tree.txt``,             clock arrival at the registers of each corner, measured
+         ``LEVEL_typ_clock_tree.txt``,              with the timing model
+         ``LEVEL_fast_clock_tree.txt``
 List     ``manifest.txt``                           the sources and the SHA-256 of every view
 =======  =========================================  ============================================================
 
@@ -123,10 +127,15 @@ Figures are in ns. The models differ from sign-off's timing in these ways:
 * They carry no derate and no clock uncertainty, so the chip's timing must apply its own. At slow the 5% derates are worth about 0.6 ns on the paths from ``clu_bx``.
 * The clock ports have no driving cell, because ``write_timing_model`` would add that cell's delay to every arc. The SDC keeps ``sg13g2_buf_4`` on them.
 * Each corner's model is written in a session of its own. With the slow and fast corners loaded together, the top's fast model got clock to output of 2.30 to 10.32 ns in place of 0.96 to 4.75 ns, slower than the slow model on ``res_data``, which would hide hold misses at the chip.
-* ``VDD`` and ``VSS`` appear as input pins of no capacitance rather than as supply pins, at both levels.
-* The top's ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` do not give its insertion delay. In the seventh pass's views, at slow on the rising edge, they were 2.36 and 2.50 ns, about the arrival at the sector clock pins, while the top's registers saw the clock 5.67 ns after the port on average (sign-off's mean) and the sector's model added 2.34 to 3.65 ns behind its pin. A tool that balances the chip's tree on these attributes must be given the real figures.
 
-Before anything is written, the final database, the GDS and the mode constraints of each level are compared by SHA-256 with the inputs recorded in that level's sign-off report. The sign-off netlist and parasitics and the sector's views must be newer than the final database. The top's target also holds the sector's GDS, LEF and Liberty to the top's report. A layout rebuilt after sign-off therefore stops the target. The views are written into ``LEVEL.part``, and the folder takes its final name only once ``flow/handoff/check.py`` passes. The check needs every view present and not empty, the level's structure in the GDS, LEF and Liberty pins equal to the netlist's ports in name and direction, SPEF files of the level, SDC files with clocks and no machine path, and every clock-to-output value lower at fast than at typ and lower at typ than at slow. ``make handoff-selftest`` shows each of these failing on a spoiled view (``tests/cases/handoff``). ``make handoff`` takes a little over a minute on four threads.
+Every model is rewritten after ``write_timing_model`` by ``flow/handoff/rewrite_liberty.py``, because the writer gives the supplies as signal pins and its clock tree paths of the top's ``clk`` missed the top's registers (2.36 to 2.50 ns at slow in the seventh pass's views, against a mean arrival of 5.67 ns). The rewritten models give:
+
+* ``VDD`` and ``VSS`` as ``pg_pin`` groups (``primary_power`` and ``primary_ground``), with ``voltage_map`` entries of 1.08, 1.20 and 1.32 V for VDD at slow, typ and fast, and 0 V for VSS.
+* ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock port, rising and falling, set to the smallest and largest clock arrival over the level's register clock pins (flops and SRAM macros, not clock gates). They are left out for a clock that is ideal (the placed sector's views for CI) or reaches no register.
+
+The top's arrivals are measured in the session that writes its model, after the model, so the parasitics, clock ports and corner are those of the model's arcs. The sector's model is written by ORFS, so its arrivals come from a second session that loads the design as that step does, with the flow's own extraction of the final sector (``6_final.spef``), because the views are written before the sector's sign-off runs. Derates are removed before the measurement because the models carry none. The top's figures cover the top's own registers. A sector's registers lie behind its clock pin and are reached at the arrival at that pin plus the sector model's own clock tree path.
+
+Before anything is written, the final database, the GDS and the mode constraints of each level are compared by SHA-256 with the inputs recorded in that level's sign-off report. The sign-off netlist and parasitics and the sector's views must be newer than the final database. The top's target also holds the sector's GDS, LEF and Liberty to the top's report. A layout rebuilt after sign-off therefore stops the target. The views are written into ``LEVEL.part``, and the folder takes its final name only once ``flow/handoff/check.py`` passes. The check needs every view present and not empty, the level's structure in the GDS, LEF and Liberty pins equal to the netlist's ports in name and direction, SPEF files of the level, SDC files with clocks and no machine path, and every clock-to-output value lower at fast than at typ and lower at typ than at slow. In each Liberty model the LEF's supply pins must be ``pg_pin`` groups of the right type and not signal pins, with the corner's voltage in ``voltage_map``, and the clock tree paths must equal the measured arrivals to 0.5 ps, or be absent where the measurement gives none. ``make handoff-selftest`` shows each of these failing on a spoiled view (``tests/cases/handoff``). ``make handoff`` takes a little over a minute on four threads.
 
 Starting the block
 ------------------

@@ -166,6 +166,18 @@ handoff-selftest: handoff-cases
 	@$(call handoff_case,empty_spef,$(HANDOFF_CASES)/empty.txt:block_typ.spef)
 	@$(call handoff_expect,empty_spef,fail,^FAIL empty view block_typ.spef$$,\
 	  views $(HANDOFF_SELFTEST_WORK)/empty_spef --level block)
+	@$(call handoff_case,supply_as_signal_pin,$(HANDOFF_CASES_BUILT)/block_supply_pin.lib:block_typ.lib)
+	@$(call handoff_expect,supply_as_signal_pin,fail,^FAIL block_typ.lib: supplies as signal pins (VDD)$$,\
+	  views $(HANDOFF_SELFTEST_WORK)/supply_as_signal_pin --level block)
+	@$(call handoff_case,no_pg_pin,$(HANDOFF_CASES_BUILT)/block_no_pg_pin.lib:block_typ.lib)
+	@$(call handoff_expect,no_pg_pin,fail,^FAIL block_typ.lib: no pg_pin groups$$,\
+	  views $(HANDOFF_SELFTEST_WORK)/no_pg_pin --level block)
+	@$(call handoff_case,tree_not_measured,$(HANDOFF_CASES_BUILT)/block_short_tree.lib:block_slow.lib)
+	@$(call handoff_expect,tree_not_measured,fail,^FAIL block_slow.lib: clk clock tree paths differ from block_slow_clock_tree.txt in 1 of 4,\
+	  views $(HANDOFF_SELFTEST_WORK)/tree_not_measured --level block)
+	@$(call handoff_case,tree_of_ideal_clock,$(HANDOFF_CASES_BUILT)/block_ideal_clock_tree.txt:block_fast_clock_tree.txt)
+	@$(call handoff_expect,tree_of_ideal_clock,fail,^FAIL block_fast.lib: clk has clock tree paths. but its clock is ideal,\
+	  views $(HANDOFF_SELFTEST_WORK)/tree_of_ideal_clock --level block)
 	@$(call handoff_case,sdc_with_machine_path,$(HANDOFF_CASES_BUILT)/block_source.sdc:block_shift.sdc)
 	@$(call handoff_expect,sdc_with_machine_path,fail,^FAIL block_shift.sdc: refers to a file on this machine$$,\
 	  views $(HANDOFF_SELFTEST_WORK)/sdc_with_machine_path --level block)

@@ -143,6 +143,11 @@ SECTOR_ABSTRACT = \
 	for corner in slow fast typ; do \
 	  $(SECTOR_ORFS) ABSTRACT_SOURCE=$(1) CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(SECTOR_RESULTS)/sector_$$corner.lib $(SECTOR_VIEWS)/sector_$$corner.lib || exit 1; \
+	  rm -f $(SECTOR_VIEWS)/sector_$${corner}_clock_tree.txt; \
+	  HANDOFF_CLOCK_TREE=$(SECTOR_VIEWS)/sector_$${corner}_clock_tree.txt $(SECTOR_ORFS) ABSTRACT_SOURCE=$(1) CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/handoff/sector_clock_tree.tcl RUN_LOG_NAME_STEM=generate_abstract_clock_tree_$$corner run || exit 1; \
+	  python3 flow/handoff/rewrite_liberty.py $(SECTOR_VIEWS)/sector_$$corner.lib $(SECTOR_VIEWS)/sector_$$corner.lib \
+	    --clock-tree $(SECTOR_VIEWS)/sector_$${corner}_clock_tree.txt || exit 1; \
 	done; \
 	cp $(SECTOR_RESULTS)/sector.lef $(SECTOR_VIEWS)/sector.lef
 

@@ -130,7 +130,7 @@ def liberty_cell(path, level):
     cells = [cell for cell in libraries[0].children("cell") if cell.name == level]
     if len(cells) != 1:
         raise ViewError(f"{path}: no cell {level}")
-    return cells[0]
+    return libraries[0], cells[0]
 
 
 def liberty_pins(cell):
@@ -208,7 +208,8 @@ def lef_pins(path, level):
     if not pins:
         raise ViewError(f"{path}: no pins of macro {level}")
     signals = {name: pin["direction"].lower() for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
-    return signals, set(pins) - set(signals)
+    supplies = {name: pin["use"] for name, pin in pins.items() if name not in signals}
+    return signals, supplies
 
 
 def compare_ports(view, pins, ports):
@@ -223,6 +224,105 @@ def compare_ports(view, pins, ports):
     if turned:
         faults.append(f"{view}: {len(turned)} pins differ in direction from the netlist "
                       f"({', '.join(f'{name} {pins[name]}' for name in turned[:5])})")
+    return faults
+
+
+# SUPPLIES AND CLOCK TREE
+
+CORNER_VOLTAGE = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
+PG_TYPE = {"POWER": "primary_power", "GROUND": "primary_ground"}
+
+
+def check_supplies(name, library, cell, supplies, voltage):
+    faults = []
+    signals = sorted(supply for supply in supplies if supply in liberty_pins(cell))
+    if signals:
+        faults.append(f"{name}: supplies as signal pins ({', '.join(signals)})")
+    groups = {group.name: group for group in cell.children("pg_pin")}
+    if not groups:
+        return faults + [f"{name}: no pg_pin groups"]
+
+    maps = {}
+    for value in library.attributes.get("voltage_map", []):
+        words = [word.strip() for word in value.split(",")]
+        if len(words) == 2:
+            maps[unquote(words[0])] = float(words[1])
+    for supply, use in sorted(supplies.items()):
+        group = groups.get(supply)
+        if group is None:
+            faults.append(f"{name}: no pg_pin {supply}")
+            continue
+        kind = unquote(group.attributes.get("pg_type", ["?"])[0])
+        if kind != PG_TYPE[use]:
+            faults.append(f"{name}: pg_pin {supply} has pg_type {kind}, not {PG_TYPE[use]}")
+        rail = unquote(group.attributes.get("voltage_name", [supply])[0])
+        expected = voltage if use == "POWER" else 0.0
+        if rail not in maps:
+            faults.append(f"{name}: no voltage_map for {rail}")
+        elif expected is not None and abs(maps[rail] - expected) > 1e-6:
+            faults.append(f"{name}: voltage_map {rail} is {maps[rail]:.2f} V, not {expected:.2f} V")
+    return faults
+
+
+def read_clock_tree(path):
+    measured = {}
+    for line in read_text(path).splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) == 3 and words[2] in ("ideal", "none"):
+            measured[words[1]] = words[2]
+        elif len(words) == 7:
+            measured[words[1]] = dict(zip(("min rise", "min fall", "max rise", "max fall"), map(float, words[3:])))
+        else:
+            raise ViewError(f"{path}: cannot read '{line.strip()}'")
+    if not measured:
+        raise ViewError(f"{path}: no clock")
+    return measured
+
+
+# The clock tree paths must be the clock arrival at the registers measured
+# with the model, or absent where the clock reaches no register through a
+# tree (ideal clocks, or no register).
+def check_clock_tree(name, cell, measured, tree_name):
+    faults = []
+    clocks = set()
+    for pin_name, (_, pin) in sorted(liberty_pins(cell).items()):
+        tree = {}
+        for timing in pin.children("timing"):
+            kind = unquote(timing.attributes.get("timing_type", ["?"])[0])
+            if kind.endswith("_clock_tree_path"):
+                tree.setdefault(kind.split("_")[0], []).append(timing)
+        if unquote(pin.attributes.get("clock", ["false"])[0]) != "true" and not tree:
+            continue
+        clocks.add(pin_name)
+        if pin_name not in measured:
+            faults.append(f"{name}: clock pin {pin_name} is not measured in {tree_name}")
+            continue
+        if not isinstance(measured[pin_name], dict):
+            if tree:
+                faults.append(f"{name}: {pin_name} has clock tree paths, but its clock is "
+                              f"{measured[pin_name]} at the registers ({tree_name})")
+            continue
+        differences = []
+        for key, value in measured[pin_name].items():
+            bound, edge = key.split()
+            timings = tree.get(bound, [])
+            if len(timings) != 1 or unquote(timings[0].attributes.get("timing_sense", ["?"])[0]) != "positive_unate":
+                differences.append(f"{len(timings)} {bound}_clock_tree_path groups")
+                continue
+            tables = timings[0].children(f"cell_{edge}")
+            found = numbers(tables[0].attributes.get("values", [])) if len(tables) == 1 else []
+            if len(found) != 1:
+                differences.append(f"no {bound}_clock_tree_path {edge} value")
+            elif abs(found[0] - value) > 0.0005:
+                differences.append(f"{bound}_clock_tree_path {edge} {found[0]:.3f} ns, measured {value:.3f} ns")
+        if differences:
+            faults.append(f"{name}: {pin_name} clock tree paths differ from {tree_name} in {len(differences)} of 4 "
+                          f"values (first {differences[0]})")
+    unused = sorted(set(measured) - clocks)
+    if unused:
+        faults.append(f"{name}: measured clocks on no clock pin of the model ({', '.join(unused)})")
     return faults
 
 
@@ -243,6 +343,7 @@ def check_views(args):
     path = lambda name: os.path.join(folder, name)
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
     names += [f"{level}_{corner}.lib" for corner in args.corners]
+    names += [f"{level}_{corner}_clock_tree.txt" for corner in args.corners]
     names += [f"{level}_{corner}.spef" for corner in args.corners]
     names += [f"{level}_{mode}.sdc" for mode in args.modes]
     faults = []
@@ -281,10 +382,15 @@ def check_views(args):
     arcs = {}
     for corner in args.corners:
         name = f"{level}_{corner}.lib"
-        cell = liberty_cell(path(name), level)
-        # write_timing_model lists the supply ports as plain input pins.
+        library, cell = liberty_cell(path(name), level)
+        # Supplies given as signal pins have a message of their own.
         pins = {pin: direction for pin, (direction, _) in liberty_pins(cell).items() if pin not in supplies}
         faults += compare_ports(name, pins, ports)
+        faults += check_supplies(name, library, cell, supplies, CORNER_VOLTAGE.get(corner))
+        if corner not in CORNER_VOLTAGE:
+            faults.append(f"{name}: no supply voltage known for the corner {corner}")
+        tree_name = f"{level}_{corner}_clock_tree.txt"
+        faults += check_clock_tree(name, cell, read_clock_tree(path(tree_name)), tree_name)
         arcs[corner] = clock_to_output(cell)
         if not arcs[corner]:
             faults.append(f"{name}: no clock-to-output arc")

@@ -7,7 +7,8 @@ HANDOFF_OPENROAD = openroad -exit -no_init -threads 1
 SCRIPTS = flow/handoff
 
 VIEWS = $(PART)/$(LEVEL).gds $(PART)/$(LEVEL).v $(PART)/$(LEVEL).lef \
-  $(foreach corner,$(CORNERS),$(PART)/$(LEVEL)_$(corner).lib $(PART)/$(LEVEL)_$(corner).spef) \
+  $(foreach corner,$(CORNERS),$(PART)/$(LEVEL)_$(corner).lib $(PART)/$(LEVEL)_$(corner)_clock_tree.txt \
+    $(PART)/$(LEVEL)_$(corner).spef) \
   $(foreach mode,$(MODES),$(PART)/$(LEVEL)_$(mode).sdc)
 
 .PHONY: all
@@ -42,7 +43,9 @@ $(PART)/$(LEVEL).lef:
 	@$(call run_logged,env HANDOFF_ODB=$(LAYOUT_ODB) HANDOFF_LEF=$@ \
 	  $(HANDOFF_OPENROAD) $(SCRIPTS)/write_lef.tcl,lef)
 
-$(PART)/$(LEVEL)_%.lib: $(PART)/$(LEVEL)_func.sdc
+# The model session also measures the clock arrival at the registers and
+# rewrites the model with it (write_liberty.tcl).
+$(PART)/$(LEVEL)_%.lib $(PART)/$(LEVEL)_%_clock_tree.txt: $(PART)/$(LEVEL)_func.sdc
 	@echo "writing $(notdir $@), log in $(LOGS)/liberty_$*.log"
 	@$(call run_logged,env HANDOFF_LIBS="$(LIBS_$*)" HANDOFF_ODB=$(SIGNOFF)/layout/final.odb \
 	  HANDOFF_SPEF=$(SIGNOFF)/parasitics/$(CORNER_$*).spef HANDOFF_MODE_SDC=$< \
@@ -54,6 +57,9 @@ $(PART)/$(LEVEL).lef:
 
 $(PART)/$(LEVEL)_%.lib:
 	cp $(READY_VIEWS)/$(LEVEL)_$*.lib $@
+
+$(PART)/$(LEVEL)_%_clock_tree.txt:
+	cp $(READY_VIEWS)/$(LEVEL)_$*_clock_tree.txt $@
 endif
 
 # MANIFEST

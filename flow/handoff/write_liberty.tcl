@@ -38,4 +38,21 @@ foreach line $lines {
 uplevel #0 [join $kept \n]
 
 # MODEL
-write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(HANDOFF_CELL) $::env(HANDOFF_LIB)
+set lib $::env(HANDOFF_LIB)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(HANDOFF_CELL) $lib.raw
+
+# CLOCK TREE AND SUPPLIES
+# The writer's clock tree paths miss the registers, and its supplies are
+# signal pins, so the model is rewritten from this session's own clock
+# arrivals. Libraries that are not the kit's are models of a lower level.
+set ::env(HANDOFF_CLOCK_TREE) [file rootname $lib]_clock_tree.txt
+set ::env(HANDOFF_MODELS) {}
+foreach path $::env(HANDOFF_LIBS) {
+  if {![string match $::env(PDK_ROOT)/* $path] && ![string match $::env(FLOW_HOME)/* $path]} {
+    lappend ::env(HANDOFF_MODELS) $path
+  }
+}
+source [file join [file dirname [info script]] clock_tree.tcl]
+exec python3 [file join [file dirname [info script]] rewrite_liberty.py] $lib.raw $lib \
+  --clock-tree $::env(HANDOFF_CLOCK_TREE) >@ stdout 2>@ stderr
+file delete $lib.raw
