@@ -37,11 +37,15 @@ set_load 0.020 [concat [all_inputs] [all_outputs]]
 # rst_n and ring_rst_n are asserted without regard to either clock. Their
 # release is timed from the synchronisers and the reset leaf flops, so the
 # paths from the ports only carry the assertion, through the leaf flops'
-# clear arcs to every register. Two core periods bound them.
-set_max_delay 16.666 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# clear arcs to every register. Two core periods bound them. The paths end
+# at registers and at the sectors' reset pins: from the ports alone they
+# also reached the antenna diodes on the reset nets, whose number changes
+# from build to build.
+set reset_ends [concat [all_registers -async_pins] [all_registers -data_pins] [get_pins u_sector*/rst_n]]
+set_max_delay 16.666 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_ends
 
 # The removal check of an asynchronous assertion has no edge to refer to.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $reset_ends
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -54,6 +54,9 @@ set_input_delay {*}$outside -min 0.3 [get_ports rst_n]
 # The top ties each sector's sector_id to that sector's own constant, so no
 # edge ever leaves these pins. Their paths keep two core periods as a
 # bound, as the reset's assertion does, in place of the 4.5 ns port budget,
-# and no hold check.
-set_max_delay 16.666 -ignore_clock_latency -from [get_ports sector_id*]
-set_false_path -hold -from [get_ports sector_id*]
+# and no hold check. Both end at register data pins only: from the ports
+# alone they also reached the antenna diodes on these nets, whose number
+# changes from build to build.
+set sector_id_ends [all_registers -data_pins]
+set_max_delay 16.666 -ignore_clock_latency -from [get_ports sector_id*] -to $sector_id_ends
+set_false_path -hold -from [get_ports sector_id*] -to $sector_id_ends
