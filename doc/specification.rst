@@ -144,7 +144,7 @@ Port A writes one word a cycle in each SRAM. Word k of crossing c (beat 0 at the
 
 The depth follows from the lateness range:
 
-* A frame in crossing C reads word k at the earliest at the end of cycle 3C + 2 + k. Crossing C - 2 is fully written by the end of cycle 3C + 2 and crossing C - 1 is not. L must therefore be at least 2.
+* A frame in crossing C reads word k at the earliest at the end of cycle 3C + 3 + k. Crossing C - 2 is fully written by the end of cycle 3C + 2. Word k of crossing C - 1 is written at the end of cycle 3C + 3 + k, on the same edge as that read. L must therefore be at least 2.
 * The slot of crossing C - L is next written by crossing C - L + 170. This is later than any crossing written during the read while L is below 170. The limit of 160 leaves nine crossings of margin, and a read does not meet a write on one address.
 * Out-of-range frames issue no read at all.
 
