@@ -230,7 +230,8 @@ def workload():
 def range_case():
     case = Case("range", 12)
     rng = case.rng
-    case.settings.append((PEAK_THR, 80))
+    peak_threshold = 80
+    case.settings.append((PEAK_THR, peak_threshold))
     bcr = 31
     aligned = bcr + 3 * 256
     restart = bcr + 3 * 266 + 2
@@ -252,8 +253,9 @@ def range_case():
 
     # Strips of the second numbering
     new_crossings = 104
-    for c in range(new_crossings):
-        case.put_crossing(restart + 3 * c, bumpy_profile(rng), bumpy_profile(rng))
+    profiles = [(bumpy_profile(rng), bumpy_profile(rng)) for _ in range(new_crossings)]
+    for c, (x, y) in enumerate(profiles):
+        case.put_crossing(restart + 3 * c, x, y)
 
     # Counter idle before the first clu_bcr
     for cycle in (2, 8, 15, 21, 27):
@@ -318,6 +320,31 @@ def range_case():
         else:
             late = rng.randint(2, c)
             frame(restart, c, c // 2 % 3, c - late, rng.randint(1, 6), required=False)
+
+    # Second restart, in phase 1 of crossing 103, with a frame in its own cycle
+    second = restart + 3 * (new_crossings - 1) + 1
+    case.line(second).bcr = 1
+    for c in range(4):
+        case.put_crossing(second + 3 * c, bumpy_profile(rng), bumpy_profile(rng))
+
+    # The restart cycle is crossing 0 with a written count of 1, so the frame is out of range.
+    # Under the old numbering its tag would be two crossings late, and each cluster is placed on
+    # one of that crossing's highest strips, so a frame judged before the restart gives other results.
+    old_tag = new_crossings - 3
+    x, y = profiles[old_tag]
+    zero = [0] * WIN
+    words = []
+    for rank in range(6):
+        xpos = sorted(range(PLANE_STRIPS), key=lambda strip: -x[strip])[rank]
+        ypos = sorted(range(PLANE_STRIPS), key=lambda strip: -y[strip])[rank]
+        energy = rng.randrange(1024)
+        read = cluster_address(cut_window(x, xpos), cut_window(y, ypos), energy,
+                               peak_threshold, EBIN_THR_RESET)
+        assert read != cluster_address(zero, zero, energy, peak_threshold, EBIN_THR_RESET)
+        words.append(cluster_word(energy, xpos, ypos))
+    assert case.frame_free <= second
+    case.put_frame(second, old_tag, words)
+    frame(second, 2, 0, 0)
 
     case.finish()
     return case
