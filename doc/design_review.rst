@@ -308,3 +308,49 @@ These came out of the clean rebuilds of the seventh to tenth passes and the work
      - None yet
      - None
      - open, cause not found
+
+Review of the registered crossing tag
+-------------------------------------
+
+The eleventh pass registers ``clu_bx`` at its pin with the crossing counter's state of its cycle, and forms the range check and the first read address in the next cycle, so the broadcasts, the windows and the results come one cycle later and the latency is 14 cycles (F9, second fix). This change was reviewed from the statement of work and the Pampero-PID specification and interface alone, by working the cases below through them. No timing fault was found. The latency count, the port timing of the partition, the ring-buffer read against the writes at L = 2, the A and B crossing buffers under every start pattern of up to six frames with gaps of 1 to 4 cycles, the register-ring refusals while the lookup drains, and resets between the pin register and the decision were recomputed and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 14 4
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - L1
+     - A frame whose cycle 0 is the cycle of a restarting ``clu_bcr``, tagged so that the old numbering puts it at L = 2 with a full written count. The interface judges it against the new numbering (written count 1), so it is out of range. The plan did not say that a decision formed one cycle later sees the restart.
+     - moderate
+     - The range decision register is cleared by a restart in the tag's cycle, so the frame is out of range. The specification says that every cluster pin but ``clu_bcr`` ends in a register.
+     - ``test=range`` (a second restart with a frame in its cycle, six clusters on the highest strips of the crossing that the old numbering would read)
+     - closed on RTL
+   * - L2
+     - The plan did not list which counter state is held with the tag. Read one cycle late, the written count puts a frame in the phase-2 cycle before an increment on the wrong side of the limit, and the crossing number gives a frame in a crossing's last cycle a lateness one too high.
+     - minor
+     - The tag is held with the lag and read bases of its cycle, and the range window is formed from the counter state of the tag's cycle (crossing number, written count).
+     - ``test=range`` (frames in the last cycle of a crossing at L = 160, 1, 161 and 2, and a frame in the cycle before a restart)
+     - closed on RTL
+   * - L3
+     - The specification still gave the earliest read of word k at the end of cycle 3C + 2 + k.
+     - minor
+     - It is 3C + 3 + k, on the same edge as the write of word k of crossing C - 1, so L must still be at least 2.
+     - None, a document change
+     - fixed
+   * - L4
+     - Whether the clusters of an aborted frame that is out of range count in ``RANGE_MISS`` is not stated. With the decision one cycle later, the abort of the first pair is not yet known when the range is decided.
+     - minor
+     - None in this pass. The interface counts ``RANGE_MISS`` when a cluster arrives, so an aborted out-of-range frame counts in both, as before the change.
+     - Reset sweep (reads ``RANGE_MISS`` after aborted frames)
+     - open, the interface to state it
+   * - L5
+     - The interface gives no outcome for a ``RANGE_MISS`` or ``FRAME_ABORT`` clear in the cycle of an increment, and no rule for counting while ``CTRL.run`` is 0.
+     - minor
+     - None in this pass. The counting rule while ``CTRL.run`` is 0 is the subject of the next change, a metal-only ECO.
+     - None
+     - open
