@@ -15,17 +15,17 @@ pampero,synth_cells,13348
 pampero,timed_endpoints,15907
 pampero,wire_length_um,3.73364e+06
 sector,bench_cycles_per_crossing,3
-sector,bench_latency_cycles,13
-sector,cell_area_um2,503902
+sector,bench_latency_cycles,14
+sector,cell_area_um2,505579
 sector,core_area_um2,1.61591e+06
 sector,die_area_um2,1.63909e+06
-sector,excepted_endpoints,198
+sector,excepted_endpoints,138
 sector,exceptions,10
-sector,hold_slack_ns,0.070461
+sector,hold_slack_ns,0.078629
 sector,max_delays_ns,16.666
 sector,period_ns,8.333
-sector,power_mw,20.2268
-sector,setup_slack_ns,0.253932
+sector,power_mw,20.7981
+sector,setup_slack_ns,0.208946
 sector,synth_cells,20895
-sector,timed_endpoints,23719
-sector,wire_length_um,2.5385e+06
+sector,timed_endpoints,23689
+sector,wire_length_um,2.58082e+06
