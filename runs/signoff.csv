@@ -1,19 +1,19 @@
 name,figure,value
 pampero,bench_cycles_per_crossing,3
-pampero,bench_latency_cycles,13
-pampero,cell_area_um2,346501
+pampero,bench_latency_cycles,14
+pampero,cell_area_um2,353543
 pampero,core_area_um2,9.06454e+06
 pampero,die_area_um2,9.11396e+06
-pampero,excepted_endpoints,2038
+pampero,excepted_endpoints,2028
 pampero,exceptions,13
-pampero,hold_slack_ns,0.088562
+pampero,hold_slack_ns,0.052772
 pampero,max_delays_ns,24.999
 pampero,period_ns,8.333
-pampero,power_mw,95.3795
-pampero,setup_slack_ns,0.145832
-pampero,synth_cells,13348
-pampero,timed_endpoints,15907
-pampero,wire_length_um,3.73364e+06
+pampero,power_mw,98.118
+pampero,setup_slack_ns,0.585278
+pampero,synth_cells,13551
+pampero,timed_endpoints,16304
+pampero,wire_length_um,3.72987e+06
 sector,bench_cycles_per_crossing,3
 sector,bench_latency_cycles,14
 sector,cell_area_um2,505579
