@@ -211,7 +211,7 @@ This review covers the floorplan after the first routed runs of both levels, as 
      - serious
      - Keep the part of the slot arithmetic that depends only on the crossing in registers that step once a crossing (the write slot less the crossing number, mod 170, and three times it). The pin path then holds one add of ``clu_bx`` with its corrections, beside the range compares. Otherwise register ``clu_bx`` at the pins and spend the spare stage, which moves ``bc_rd_*`` one cycle later and the result latency from 13 to 14 cycles.
      - Top sign-off slack at slow in func and bist, ``test=range`` (L = 2 and 160, across the tag wrap)
-     - closed: ``clu_bx`` into the read address has +0.146 ns in the top's own sign-off of the tenth pass's second clean run and +0.230 ns flat (+0.10 and +0.150 ns on the seventh pass's layout)
+     - closed: the first fix served until a clean rebuild of release 1.0 left +0.014 ns on ``clu_bx`` into the read address; the second fix (``clu_bx`` registered at its pin, latency 14) is in commit 46f2aba, and the worst cluster-input path of its clean runs has +0.850 ns (``clu_bcr`` into the crossing counter)
    * - F10
      - Several figures of the plan no longer hold for the new floorplan. The broadcast runs up to about 2.5 mm from the centre to the far ends of sectors 0 and 3, not 1.4 mm (latency table, edge 1). The strip path crosses the 550 um band, not 270 um, and only 4.5 - 3.3 = 1.2 ns of it belongs to the top. The 321.06 um table corridor has 668 tracks a layer at the 0.48 um pitch of Metal3 and Metal5, not 764. The longest chain is 452 flops with the select copies, so the sector can grow about 10% before a chain reaches 500, not 16%. The integration notes still give a die of about 4125 x 2209 um.
      - minor
@@ -224,7 +224,7 @@ These figures were recomputed and came out sound. The die is 5 x 20.16 + 4 x 100
 Findings of the closure work
 ----------------------------
 
-These came out of the clean rebuilds of the seventh to tenth passes and the work that followed them (runs/signoff.rst, Seventh, Ninth and Tenth passes, and runs/sector-route, Eighth pass). Rows F19 to F22 come from the ninth and tenth passes.
+These came out of the clean rebuilds of the seventh to tenth passes and the work that followed them (runs/signoff.rst, Seventh, Ninth and Tenth passes, and runs/sector-route, Eighth pass). Rows F19 to F22 come from the ninth and tenth passes, F23 from the eleventh.
 
 .. list-table::
    :header-rows: 1
@@ -279,11 +279,11 @@ These came out of the clean rebuilds of the seventh to tenth passes and the work
      - The flow's finish (grid connectivity), sign-off ``grid`` and ``lvs``
      - fixed: the restarted clean run passed the tree stage with the roots on the rows
    * - F18
-     - Noticed, not a fault yet. The marker file ``extra5.lyrdb`` of the seventh pass's top DRC holds 11 minimum-area markers (``M3.d``, ``M4.d``) a few microns inside sector instances, while sign-off counts 0 violations. The sector is a black box at the top, and its own DRC has none.
+     - The marker file ``extra5.lyrdb`` of the top's DRC (the kit's extra rules) held minimum-area markers (``M2.d``, ``M3.d``, ``M4.d``) a few microns inside sector instances, while sign-off counts 0 violations: 11 on the seventh pass's top, 7 in a clean rebuild of release 1.0, 11 in the clean runs of commit cb4a6a3. The sector is a black box at the top, and its own DRC has none.
      - minor
-     - None yet
-     - None
-     - open, not investigated
+     - None needed. ``scripts/drc_markers_in_sectors.py`` finds, for each marker, the sector instance it lies in and the same-layer shapes of the top and of the sector that touch it, and merges them. Every marker of the clean run is a Metal2 via pad or a Metal4 via pad or stub of the sector's own wiring within 10 um of the sector's south edge, with no shape of the top on it, and merged with the sector's wire it reaches 0.146 to 1.396 um2, against the rule's 0.144 um2. They are sector wires cut where the deck takes the sector out.
+     - ``scripts/drc_markers_in_sectors.py`` on the top's marker files and filled GDS (runs/drc-markers); the sector's own sign-off ``drc``
+     - closed: 11 of 11 markers explained in the first clean run of commit cb4a6a3; the script fails on a marker that no sector wire explains (tests/cases/drc_markers)
    * - F19
      - The top's port registers stood up to 0.577 ns after the mean over every register at sign-off (ninth pass). Eight read-base registers sat behind a skew chain of the tree stage, sized on placement estimates, and six read-address registers behind a repeater of the ECO step SHORT INPUT PATHS, which the ECO session timed without parasitics for the repeater's new net. The flow's own extraction gives sign-off's arrivals to 1 ps.
      - serious
@@ -303,11 +303,17 @@ These came out of the clean rebuilds of the seventh to tenth passes and the work
      - Top sign-off ``antenna``
      - closed: the second clean run of the tenth pass (commit 17595e1) cleared one such gate in its first ECO pass, and its top's sign-off found no net over a ratio
    * - F22
-     - Noticed, not a fault. The sector's databases of the ninth and tenth passes' clean runs matched through the tree stage and differed after global routing, with the same log lines; setup at sign-off came out +0.227 and +0.181 ns, and +0.254 ns in the tenth pass's second run. Runs on a fixed thread count are therefore not bit-for-bit repeatable from global routing on.
-     - minor
-     - None yet
-     - None
-     - open, cause not found
+     - The sector's databases of the ninth and tenth passes' clean runs matched through the tree stage and differed after global routing, with the same log lines; setup at sign-off came out +0.227, +0.181 and +0.254 ns, and a clean rebuild of release 1.0 gave +0.225 ns and another +0.208 ns. Two builds of one commit did not give one layout.
+     - serious
+     - The flow's ECO procedures sorted violating pins and nets by object handle, whose text is a heap address, so the buffers that the global-route hook adds went in, and took their names, in an order that moved from run to run. They now sort by name (commit 9864089). Two runs of the global-route stage alone from one tree database then wrote the same DEF, netlist and guides, and detailed routes from them were byte-equal.
+     - Two clean runs of ``make signoff`` of one commit, database by database (runs/signoff.rst, Eleventh pass)
+     - closed: the two clean runs of commit cb4a6a3 gave byte-equal databases, netlists and views at both levels and the same sign-off figures (sector setup +0.209 ns, top +0.585 ns); only the global-route databases differ in a few bytes that no DEF, netlist, guide or access point shows, and the detailed routes from them are equal
+   * - F23
+     - The exceptions from ``sector_id*`` (sector) and from ``rst_n`` and ``ring_rst_n`` (top) were written from the ports alone, so they also ended at the ``A`` pins of antenna diodes on those nets, 10 of 33 endpoints in one sector. Sign-off records the endpoints that the exceptions cover, and the count moved with the number of diodes (198 and 204 in the sector, 2,038 and 2,044 at the top), so a rebuild failed ``record``.
+     - moderate
+     - The exceptions end at register pins, and at the top also at the sectors' ``rst_n`` pins (commit a55611b).
+     - Sign-off ``record`` in ``signoff run --release``
+     - closed: 138 sector and 2,028 top endpoints in both clean runs of commit cb4a6a3, and ``record`` passed in ``signoff run --release`` of the sector against the first run's record
 
 Review of the registered crossing tag
 -------------------------------------

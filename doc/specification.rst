@@ -177,6 +177,10 @@ The held buses are constrained by ``set_max_delay -ignore_clock_latency`` of one
 
 Clock gates sit on the gain and threshold registers, the crossing buffers, the window and peak registers and the BIST collars.
 
+The top's clock port feeds two branches. The sector trunk (``clk_sector_root``) reaches the four sector clock pins, at about 2.53 ns at slow, and behind each pin the sector's own tree adds 1.35 to 2.67 ns (the sector views' clock tree paths), about 2.29 ns on average over its registers. The core tree clocks the top's registers and tables. Paths between the two levels are budgeted from the mean clock arrival on both sides, so the top's registers must see the clock about when the sectors' registers do, some 2.2 ns after the sector pins. A delay chain at the clock pin provides this. The tree stage puts a ``sg13g2_buf_8`` ahead of the core tree and ``sg13g2_buf_2`` stages ahead of that buffer until the top's registers meet the sector pins' arrival plus the sector views' latency on placement estimates. In the eleventh pass that took 18 buffers, the first 0.236 ns and the others about 0.100 ns each at slow, and put the top's registers at 5.21 ns. Extraction gives other arrivals than placement estimates, so the first post-route ECO pass adds ``sg13g2_buf_2`` stages (``eco_root_*``) ahead of the chain, each counted at 0.1 ns, until the top's registers meet the sectors' mean register arrival from the sector's sign-off. In the eleventh pass's clean runs it added four, which took the top's registers from 4.47 to 4.83 ns at slow on the extraction, against 4.85 ns at the sectors' registers.
+
+The chain and the core tree's root buffer are shared by every register of the top. A cluster or strip input is budgeted from the mean clock arrival at the registers (a ``-reference_pin``), and the capture register sits under the same chain and root, as both do in silicon. The timer does not credit clock reconvergence pessimism between an input delay's reference pin and the capture clock, so the 5% derates on the shared part are charged in full, late on the reference and early on the capture. In the first clean run of the eleventh pass the shared path up to the core tree's root buffer (``clkbuf_0_clk_regs``) was counted at 2.932 ns on the launch side and 2.653 ns on the capture side of the path from ``clu_bcr``, so 0.28 ns is charged that the circuit never sees. That path still had +0.850 ns. This is why every cluster pin but ``clu_bcr`` ends in a register (Pipeline and latency).
+
 Floorplan
 ---------
 
