@@ -7,8 +7,8 @@
 unset_timing_derate
 
 set model_cells {}
-foreach lib [expr {[info exists ::env(HANDOFF_MODELS)] ? $::env(HANDOFF_MODELS) : {}}] {
-  set file [open $lib]
+foreach model_lib [expr {[info exists ::env(HANDOFF_MODELS)] ? $::env(HANDOFF_MODELS) : {}}] {
+  set file [open $model_lib]
   foreach {-> name} [regexp -all -inline -line {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} [read $file]] {
     lappend model_cells $name
   }
