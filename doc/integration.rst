@@ -190,7 +190,7 @@ The README gives the current state of sign-off and every item still open, with i
 
 * Release 1.0 is the tenth pass's second clean run of ``make signoff`` (commit 17595e1): both levels signed off, and ``signoff run --release`` passed at both (the kit's extra rules are not run at a release of over 10,000 cells).
 * Margins at sign-off in that run: setup +0.146 ns at the top and +0.254 ns in the sector, hold +0.089 and +0.070 ns, port-register skew 0.404 and 0.403 ns (limit 0.5); flat, setup +0.230 ns and hold +0.083 ns.
-* The timing models carry no on-chip variation, and their clock-tree path attributes cannot be used for the insertion delay (Hand-off views).
+* The timing models carry no on-chip variation (Hand-off views). Their clock tree paths give the top's own registers (3.99 to 5.14 ns at slow on the rising edge in the eleventh pass's clean runs); the sectors' registers are reached through the sector model's own paths behind its pin.
 * The stricter antenna check on the top's GDS passes on the signed-off top (worst metal ratio 209.8, at most 220); its markers were not traced to nets.
 * Eight branch arms stay uncovered in the sign-off coverage runs. Six cannot be reached from the ports, and the other two are reached only by the reset sweep, which is not one of the sign-off bench runs.
 * Six mutant survivors are argued from the interface and the RTL not to change the ports under any stimulus that the interface allows, but this is not proved.

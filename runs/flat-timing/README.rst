@@ -3,6 +3,23 @@ Flat timing of the routed levels
 
 We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
 
+Eleventh pass
+-------------
+
+In the first clean run of commit cb4a6a3 (both levels signed off; the second run gave the same layout), ``make flat-timing`` met every mode and corner: setup +0.428 ns at slow (inside ``u_sector1``, ``u_strip_cal/saturate_index[1]`` into ``calibrated_words[110]``), hold +0.053 ns at fast (the top's own worst). The cluster inputs no longer set the flat worst path, since ``clu_bx`` is registered at its pin.
+
+=====  ======  =====  ========  ========  ========
+Mode   Corner  Check  Flat WNS  Top WNS   Sector
+                                          WNS
+=====  ======  =====  ========  ========  ========
+func   slow    setup  +0.428    +0.585    +0.209
+func   slow    hold   +0.228    +0.310    +0.079
+func   fast    setup  +2.906    +2.768    +2.334
+func   fast    hold   +0.053    +0.053    +0.081
+shift  slow    setup  +1.947    +1.947    +7.142
+shift  fast    hold   +0.053    +0.053    +0.081
+=====  ======  =====  ========  ========  ========
+
 Tenth pass
 ----------
 

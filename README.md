@@ -8,69 +8,67 @@ The picture is the flow's routing view of the top level from the tenth pass's se
 
 ## State
 
-**Released as v1.0: signed off at both levels** (Release 1.0 below).
+**Release 1.0.1: signed off at both levels by two clean runs that gave the same layout; the top's `--release` run had not ended when this was written** (Release 1.0.1 below).
 
-One `make signoff` of commit 17595e1 ran from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8) from 15:30 to 18:02 UTC, 2 h 31 min, and ended with exit 0: both sign-offs, every own check, the flat timing and the hand-off views passed (runs/signoff.rst, Tenth pass). The sector took 52 minutes from synthesis to its timing views and the top 60 minutes to its GDS.
+Two runs of `make signoff` of commit cb4a6a3, each from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8), ran side by side from 23:33 UTC to about 03:15 UTC and passed both sign-offs, every own check and the flat timing. Their databases, netlists and timing views are byte-for-byte equal at both levels, and sign-off gave them the same figures, but for the bench's run time. Their GDS files differ only in the time stamps in the GDS headers (KLayout's `strmcmp` finds no difference). `signoff run --release` on the second run, against the first run's record and with the lock compared, ended SIGNOFF PASS at the sector (30 checks, record among them); the top's run (started 02:57 UTC) had passed 27 checks, `record` not yet among them, and was still in `drc` when this was written.
 
-- **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels and faults not applicable in the clone). Setup +0.254 ns, hold +0.070 ns, port-register skew 0.403 ns, clock-pin slew 59 ps, mean register latency 2.224 ns at slow, DRC 0, LVS clean, IR 0.138%. Its own checks pass.
-- **Top: SIGNOFF PASS** (29 checks; lock, frozen, rebuilt and faults not applicable in the clone, `record` written by `--record`). Setup +0.146 ns (slow), hold +0.089 ns (fast), port-register skew 0.404 ns, clock-pin slew 91 ps, mean register latency 4.703 ns at slow, DRC 0, LVS clean, no antenna violation, IR 0.323%, `levels`, gate-level bench 22 of 22, mutants 30 of 30. Its own checks all pass: 36 chains flush, the four-state reset simulation, decap and spare tiles, TM2.bR, pin sides and targets, and the stricter antenna check of its GDS (20 markers on 4 gates, worst ratio 209.8, at most 220).
-- The flat timing meets every mode and corner: setup +0.230 ns at slow (`clu_bx[2]` into `u_xing.bc_rd_addr[8]`), hold +0.083 ns at fast. The hand-off views of both levels were written and checked.
+- **Sector: SIGNOFF PASS** (28 checks in each clean run; lock, frozen, rebuilt, levels, faults and record do not apply in a clone). Setup +0.209 ns, hold +0.079 ns (both slow), port-register skew 0.336 ns, clock-pin slew 54 ps, mean register latency 2.286 ns at slow, DRC 0, LVS clean, IR 0.233% (2.80 mV). Its own checks pass.
+- **Top: SIGNOFF PASS** (29 checks in each clean run). Setup +0.585 ns (slow), hold +0.053 ns (fast), port-register skew 0.373 ns, clock-pin slew 69 ps, mean register latency 4.854 ns at slow, DRC 0, LVS clean, no antenna violation, IR 0.350% (4.20 mV), `levels`, gate-level bench 22 of 22, mutants 30 of 30 (control 17 of 20). Its own checks pass, the stricter antenna check of its GDS among them (no marker).
+- The flat timing of both levels as one netlist meets every mode and corner: setup +0.428 ns at slow, hold +0.053 ns at fast. The hand-off views of both levels were written and checked for both runs with the hand-off script of commit 86403d2: in cb4a6a3 the top's model step failed on a variable clash (its clock-tree measurement reused the name of the model's path), so `make signoff` ended with make's error in the hand-off step alone in both runs.
 
-The run before it, of commit c584565 (12:44 to 15:55 UTC), signed off the sector and failed the top on sign-off's `antenna` alone, on one net (`u_merge_west.west[26]`, ratio 525 on Metal3 at an OR gate of the west merge stage): the ECO passes' diodes went to free sites 15 to 25 um from the gate and the router joined them through Metal4. Commit 17595e1 takes a decap cell out beside each gate still over the ratio from the second antenna round on, so that the diode lands beside it; in this run the top's first ECO pass cleared one decap cell so, and after the second pass's antenna round no net was over the ratio.
+The top's worst setup path is now a merge-to-peak register path (`u_merge_centre.merged[294]` into `u_peak_lane1_y.peak_second[7]`, +0.585 ns). The cluster pins end in registers, and the worst cluster-input path (`clu_bcr` into the crossing counter) has +0.850 ns. Release 1.0 had +0.146 ns on `clu_bx` into the read address, and a clean rebuild of it +0.014 ns.
 
-This pass also fixed the ninth pass's two misses of the top at their causes (runs/signoff.rst, Tenth pass):
+This pass fixed four faults of release 1.0 (runs/signoff.rst, Eleventh pass):
 
-- Port-register skew (0.577 ns). Timed again, the flow's own extraction and sign-off's gave the same clock arrivals to 1 ps. The registers over 0.5 ns sat behind skew chains that the top's tree stage sizes on placement estimates, and behind the ECO step SHORT INPUT PATHS, whose session had no parasitics for the nets that its repeaters made. SHORT INPUT PATHS is taken out (commit df15736), and every ECO pass now measures each leaf behind a skew chain on its new extraction and shortens the chain where the leaf stands more than 0.45 ns after the mean over every register (commit c584565).
-- Four-state reset simulation. A chain ended on the table collar register `u_tables.ring_data[26]`, which takes the table's read word every cycle. The scan stitch ends no chain on a flop whose data input a macro drives through buffers and inverters (commit df15736).
+- Repeatability. The flow's ECO procedures sorted violating pins and nets by object handle, whose text holds a heap address, so the buffers added after global routing went in, and took their names, in an order that moved from run to run. They sort by name now. With that alone the two clean runs above gave the same layout.
+- Excepted endpoints. The exceptions from `sector_id*` (sector) and from the reset ports (top) also ended at antenna diodes on those nets, whose number moves between builds, so a rebuild failed `record`. They end at register pins now (138 sector endpoints, 2,028 top endpoints, over three modes with setup and hold).
+- Cluster input margin. `clu_bx` is registered at its pin with the crossing counter's state, and the read address is formed one cycle later. The latency is 14 cycles, the limit (doc/specification.rst, Pipeline and latency; doc/design_review.rst, rows L1 to L5).
+- Hand-off views. The Liberty models give VDD and VSS as `pg_pin` groups and the measured clock arrival at the registers as the clock tree paths of each corner, and the hand-off check fails on either fault.
 
-**RTL freeze** was declared at commit 4527943. The earlier changes and their reports are in runs/pampero-route.
+**RTL freeze** was declared at commit 4527943. Commit d2010ee changed the top's RTL after it, to register the table read word beside each table, and commit 46f2aba to register `clu_bx` at its pin. Commit 0da15f8 changed only simulation code in the SRAM wrappers; the synthesised sector has the same cells.
 
-Commit d2010ee changed the top's RTL after it, to register the table read word beside each table, and commit 0da15f8 changed only simulation code in the SRAM wrappers (the guard assertion's arming); the synthesised sector has the same cells.
-
-The table gives the tenth pass's second clean run of `make signoff` (commit 17595e1: both levels SIGNOFF PASS), with sign-off's figures from extracted parasitics, unless a row says otherwise.
+The table gives the two clean runs of commit cb4a6a3 (equal figures), with sign-off's figures from extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Cycles per crossing | at most 3 | 3.0 | bench `test=workload` |
-| Latency, cluster to result | at most 14 cycles | 13 | bench `test=workload` |
+| Latency, cluster to result | at most 14 cycles | 14 | bench `test=workload` |
 | Bench runs on RTL | all pass | all runs at each level (sector and top configurations) | sign-off `bench` |
-| Coverage of the RTL | 90% of lines and branches | sector run 99.1% and 98.8%; top run 99.2% and 97.9% | sign-off `coverage` |
+| Coverage of the RTL | 90% of lines and branches | top run 99.2% and 97.9%; sector run 99.1% and 98.8% | sign-off `coverage` |
 | Mutants, top level | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 (the same three control survivors) | sign-off `mutants` |
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Gate-level bench (March BIST and the rest) | all pass | 22 of 22 at each level, final netlists | sign-off `gatesim` |
-| Sector cells | | 20,895 synthesised; 31,239 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
-| Top cells | | 13,348 synthesised; 23,576 placed; 89,646 at all levels | sign-off `placement` |
-| Sector utilization per band | at most 65% before repair | S 55.4%, X 49.5%, Y 54.0% at global placement; 68.5% of the core at sign-off | `check_targets.py`, sign-off `placement` |
-| Top band utilization | at most 65% before repair | 12.6% at global placement; 16.6% after repair | `check_targets.py` |
-| Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.254 ns (slow), hold +0.070 ns (slow) | runs/signoff.rst |
-| Top setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.146 ns (slow), hold +0.089 ns (fast) | runs/signoff.rst |
-| Port-register skew | at most 0.5 ns (0.40 and 0.45 aimed at) | sector 0.403 ns; top 0.404 ns (slow; 0.577 ns in the ninth pass) | sign-off `clocks` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both levels | `make handoff` |
-| Flat timing (both levels as one netlist) | 0 ns | setup +0.230 ns (slow), hold +0.083 ns (fast); every mode and corner met | runs/flat-timing, `make flat-timing` |
-| IR drop, static | sector 0.6%, top 1.0% | sector 0.138% (1.65 mV, VDD); top 0.323% (3.87 mV, VDD) | sign-off `ir` |
-| DRC | none | 0 at both levels (862 rules and the density deck) | sign-off `drc` |
+| Sector cells | | 20,895 synthesised; 31,283 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
+| Top cells | | 13,551 synthesised; 23,869 placed | sign-off `placement` |
+| Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.209 ns (slow), hold +0.079 ns (slow) | runs/signoff.rst |
+| Top setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.585 ns (slow), hold +0.053 ns (fast) | runs/signoff.rst |
+| Port-register skew | at most 0.5 ns (0.40 and 0.45 aimed at) | sector 0.336 ns; top 0.373 ns (slow) | sign-off `clocks` |
+| Repeatability | two clean runs, one layout | equal databases, views and figures at both levels | runs/signoff.rst, Eleventh pass |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both levels (with commit 86403d2, see above); supplies as `pg_pin` groups, clock tree paths measured (top `clk` 3.99 to 5.14 ns at slow) | `make handoff` |
+| Flat timing (both levels as one netlist) | 0 ns | setup +0.428 ns (slow), hold +0.053 ns (fast); every mode and corner met | runs/flat-timing, `make flat-timing` |
+| IR drop, static | sector 0.6%, top 1.0% | sector 0.233% (2.80 mV, VDD); top 0.350% (4.20 mV) | sign-off `ir` |
+| DRC | none | 0 at both levels (the main and extra rules and the density deck) | sign-off `drc` |
 | LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
-| Antennas | none | none at either level (the run of c584565 left one net at the top) | sign-off `antenna` |
-| Antennas across the hierarchy | no metal ratio over 220 | pass on the top: 20 markers on 4 gates, worst 209.8 (Metal2, inside a sector); 616.7 on the seventh pass's top | `make antenna-strict`, runs/antenna-strict |
-| Global route overflow, router violations | 0 | 0 at both levels | runs/sector-route, runs/pampero-route |
+| Antennas | none | none at either level | sign-off `antenna` |
+| Antennas across the hierarchy | no metal ratio over 220 | pass on the top: no marker | `make antenna-strict`, runs/antenna-strict |
+| Global route overflow, router violations | 0 | 0 at both levels | sign-off `routing` |
 | Scan | chains of at most 500 flops | 36 chains, 452 flops at most; all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
-| Four-state reset simulation | no unknown control output | pass on the top's final netlist (400 idle cycles); it failed in the ninth pass on `scan_out[28]` | `make pampero-own-checks` |
-| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.79% and 2.43%; top 8.68% and 3.35% | `check_tiles.py` |
-| IR maps, checklist, BIST and scan excerpts | | both levels, from the tenth pass's second clean run (both signed off) | runs/release (`scripts/release_results.py`) |
+| Four-state reset simulation | no unknown control output | pass on the top's final netlist (400 idle cycles) | `make pampero-own-checks` |
+| Decap per 100 um tile, spares per 150 um tile | 8%, 2% | sector 8.58% and 2.48%; top 8.83% and 2.96% | `check_tiles.py` |
 | TM2.bR | 5 um | pass | `make check-tm2` |
 | Outline | about 2:1 | 4125.12 x 2209.38 um (1.87:1) | doc/specification.rst |
 
-The top's final build, its ECO passes and its sign-off read the sector's views written from the final sector (one corner a session), whose GDS it holds.
+The top's build, its ECO passes and its sign-off read the sector's views written from the final sector (one corner a session), whose GDS it holds.
 
 Open items and weaknesses:
 
-- The sector's flow is not bit-for-bit repeatable at a fixed thread count: the ninth and tenth passes' sector databases matched through the tree stage and differed after global routing (setup +0.227 against +0.181 ns at sign-off; +0.254 ns in the second run of the tenth pass). The cause was not found.
-- The sector's port-register skew of 0.403 ns misses the 0.40 ns aimed at by 3 ps (sign-off's bar is 0.5 ns).
-- The ECO passes' step for skew chains moves registers 0.1 ns a buffer, and the pass that takes a buffer out times the rejoined leaf without parasitics; the next pass measures it again on a new extraction, but the last pass that changes a net is not measured before sign-off. In both runs of the tenth pass the third pass changed nothing, so the figures at sign-off are those that pass measured.
+- The metal-only ECO of the top that counts `RANGE_MISS` and `FRAME_ABORT` only for clusters sent while `CTRL.run` is 1 is not built. Its RTL, bench and interface changes stand as patches in eco/, with make targets in flow/eco1.mk (not included by the Makefile yet): the patched copy passes the function runs, the patched bench fails on the frozen RTL, and each dropped run term is caught. The layout stage on the released top, its sign-off configuration and its records are still to be written.
+- The top's hold margin of +0.053 ns at fast is 3 ps over the 0.05 ns aimed at.
+- The kit's extra DRC rules are left out by `signoff run --release` at over 10,000 cells. In the clean runs' own sign-off they ran at the top and left 11 minimum-area markers inside sector instances, which sign-off does not count. Each was traced to a via pad or wire of the sector's own wiring within 10 um of its south edge, cut where sign-off takes the sector out as a black box, whose merged shape meets the rule (runs/drc-markers, doc/design_review.rst row F18).
+- The global-route databases of two runs still differ in a few bytes that neither the DEF, the netlist, the route guides nor the pin access points show, with address-space randomisation on or off; the detailed routes from them are byte-equal. The cause was not found.
 - The top's TopMetal1 tracks keep the platform's 2.28 um pitch, which the sector no longer uses (a wire and its spacing take 3.28 um); the top routed clean with them, at its low density, and was left so.
-- The gates inside the SRAMs that the stricter antenna check flagged on the seventh pass's top were located by their nearness to a pin, not traced to a net. On this run's top the check's 12 markers lie on 2 gates inside the sector cell, the worst at a ratio of 212.1; they were not traced to nets either.
-- The seventh pass's top DRC marker file for the extra rules holds 11 minimum-area markers (M3.d, M4.d) a few microns inside sector instances, while sign-off counts no violation: the sector is a black box at the top and its own run has none. They were not investigated.
-- Hand-off: the top's timing models refer every arc to the clock port and carry no on-chip variation, and their clock-tree path figures are not usable (doc/integration.rst, Hand-off views).
+- The top's timing models refer every arc to the clock port and carry no on-chip variation (doc/integration.rst, Hand-off views). Their clock tree paths cover the top's own registers; the sectors' registers are reached through the sector models' own paths.
+- The timer gives no clock reconvergence credit between an input delay's reference pin and the capture register, so the input paths are charged the derates on the shared clock root (0.28 ns on the path from `clu_bcr`; doc/specification.rst, Clocks, resets and modes).
 - Bench time: in the signed-off run the eleven sign-off bench runs took 24.0 s at the sector and 19.9 s at the top, summed from the wall times in their Verilator logs, against the 40 s that sign-off advises. The earlier figures of 42 s (sector, at a load of 18) and 31 s (top, at a load of 7) may not have been counted the same way, and the machine's load during these runs was not recorded.
 - Surviving mutants: none of the six survivors of the sign-off mutant runs was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
   - `reg_bridge.sv` line 121 (`ring_done` in every state): the extra `ring_done` comes only in the two ring cycles after a completed access, while the reply frame is already being sent and `access_done` is ignored. A new access is at least 88 ring cycles away.
@@ -82,9 +80,13 @@ Open items and weaknesses:
 - Uncovered lines: eight branch arms stay uncovered in the sign-off coverage runs (`coverage/uncovered.txt` of each level). Six cannot be reached from the ports: the default arms of three state machines (unused state codes), the `access_addr` arm above 47 in `sector_regs.sv` (the top enables a sector's registers only for offsets 0 to 47 and its status), the `!ack_ring` else arm in `reg_bridge.sv` (the acknowledge has fallen long before the next frame is loaded) and the `lookup_idle` else arm in `top_regs.sv` (table accesses are refused while `run` is 1, and the lookup drains within 13 cycles of `run` falling, over 1,000 cycles before the next access can arrive). Two can: the saturation of `FRAME_ABORT` (at least 32,768 cycles) and a restart in the cycle that a March ends. `make reset-sweep` reaches both, but it is not one of the sign-off bench runs, which already stand near the 40 s that sign-off advises.
 - The reset sweep (`make reset-sweep`, in CI) asserts each reset alone and both together at every core cycle of one register-ring transfer, sends a ring frame while `ring_rst_n` is low (it must have no effect), and starts twice from a random state with both clocks running before the resets. The bench's model counts `RANGE_MISS` when a cluster arrives, as the interface specifies, and the sweep reads it after aborted frames too. Two weaknesses remain: neighbouring seeds give almost the same random start (seeds 11 and 12 both ran 98 or 99 free cycles), and the sweep skips its `RANGE_MISS` read, without saying so, when a frame falls in the uncertain band near the range limits.
 
+## Release 1.0.1
+
+Release 1.0.1 is the layout of commit cb4a6a3, built by the two clean runs of `make signoff` above, and its records are in the commits that follow it. `signoff run --release` read the second run's build folder in this repository, against runs/signoff.csv as the first run recorded it (commits b1a46ab and 7ef1a13), with the lock compared: `signoff/sector.toml` ended **SIGNOFF PASS** (30 checks, lock and record among them) and `signoff/pampero.toml` had passed 27 checks and was still in `drc` when this was written, so the top's release is not yet shown. Both note that the kit's extra rules were not run, since a release of over 10,000 cells leaves them out. The commits after cb4a6a3 change documents, run records, the marker analysis script, the eco/ patches and, in commit 86403d2, the hand-off script's clock-tree step, which `make signoff` runs only after both sign-offs. The deliverables are the filled GDS, netlists and constraints of both levels from `make signoff` of cb4a6a3 and the timing views and abstracts from `make handoff` of 86403d2 on the same build folders (doc/integration.rst).
+
 ## Release 1.0
 
-Release 1.0 is the layout of the clean run of `make signoff` of commit 17595e1 above (15:30 to 18:02 UTC), whose build folder `signoff run --release` then read in this repository, with the lock compared: `signoff/sector.toml` ended **SIGNOFF PASS** (30 checks, lock and record among them) and `signoff/pampero.toml` **SIGNOFF PASS** (31 checks). Both note that the kit's extra rules were not run, since a release of over 10,000 cells leaves them out. The tag `v1.0` is on the commit that records this; it differs from 17595e1 only in documents and run records (README, doc/, runs/). The deliverables are those of `make signoff` and `make handoff` from that commit: the filled GDS, netlists, constraints and timing views of both levels (doc/integration.rst), with the IR, checklist, BIST and scan results in runs/release.
+Release 1.0 is commit 1dcf3d1, whose records name the layout of commit 17595e1. A clean rebuild of it did not give its recorded figures (top setup +0.014 ns against +0.146 ns, and a different count of excepted endpoints), because the flow was not repeatable and the exceptions reached antenna diodes. Release 1.0.1 replaces it.
 
 ## Layout of the repository
 
