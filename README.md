@@ -69,7 +69,7 @@ Open items and weaknesses:
 - The top's TopMetal1 tracks keep the platform's 2.28 um pitch, which the sector no longer uses (a wire and its spacing take 3.28 um); the top routed clean with them, at its low density, and was left so.
 - The top's timing models refer every arc to the clock port and carry no on-chip variation (doc/integration.rst, Hand-off views). Their clock tree paths cover the top's own registers; the sectors' registers are reached through the sector models' own paths.
 - The timer gives no clock reconvergence credit between an input delay's reference pin and the capture register, so the input paths are charged the derates on the shared clock root (0.28 ns on the path from `clu_bcr`; doc/specification.rst, Clocks, resets and modes).
-- Bench time: in the signed-off run the eleven sign-off bench runs took 24.0 s at the sector and 19.9 s at the top, summed from the wall times in their Verilator logs, against the 40 s that sign-off advises. The earlier figures of 42 s (sector, at a load of 18) and 31 s (top, at a load of 7) may not have been counted the same way, and the machine's load during these runs was not recorded.
+- Bench time: sign-off's `rtl_simulation_s` was 24.4 s at the sector and 38.3 s at the top in the first clean run of cb4a6a3, with both clean runs on the machine (load near 30), against the 40 s that sign-off advises; release 1.0's run gave 24.0 and 19.9 s summed from the Verilator logs. The top's figure is close to the advice and was not measured on an idle machine.
 - Surviving mutants: none of the six survivors of the sign-off mutant runs was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
   - `reg_bridge.sv` line 121 (`ring_done` in every state): the extra `ring_done` comes only in the two ring cycles after a completed access, while the reply frame is already being sent and `access_done` is ignored. A new access is at least 88 ring cycles away.
   - `reg_bridge.sv` line 172 (`access_valid` without `regs_busy`): the core side is idle while the register file is busy only after a ring reset alone, for at most three cycles. The next request needs a whole frame, over 45 ring cycles.
