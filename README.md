@@ -8,9 +8,9 @@ The picture is the flow's routing view of the top level from the tenth pass's se
 
 ## State
 
-**Release 1.0.1: signed off at both levels by two clean runs that gave the same layout; the top's `--release` run had not ended when this was written** (Release 1.0.1 below).
+**Release 1.0.1: signed off at both levels, from two clean runs that gave the same layout** (Release 1.0.1 below).
 
-Two runs of `make signoff` of commit cb4a6a3, each from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8), ran side by side from 23:33 UTC to about 03:15 UTC and passed both sign-offs, every own check and the flat timing. Their databases, netlists and timing views are byte-for-byte equal at both levels, and sign-off gave them the same figures, but for the bench's run time. Their GDS files differ only in the time stamps in the GDS headers (KLayout's `strmcmp` finds no difference). `signoff run --release` on the second run, against the first run's record and with the lock compared, ended SIGNOFF PASS at the sector (30 checks, record among them); the top's run (started 02:57 UTC) had passed 27 checks, `record` not yet among them, and was still in `drc` when this was written.
+Two runs of `make signoff` of commit cb4a6a3, each from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8), ran side by side from 23:33 UTC to about 03:15 UTC and passed both sign-offs, every own check and the flat timing. Their databases, netlists and timing views are byte-for-byte equal at both levels, and sign-off gave them the same figures, but for the bench's run time. Their GDS files differ only in the time stamps in the GDS headers (KLayout's `strmcmp` finds no difference). `signoff run --release` on the second run, against the first run's record and with the lock compared, ended SIGNOFF PASS at the sector (30 checks, record among them) and at the top (31 checks, record among them).
 
 - **Sector: SIGNOFF PASS** (28 checks in each clean run; lock, frozen, rebuilt, levels, faults and record do not apply in a clone). Setup +0.209 ns, hold +0.079 ns (both slow), port-register skew 0.336 ns, clock-pin slew 54 ps, mean register latency 2.286 ns at slow, DRC 0, LVS clean, IR 0.233% (2.80 mV). Its own checks pass.
 - **Top: SIGNOFF PASS** (29 checks in each clean run). Setup +0.585 ns (slow), hold +0.053 ns (fast), port-register skew 0.373 ns, clock-pin slew 69 ps, mean register latency 4.854 ns at slow, DRC 0, LVS clean, no antenna violation, IR 0.350% (4.20 mV), `levels`, gate-level bench 22 of 22, mutants 30 of 30 (control 17 of 20). Its own checks pass, the stricter antenna check of its GDS among them (no marker).
@@ -82,7 +82,7 @@ Open items and weaknesses:
 
 ## Release 1.0.1
 
-Release 1.0.1 is the layout of commit cb4a6a3, built by the two clean runs of `make signoff` above, and its records are in the commits that follow it. `signoff run --release` read the second run's build folder in this repository, against runs/signoff.csv as the first run recorded it (commits b1a46ab and 7ef1a13), with the lock compared: `signoff/sector.toml` ended **SIGNOFF PASS** (30 checks, lock and record among them) and `signoff/pampero.toml` had passed 27 checks and was still in `drc` when this was written, so the top's release is not yet shown. Both note that the kit's extra rules were not run, since a release of over 10,000 cells leaves them out. The commits after cb4a6a3 change documents, run records, the marker analysis script, the eco/ patches and, in commit 86403d2, the hand-off script's clock-tree step, which `make signoff` runs only after both sign-offs. The deliverables are the filled GDS, netlists and constraints of both levels from `make signoff` of cb4a6a3 and the timing views and abstracts from `make handoff` of 86403d2 on the same build folders (doc/integration.rst).
+Release 1.0.1 is the layout of commit cb4a6a3, built by the two clean runs of `make signoff` above, and its records are in the commits that follow it. `signoff run --release` read the second run's build folder in this repository, against runs/signoff.csv as the first run recorded it (commits b1a46ab and 7ef1a13), with the lock compared: `signoff/sector.toml` ended **SIGNOFF PASS** (30 checks, lock and record among them) and `signoff/pampero.toml` **SIGNOFF PASS** (31 checks, lock and record among them). Both note that the kit's extra rules were not run, since a release of over 10,000 cells leaves them out. The commits after cb4a6a3 change documents, run records, the marker analysis script, the eco/ patches and, in commit 86403d2, the hand-off script's clock-tree step, which `make signoff` runs only after both sign-offs. The deliverables are the filled GDS, netlists and constraints of both levels from `make signoff` of cb4a6a3 and the timing views and abstracts from `make handoff` of 86403d2 on the same build folders (doc/integration.rst).
 
 ## Release 1.0
 
