@@ -98,8 +98,9 @@ Release 1.0 is commit 1dcf3d1, whose records name the layout of commit 17595e1. 
 | `tests/cases/` | generated vector cases and the inputs of the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hook scripts of both levels, and make fragments |
-| `scripts/` | own checks (reset and scan simulations, target, tile and TM2.bR checks), the flat timing, the comparison of estimated with extracted parasitics and the CI script |
+| `scripts/` | own checks (reset and scan simulations, target, tile and TM2.bR checks), the flat timing, the comparison of estimated with extracted parasitics, the analysis of DRC markers inside the sectors and the CI script |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | patches of the first metal-only ECO (RTL, bench and model, interface), applied to copies by `flow/eco1.mk` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records, pictures and report excerpts |
 
