@@ -104,12 +104,14 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.held"]
 reason = "asynchronous ring reset pin, released by a two-stage synchroniser on ring_clk"
 
-# Each side of the register bridge takes the other side's reset through a
-# reset synchroniser of its own clock.
+# Each side of the register bridge takes the other side's reset as a level
+# into a two-stage synchroniser of its own clock, and nothing else of that
+# side sees it.
 [[crossing]]
 scheme = "reset"
 from = ["reset_leaf[0]", "u_ring_reset_sync.held"]
-reason = "the core reset into the ring side and the ring reset into the core side of the register bridge, each released by a reset synchroniser"
+to = ["u_bridge.u_core_to_ring.meta", "u_bridge.u_ring_to_core.meta"]
+reason = "the core reset into the ring side and the ring reset into the core side of the register bridge, each synchronised for its assertion and its release"
 
 # Four-phase handshake of the register bridge
 [[crossing]]

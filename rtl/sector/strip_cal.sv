@@ -13,8 +13,6 @@ module strip_cal (
 );
 
   // CONTROL PIPELINE
-  logic [1:0] product_index;
-  logic [1:0] saturate_index;
   logic       product_valid;
   logic       saturate_valid;
 
@@ -26,11 +24,6 @@ module strip_cal (
       product_valid <= word_valid;
       saturate_valid <= product_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    product_index <= word_index;
-    saturate_index <= product_index;
   end
 
   // STAGE CLOCKS
@@ -66,38 +59,44 @@ module strip_cal (
     localparam int BASE = 12 * (lane / 4) + lane % 4;
 
     logic [7:0]  gain_next;
+    logic [7:0]  threshold_next;
     logic [7:0]  gain;
+    logic [7:0]  threshold_taken;        // taken at the gain's edge
     logic [8:0]  product;
     logic [7:0]  threshold;
     logic [7:0]  saturated;
 
-    // gain select
+    // gain and threshold select: both halves of a strip's register are
+    // taken at one edge, so a write gives a word the old pair or the new one
     always_comb begin
       case (word_index)
-        2'd0:    gain_next = gain_threshold[16 * BASE +: 8];
-        2'd1:    gain_next = gain_threshold[16 * (BASE + 4) +: 8];
-        default: gain_next = gain_threshold[16 * (BASE + 8) +: 8];
+        2'd0: begin
+          gain_next = gain_threshold[16 * BASE +: 8];
+          threshold_next = gain_threshold[16 * BASE + 8 +: 8];
+        end
+        2'd1: begin
+          gain_next = gain_threshold[16 * (BASE + 4) +: 8];
+          threshold_next = gain_threshold[16 * (BASE + 4) + 8 +: 8];
+        end
+        default: begin
+          gain_next = gain_threshold[16 * (BASE + 8) +: 8];
+          threshold_next = gain_threshold[16 * (BASE + 8) + 8 +: 8];
+        end
       endcase
     end
 
     always_ff @(posedge gain_clk) begin
       gain <= gain_next;
+      threshold_taken <= threshold_next;
     end
 
-    // multiply, keep bits 15 to 7
+    // multiply, keep bits 15 to 7; the threshold moves on beside the product
     always_ff @(posedge product_clk) begin
       product <= 9'((16'(raw_words[8 * lane +: 8]) * 16'(gain)) >> 7);
+      threshold <= threshold_taken;
     end
 
     // saturate and threshold
-    always_comb begin
-      case (saturate_index)
-        2'd0:    threshold = gain_threshold[16 * BASE + 8 +: 8];
-        2'd1:    threshold = gain_threshold[16 * (BASE + 4) + 8 +: 8];
-        default: threshold = gain_threshold[16 * (BASE + 8) + 8 +: 8];
-      endcase
-    end
-
     assign saturated = product[8] ? 8'hFF : product[7:0];
 
     always_ff @(posedge saturate_clk) begin

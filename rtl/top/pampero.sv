@@ -115,7 +115,6 @@ module pampero
   );
 
   reg_bridge u_bridge (
-    .test_mode     (test_mode),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_sync_n),
     .ring_start    (ring_start),

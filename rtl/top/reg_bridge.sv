@@ -1,7 +1,5 @@
 // Four-phase request and acknowledge between the ring and core clock domains.
 module reg_bridge (
-  input  logic        test_mode,
-
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        ring_start,
@@ -41,8 +39,7 @@ module reg_bridge (
   } core_state_t;
 
   logic        core_ready;        // ring domain, core out of reset
-  logic        ring_rst_core_n;   // core domain, ring out of reset
-  logic        core_side_rst_n;
+  logic        ring_ready;        // core domain, ring out of reset
   ring_state_t ring_state;
   logic        request;
   logic        ack_ring;
@@ -56,21 +53,22 @@ module reg_bridge (
   logic [1:0]  answer_status;
 
   // RESETS ACROSS THE BRIDGE
-  reset_sync u_core_to_ring (
-    .clk        (ring_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_ready)
+  // Each side takes the other side's reset as a level through a two-stage
+  // synchroniser of its own clock, for its assertion as for its release, and
+  // no flop of one side is cleared by the other side's reset.
+  sync2 u_core_to_ring (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (core_rst_n),
+    .q     (core_ready)
   );
 
-  reset_sync u_ring_to_core (
-    .clk        (clk),
-    .rst_n      (ring_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (ring_rst_core_n)
+  sync2 u_ring_to_core (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (ring_rst_n),
+    .q     (ring_ready)
   );
-
-  assign core_side_rst_n = core_rst_n & ring_rst_core_n;
 
   // RING SIDE
   sync2 u_ack_sync (
@@ -92,7 +90,8 @@ module reg_bridge (
     end
   end
 
-  // A core reset drops the request at once and the access is refused
+  // The request is 1 only in RING_WAIT. A core reset seen by the ring side
+  // drops it at the next edge, and the access is refused.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_state <= RING_IDLE;
@@ -101,6 +100,7 @@ module reg_bridge (
       ring_status <= 2'b00;
     end else begin
       ring_done <= 1'b0;
+      request <= 1'b0;
       case (ring_state)
         RING_IDLE: begin
           if (ring_start && core_ready) begin
@@ -119,13 +119,13 @@ module reg_bridge (
         end
         RING_WAIT: begin
           if (!core_ready) begin
-            request <= 1'b0;
             ring_state <= RING_REFUSE;
           end else if (ack_ring) begin
-            request <= 1'b0;
             ring_done <= 1'b1;
             ring_status <= answer_status;
             ring_state <= RING_IDLE;
+          end else begin
+            request <= 1'b1;
           end
         end
         RING_REFUSE: begin
@@ -143,7 +143,7 @@ module reg_bridge (
   // CORE SIDE
   sync2 u_request_sync (
     .clk   (clk),
-    .rst_n (core_side_rst_n),
+    .rst_n (core_rst_n),
     .d     (request),
     .q     (request_core)
   );
@@ -159,9 +159,15 @@ module reg_bridge (
     end
   end
 
-  // The answer is held one cycle before the acknowledge rises
-  always_ff @(posedge clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  // The answer is held one cycle before the acknowledge rises. Only the core
+  // reset clears this side; a ring reset, once synchronised, ends the
+  // handshake at a clock edge, and an access already issued stays performed.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_state <= CORE_IDLE;
+      access_valid <= 1'b0;
+      answer_ack <= 1'b0;
+    end else if (!ring_ready) begin
       core_state <= CORE_IDLE;
       access_valid <= 1'b0;
       answer_ack <= 1'b0;
