@@ -144,7 +144,7 @@ All configuration goes through the register ring. Each reply carries a status, a
 
 #. Assert ``rst_n`` and ``ring_rst_n`` for their minimum lengths. While the core is in reset the ring side refuses accesses with status 10.
 #. Configure ``PEAK_THR``, ``EBIN_THR`` and the gain and threshold of each strip (``0x1000 + 0x80 K + n``). After reset every gain is 1.0 (``0x80``) and every threshold 0.
-#. Load both discriminant tables (``0x2000 + 0x200 t + a``). That is 1,024 writes of one 44-bit frame each, at least 4.5 ms at 10 MHz. The tables can be read back while ``run`` is 0.
+#. Load both discriminant tables (``0x2000 + 0x200 t + a``). That is 1,024 writes. The master keeps one frame in the ring at a time, so each write takes its 44-bit frame, the access and the 44-bit reply, about 96 ring cycles, and both tables take at least 9.8 ms at 10 MHz on a ring of this chip alone. Every further chip on the ring adds its forwarding time, 44 bits and up to 4 ring cycles, to every write. The tables can be read back while ``run`` is 0.
 #. Write ``CTRL`` = 1 to set ``run``.
 #. Send ``clu_bcr`` on the cluster link. ``STATUS`` bit 4 then shows the counter running.
 

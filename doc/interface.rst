@@ -74,7 +74,7 @@ The top keeps the crossing phase (0 to 2), the crossing number (mod 256) and the
 
 The source may send a restart only after all clusters of the old numbering have been sent. Clusters with old tags that arrive after a restart are judged against the new numbering, and the written count keeps them out of range unless their crossing was written after the restart.
 
-The written count is the number of phase-0 cycles since the last restart or BIST exit, the current one included, and saturates at 255. A BIST exit sets it to 0 in the cycle that ``STATUS.bist_busy`` falls.
+The written count is the number of phase-0 cycles since the last restart or BIST exit, the current one included, and saturates at 255. A BIST exit sets it to 0 in the cycle that ``STATUS.bist_busy`` falls, also when that cycle is at phase 0, and the next phase-0 cycle counts 1.
 
 Lateness and range
 ------------------
@@ -86,7 +86,7 @@ Because L >= 2 and L <= 160 < 170, a read never meets the write of the same addr
 Calibration
 -----------
 
-Each sector strip n has an 8-bit gain g (unsigned 1.7 fixed point) and an 8-bit threshold t. The calibrated strip is c = min(255, (s * g) >> 7), set to 0 when c < t. A write of a gain or threshold applies to every beat calibrated after the write is performed. The ring does not fix the cycle of the write against the strip stream, so that order is free, and a crossing in progress may use old and new values.
+Each sector strip n has an 8-bit gain g (unsigned 1.7 fixed point) and an 8-bit threshold t. The calibrated strip is c = min(255, (s * g) >> 7), set to 0 when c < t. A write of a gain or threshold applies to every beat calibrated after the write is performed. Each strip of a beat is calibrated with the gain and threshold of one value of its register, the old one or the new one. The ring does not fix the cycle of the write against the strip stream, so that order is free, and a crossing in progress may use old and new values.
 
 Windows
 -------
@@ -131,17 +131,19 @@ Bits    Field       Meaning
 2       status      00 from the master; set by the addressed chip
 ======  ==========  ==================================================
 
-Each chip receives a whole frame and then sends it on. A chip that receives hop = 0 performs the access and sends the frame on with hop = 255, the read data (the write data for a write) and the status. Every other chip sends the frame on unchanged but for hop - 1. A frame leaves ``ring_do`` within 4 ring cycles of its last bit when forwarded, and within 40 ring cycles when answered. The master keeps one frame in the ring at a time: a start bit that arrives while the chip still holds a frame is ignored.
+Each chip receives a whole frame and then sends it on. A chip that receives hop = 0 performs the access and sends the frame on with hop = 255, the read data (the write data for a write) and the status. Every other chip sends the frame on unchanged but for hop - 1. A frame leaves ``ring_do`` within 4 ring cycles of its last bit when forwarded, and within 40 ring cycles when answered, counted from the ``ring_clk`` edge that samples the last bit to the edge that drives the start bit on ``ring_do``. The master keeps one frame in the ring at a time: a start bit that arrives while the chip still holds a frame is ignored.
 
 ======  ==================================================================
 Status  Meaning
 ======  ==================================================================
 01      performed
 10      refused: the core is in reset
-11      refused: a table access or BIST start with ``run`` = 1, or any write of ``CTRL`` or a table while BIST runs
+11      refused: a table access with ``run`` = 1, a BIST start with ``run`` = 1 before or after the write (so ``CTRL`` = 3 is refused), or any write of ``CTRL`` or a table while BIST runs
 ======  ==================================================================
 
-An address that maps to no register reads 0, ignores writes and returns 01.
+An address that maps to no register reads 0, ignores writes and returns 01. A refused access returns its data field unchanged.
+
+An access is performed in one ``clk`` cycle between its frame's last bit and its reply's start bit. The first cluster or beat that sees a write, and the last cluster that a count read includes, are free within that time, and every later cluster or beat sees the write. A clear drops the increments of its own cycle.
 
 Register map
 ------------
@@ -161,17 +163,19 @@ Address                          Kind  Reset     Contents
 ``0x2000 + 0x200 t + a``         RW    none      discriminant table t (0 or 1), word a (0 to 511)
 ===============================  ====  ========  ==================================================
 
+Bits that the map does not list read 0 and ignore writes. A write of an RO register is performed (01) and changes nothing.
+
 ``bist_done`` is set when a March run ends and cleared when one starts. The BIST fail bits, at the top and in every sector, are cleared when a March run starts and set by any mismatch during it.
 
 Memory BIST
 -----------
 
-A write of 1 to ``CTRL.bist_start`` with ``run`` = 0 and no BIST running starts a March C- run on all 18 macros at once: the 16 ring-buffer SRAMs and both tables. The run takes about 5,200 cycles (10 operations on each of 512 words, and the guard cycles). Strips may keep flowing, and their writes are dropped while the BIST runs. Each macro's collar holds every memory enable at 0 in the cycle before and the cycle after each change of its BIST enable, as the macro datasheet requires. When the run ends the tables and the ring buffer hold the last March background: the tables must be reloaded before ``run`` is set, and the written count restarts.
+A write of 1 to ``CTRL.bist_start`` with ``run`` = 0 and no BIST running starts a March C- run on all 18 macros at once: the 16 ring-buffer SRAMs and both tables. The run takes about 5,200 cycles (10 operations on each of 512 words, and the guard cycles). Strips may keep flowing, and their writes are dropped while the BIST runs. Each macro's collar holds every memory enable at 0 in the cycle before and the cycle after each change of its BIST enable, as the macro datasheet requires. When the run ends the tables and the ring buffer hold the last March background: the tables must be reloaded before ``run`` is set, and the written count restarts. A table read while BIST runs is performed and returns an undefined word.
 
 Test mode
 ---------
 
-With ``test_mode`` = 1 no memory enable reaches any SRAM, so the ring buffer is neither written nor read and the tables are not accessed. A macro's outputs then hold the last word it put out, and windows cut in that time are cut from those words. A March run with ``test_mode`` = 1 therefore ends with every BIST fail bit set (``STATUS[3:2]`` = 11 and every sector status [7:4] = 1111), because a constant output cannot match both backgrounds. Both reset synchronisers are bypassed in test mode, as described under Resets.
+With ``test_mode`` = 1 no memory enable reaches any SRAM, so the ring buffer is neither written nor read and the tables are not accessed. A macro's outputs then hold the last word it put out, and windows cut in that time are cut from those words. A March run with ``test_mode`` = 1 therefore ends with every BIST fail bit set (``STATUS[3:2]`` = 11 and every sector status [7:4] = 1111), because a constant output cannot match both backgrounds. Both reset synchronisers are bypassed in test mode, as described under Resets. The written count goes on counting in test mode, although no crossing is written. After ``test_mode`` returns to 0 the core must be reset, and the start sequence repeated, before clusters are sent.
 
 Resets
 ------
@@ -180,7 +184,7 @@ Resets
 
 ``ring_rst_n`` resets the ring domain alone. A frame in the chip is lost, the ring side of the register bridge returns to idle, and the core side follows it back to idle within 3 ``clk`` cycles. An access that the core had already performed stays performed, and none is repeated. Core registers keep their values. Inputs sampled at the first two rising edges of ``ring_clk`` at which ``ring_rst_n`` is high are ignored.
 
-While the core is in reset, the ring side refuses accesses (status 10). No port accepts a transfer while the logic behind it is in reset: strip beats and clusters are ignored during ``rst_n`` and ring frames during ``ring_rst_n``.
+While the core is in reset, the ring side refuses accesses (status 10). The ring side sees the core reset through a two-stage synchroniser on ``ring_clk``, so it refuses every access that it takes up, or still waits on, from the third rising edge of ``ring_clk`` after ``rst_n`` falls, and performs accesses again from the third rising edge of ``ring_clk`` after the core leaves reset (the fourth rising edge of ``clk`` at which ``rst_n`` is high). A refused access is never performed, also when the core reset ends later. No port accepts a transfer while the logic behind it is in reset: strip beats and clusters are ignored during ``rst_n`` and ring frames during ``ring_rst_n``.
 
 Minimum lengths, long enough for the bridge's handshake to return to idle on both sides:
 

@@ -169,7 +169,7 @@ bist    as func                BIST-active register held at 1 by case analysis
 
 * the request from the ring side and the acknowledge from the core side, each through ``sync2``
 * address, write data and read data, held in flops without reset that stay stable from request to acknowledge
-* ``rst_n`` into the ring side and ``ring_rst_n`` into the core side, each through ``reset_sync``
+* the core reset into the ring side and the ring reset into the core side, each as a level through ``sync2``, for assertion and release alike. No flop of one side is cleared by the other side's reset, and the core side ends its handshake at a ``clk`` edge once it sees the ring reset
 
 The held buses are constrained by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``, because they are sampled only after the synchronized request or acknowledge.
 
