@@ -1438,6 +1438,134 @@ module pampero_tb;
     compare_status(16'h0002);
   endtask
 
+  // CALIBRATION WRITE RUN
+  // Sector 1 strip 7 (global X strip 31) carries 202 in every crossing, and its register is written
+  // alternately with 0xFEFF (gain 255/128, threshold 254, stores 255) and 0x0080 (gain 1.0,
+  // threshold 0, stores 202). Either pair leaves strip 31 the only X peak of a cluster at xpos 31.
+  // A beat calibrated with gain 1.0 from one write and threshold 254 from the other stores 0, and
+  // its clusters then read the no-peak table word.
+  localparam int CAL_BINS = 5;             // frame end positions in a crossing
+  localparam int CAL_ROUNDS = 2;
+
+  // Blocks of six and five crossings are read in reverse order, so every crossing is read exactly
+  // once at a lateness of 3 to 13. Lateness 2 is left out because the bench predicts no data there.
+  localparam int CAL_LATENESS [11] = '{3, 5, 7, 9, 11, 13, 4, 6, 8, 10, 12};
+
+  // Offset in ps of a time from the start of its crossing, on the grid of the last clu_bcr
+  function automatic int crossing_position(real time_ns);
+    longint origin_ps;
+    longint offset_ps;
+    origin_ps = longint'(last_bcr_cycle) * longint'(period_ps) - longint'(period_ps / 2);
+    offset_ps = longint'($rtoi(time_ns * 1000.0 + 0.5)) - origin_ps;
+    return int'(offset_ps % longint'(3 * period_ps));
+  endfunction
+
+  task automatic test_cal_write();
+    logic [15:0] address;
+    logic [15:0] written [2];
+    int base;
+    int frames;
+    bit streaming;
+    int steps;
+    int position;
+    int positions [2][$];
+    int gap;
+    int widest;
+    address = strip_register(1, 7);
+    written = '{16'hFEFF, 16'h0080};
+    power_on();
+    ring_step();
+    ring_period_ns = 40.0;
+
+    // Strip pattern
+    foreach (pattern[sector, strip])
+      pattern[sector][strip] = 8'd0;
+    pattern[1][7] = 8'd202;
+    view_stored();
+
+    // Peak and no-peak words in both tables
+    ring_write(PEAK_THR, 16'd100);
+    base = window_base({10'd0, 7'd127, 7'd31});
+    for (int number = 0; number < 2; number++) begin
+      for (int ebin = 0; ebin < 2; ebin++) begin
+        ring_write(table_word(number, ebin), 16'hC000 | 16'(number) << 12 | 16'(ebin));
+        ring_write(table_word(number, base | ebin), 16'hC000 | 16'(number) << 12 | 16'(base | ebin));
+      end
+    end
+    ring_write(CTRL, 16'h0001);
+
+    at_mid();
+    pattern_flow = 1'b1;
+    start_counter();
+    while (written_count < 20)
+      at_mid();
+
+    streaming = 1'b1;
+    frames = 0;
+    fork
+      // Back-to-back frames, one a crossing
+      begin
+        at_mid();
+        while (streaming) begin
+          foreach (directed_words[index]) begin
+            directed_words[index] = {10'(random_word()), 7'd127, 7'd31};
+            directed_base[index] = base;
+          end
+          directed_tag = 8'(crossing + int'(counter_phase == 2) - CAL_LATENESS[frames % 11]);
+          directed_position = 0;
+          frames++;
+          wait_cycles(3);
+        end
+      end
+
+      // Writes swept over the crossing
+      // The last bit of a frame is sampled 45 ring cycles after the ring edge before the step that
+      // starts it. Each bin is a fifth of a crossing, and the 40 ns ring edges visit all five.
+      begin
+        for (int round = 0; round < CAL_ROUNDS; round++) begin
+          for (int bin = 0; bin < CAL_BINS; bin++) begin
+            foreach (written[order]) begin
+              steps = 0;
+              do begin
+                ring_step();
+                steps++;
+                position = crossing_position(ring_edge_ns + 45.0 * ring_period_ns);
+              end while (position * CAL_BINS / (3 * period_ps) != bin && steps < 20);
+              ring_write(address, written[order]);
+              position = crossing_position(ring_frame_last_ns);
+              if (position * CAL_BINS / (3 * period_ps) != bin)
+                fail($sformatf("write of %h ended at %0d ps of its crossing, outside bin %0d", written[order],
+                               position, bin));
+              positions[order].push_back(position);
+            end
+          end
+        end
+        wait_cycles(3 * 16);
+        streaming = 1'b0;
+      end
+    join
+    wait_cycles(LATENCY + 4);
+
+    // No gap of a clk cycle between frame ends, so every cycle of a crossing sees a write in each order
+    widest = 0;
+    foreach (written[order]) begin
+      positions[order].sort();
+      gap = positions[order][0] + 3 * period_ps - positions[order][$];
+      for (int index = 1; index < positions[order].size(); index++)
+        if (positions[order][index] - positions[order][index - 1] > gap)
+          gap = positions[order][index] - positions[order][index - 1];
+      if (gap >= period_ps)
+        fail($sformatf("writes of %h leave a gap of %0d ps in the crossing", written[order], gap));
+      if (gap > widest)
+        widest = gap;
+    end
+    $display("calibration writes: %0d, %0d frames read, widest gap %0d ps", positions[0].size() + positions[1].size(),
+             frames, widest);
+
+    ring_read(address, 16'h0080);
+    ring_read(RANGE_MISS, 16'(range_miss_count));
+  endtask
+
   // RANDOM ACTIVITY
 
   // With configure = 0 the core runs with run = 0, so the results are all 0
@@ -2174,6 +2302,7 @@ module pampero_tb;
       end
       "ring": test_ring();
       "bist": test_bist();
+      "cal_write": test_cal_write();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
