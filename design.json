@@ -76,7 +76,7 @@
    "+test=core_reset",
    "+test=ring_reset",
    "+test=both_resets +seed=1",
-   "+test=both_resets +seed=2"
+   "+test=bridge_reset"
   ]
  },
  "spec": "doc/specification.rst",

@@ -224,7 +224,7 @@ These figures were recomputed and came out sound. The die is 5 x 20.16 + 4 x 100
 Findings of the closure work
 ----------------------------
 
-These came out of the clean rebuilds of the seventh to tenth passes and the work that followed them (runs/signoff.rst, Seventh, Ninth and Tenth passes, and runs/sector-route, Eighth pass). Rows F19 to F22 come from the ninth and tenth passes, F23 from the eleventh.
+These came out of the clean rebuilds of the seventh to tenth passes and the work that followed them (runs/signoff.rst, Seventh, Ninth and Tenth passes, and runs/sector-route, Eighth pass). Rows F19 to F22 come from the ninth and tenth passes, F23 from the eleventh, and F24 to F26 from faults of release 1.0.1 found after its release.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +314,24 @@ These came out of the clean rebuilds of the seventh to tenth passes and the work
      - The exceptions end at register pins, and at the top also at the sectors' ``rst_n`` pins (commit a55611b).
      - Sign-off ``record`` in ``signoff run --release``
      - closed: 138 sector and 2,028 top endpoints in both clean runs of commit cb4a6a3, and ``record`` passed in ``signoff run --release`` of the sector against the first run's record
+   * - F24
+     - A write of a strip register that changes gain and threshold together, landing while a beat of that strip is in ``strip_cal``, calibrated the beat with the old gain and the new threshold (202 against a threshold of 254 stored 0). The gain was taken at one edge and the threshold from the live register two edges later.
+     - serious
+     - Each lane takes the threshold at the gain's edge and carries it beside the product to the saturate stage (release 1.0.2).
+     - ``test=cal_write`` (writes of 0x0080 and 0xFEFF over each other, landing at every cycle of a crossing)
+     - closed on RTL
+   * - F25
+     - The ring side of the register bridge took the core reset's asynchronous assertion as data into ``ring_state`` and ``request`` in one cycle. A split capture left ``request`` at 1 after a refusal, so the refused write was performed when the core left reset and the next access hung the ring.
+     - serious
+     - The core reset enters the ring side as a level through ``sync2``, and ``request`` is 1 only while the ring side waits for the acknowledge (release 1.0.2).
+     - Sign-off ``crossings`` with the bridge's reset entry narrowed to the synchronisers' first stages; ``test=bridge_reset``
+     - closed on RTL
+   * - F26
+     - A ring reset alone cleared ``access_valid`` and the core side's handshake asynchronously while ``top_regs`` sampled the pulse, so an access could be taken in part.
+     - serious
+     - Only the core reset clears the core side. The ring reset enters it as a level through ``sync2`` and ends the handshake at a ``clk`` edge (release 1.0.2).
+     - Sign-off ``crossings`` as for F25; ``test=bridge_reset``
+     - closed on RTL
 
 Review of the registered crossing tag
 -------------------------------------
@@ -357,6 +375,6 @@ The eleventh pass registers ``clu_bx`` at its pin with the crossing counter's st
    * - L5
      - The interface gives no outcome for a ``RANGE_MISS`` or ``FRAME_ABORT`` clear in the cycle of an increment, and no rule for counting while ``CTRL.run`` is 0.
      - minor
-     - None in this pass. The counting rule while ``CTRL.run`` is 0 is the subject of the next change, a metal-only ECO.
+     - The interface (Register ring) now states that a clear drops the increments of its own cycle. The counting rule while ``CTRL.run`` is 0 is not stated.
      - None
-     - open
+     - open for the counting rule

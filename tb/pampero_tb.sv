@@ -1948,18 +1948,191 @@ module pampero_tb;
     ring_read(STATUS, 16'h0000);
   endtask
 
+  // Both orders of the second and third events, one after the other
   task automatic test_both_resets();
-    int orders [3];
+    int orders [6];
     power_on();
     if (seed % 2 == 1)
-      orders = '{0, 1, 2};
+      orders = '{0, 1, 2, 0, 2, 1};
     else
-      orders = '{0, 2, 1};
+      orders = '{0, 2, 1, 0, 1, 2};
     foreach (orders[index]) begin
       random_activity(index == 0);
       reset_event(orders[index]);
     end
     replay_case();
+  endtask
+
+  // BRIDGE RESET RUN
+  // Each reset alone at every clk cycle of an access's handshake, from the frame's last bit to the
+  // ring edge of its reply, for a top register write, a table word write and a sector register read.
+  localparam int ACCESS_REGISTER = 0;
+  localparam int ACCESS_TABLE    = 1;
+  localparam int ACCESS_READ     = 2;
+
+  real handshake_ns = 100.0;               // ring period over the swept handshake
+  int bridge_positions = 0;
+  logic [15:0] bridge_target [3];
+  logic [15:0] bridge_held [3];            // what the bench expects each target to hold
+
+  // The ring runs at the scan shift rate to save time, but for the last bits of the swept frame and its
+  // handshake, which keep the functional rate. The period changes three ring cycles before the last
+  // bit, so that the ring edges of the window and the reset's length are spaced at that rate. A reply
+  // is taken at the shift rate from its start bit on. No reset is given for a negative position.
+  task automatic bridge_step(bit core, logic write, logic [15:0] address, logic [15:0] data, int position,
+                             output logic [43:0] reply, output bit replied);
+    ring_step();
+    ring_period_ns = 40.0;
+    fork
+      ring_transfer(8'd0, write, address, data, reply, replied);
+      begin
+        wait (ring_frame_busy);
+        while (ring_cycle < ring_frame_start + 40)
+          ring_step();
+        ring_period_ns = handshake_ns;
+        if (position >= 0) begin
+          while (ring_cycle < ring_frame_start + 43)
+            @(posedge ring_clk);
+          repeat (position) @(posedge clk);
+          at_mid();
+          if (core)
+            core_reset_minimum();
+          else
+            ring_reset_minimum();
+        end
+      end
+      if (core || position < 0) begin
+        wait (ring_frame_busy);
+        wait (rx_count > 0 || !ring_frame_busy);
+        ring_step();
+        ring_period_ns = 40.0;
+      end
+    join
+    ring_step();
+    ring_period_ns = 40.0;
+  endtask
+
+  function automatic logic [15:0] bridge_value(int access, logic [15:0] held);
+    logic [15:0] value;
+    value = ~held ^ 16'(random_below(16)) << 4;
+    return access == ACCESS_REGISTER ? value & 16'h03FF : value;
+  endfunction
+
+  task automatic sweep_bridge(bit core);
+    logic [43:0] reply;
+    bit replied;
+    logic write;
+    logic [15:0] written;
+    logic [15:0] value;
+    logic [1:0] status;
+    string where;
+    int outcome [3][2];
+    outcome = '{'{0, 0}, '{0, 0}, '{0, 0}};
+    for (int position = 0; position < bridge_positions; position++) begin
+      for (int access = 0; access < 3; access++) begin
+        write = access != ACCESS_READ;
+        written = write ? bridge_value(access, bridge_held[access]) : 16'h0000;
+        where = $sformatf("%0s at clk cycle %0d after the last bit of a %0s of %h", core ? "rst_n" : "ring_rst_n",
+                          position, write ? "write" : "read", bridge_target[access]);
+        bridge_step(core, write, bridge_target[access], written, position, reply, replied);
+        status = reply[1:0];
+
+        // Answer of the swept access
+        if (core && !replied) begin
+          fail({"no reply, ", where});
+          continue;
+        end
+        if (replied) begin
+          if (reply[42:35] !== 8'hFF || reply[34] !== write || reply[33:18] !== bridge_target[access])
+            fail({"reply header wrong, ", where});
+          else if (status !== PERFORMED && !(core && status === CORE_RESET))
+            fail($sformatf("status %b, %s", status, where));
+          else if (status === PERFORMED && reply[17:2] !== (write ? written : bridge_held[access]))
+            fail($sformatf("answered %h, expected %h, %s", reply[17:2], write ? written : bridge_held[access], where));
+        end
+
+        // The next access, from the first ring edge that is accepted
+        if (!core) begin
+          ring_read_value(bridge_target[access], value);
+          if (value !== bridge_held[access] && !(write && value === written))
+            fail($sformatf("%h holds %h, expected %h%s, %s", bridge_target[access], value, bridge_held[access],
+                           write ? $sformatf(" or %h", written) : "", where));
+          if (write)
+            outcome[access][value === written]++;
+          bridge_held[access] = value;
+        end else begin
+          outcome[access][status === PERFORMED]++;
+          case (access)
+            ACCESS_REGISTER: begin
+              ring_read(bridge_target[access], EBIN_THR_RESET);
+              bridge_held[access] = EBIN_THR_RESET;
+            end
+
+            // Tables are undefined after rst_n, so the table word is not read back. This access loads
+            // the sector register for the read that follows.
+            ACCESS_TABLE: begin
+              bridge_held[ACCESS_READ] = bridge_value(ACCESS_READ, STRIP_RESET);
+              ring_write(bridge_target[ACCESS_READ], bridge_held[ACCESS_READ]);
+            end
+            default: begin
+              ring_read(bridge_target[access], STRIP_RESET);
+              bridge_held[access] = STRIP_RESET;
+            end
+          endcase
+        end
+      end
+    end
+    if (core)
+      $display("rst_n sweep over %0d clk cycles, performed/refused: register write %0d/%0d, table write %0d/%0d, read %0d/%0d",
+               bridge_positions, outcome[0][1], outcome[0][0], outcome[1][1], outcome[1][0], outcome[2][1], outcome[2][0]);
+    else
+      $display("ring_rst_n sweep over %0d clk cycles, performed/lost: register write %0d/%0d, table write %0d/%0d",
+               bridge_positions, outcome[0][1], outcome[0][0], outcome[1][1], outcome[1][0]);
+
+    // Both outcomes must occur, or the window missed the handshake. A read cut by ring_rst_n leaves
+    // nothing to tell them apart.
+    for (int access = 0; access < 3; access++)
+      if ((core || access != ACCESS_READ) && (outcome[access][0] == 0 || outcome[access][1] == 0))
+        fail($sformatf("the %0s sweep of %h did not cross the handshake", core ? "rst_n" : "ring_rst_n",
+                       bridge_target[access]));
+  endtask
+
+  task automatic test_bridge_reset();
+    logic [43:0] reply;
+    bit replied;
+    int delay;
+    power_on();
+    handshake_ns = ring_period_ns;
+    bridge_target[ACCESS_REGISTER] = EBIN_THR;
+    bridge_target[ACCESS_TABLE] = table_word(1, 1 + random_below(510));
+    bridge_target[ACCESS_READ] = strip_register(random_below(4), random_below(48));
+
+    // Unhit accesses give the reply delay at the functional rate
+    bridge_held[ACCESS_REGISTER] = 16'h0155;
+    bridge_held[ACCESS_TABLE] = 16'h5AA5;
+    bridge_held[ACCESS_READ] = 16'h3C5A;
+    ring_write(bridge_target[ACCESS_READ], bridge_held[ACCESS_READ]);
+    delay = 0;
+    for (int access = 0; access < 3; access++) begin
+      bridge_step(1'b0, access != ACCESS_READ, bridge_target[access], bridge_held[access], -1, reply, replied);
+      if (!replied || reply[1:0] !== PERFORMED || reply[17:2] !== bridge_held[access])
+        fail($sformatf("unhit access to %h answered %h", bridge_target[access], reply));
+      if (ring_reply_delay > delay)
+        delay = ring_reply_delay;
+    end
+    bridge_positions = int'($ceil(real'(delay) * handshake_ns / period_ns)) + 1;
+    $display("reply %0d ring cycles after the last bit, %0d clk cycles swept", delay, bridge_positions);
+
+    // ring_rst_n alone leaves every core register as it was
+    ring_write(PEAK_THR, 16'h0069);
+    sweep_bridge(1'b0);
+    ring_read(PEAK_THR, 16'h0069);
+    ring_read(CTRL, 16'h0000);
+
+    sweep_bridge(1'b1);
+    check_reset_values();
+    ring_write(EBIN_THR, 16'h02A7);
+    ring_read(EBIN_THR, 16'h02A7);
   endtask
 
   // RESET SWEEP RUN
@@ -2306,6 +2479,7 @@ module pampero_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
+      "bridge_reset": test_bridge_reset();
       "reset_sweep": test_reset_sweep();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
