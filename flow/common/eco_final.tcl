@@ -521,6 +521,58 @@ if { [catch {repair_timing -hold -hold_margin 0.08} message] } {
   utl::warn FLW 927 "hold repair stopped ($message)"
 }
 
+# NETS OPEN IN THE EXTRACTION
+# OpenRCX can leave a pin of a routed net off the net's resistor tree where
+# several wires end at one point (a spare flop's RESET_B in one sector
+# build), and sign-off then fails the net's parasitics although LVS is
+# clean. The router draws the same wires again, so each such pin of a tie
+# net gets a tie cell of its own beside it. Other open nets are routed again.
+set open_nets {}
+set open_ties 0
+set new_ties {}
+foreach line [split [exec python3 [file join $::env(COMMON_FLOW_DIR) spef_open_nets.py] $::env(ECO_SPEF_DIR)/slow.spef] "\n"] {
+  set fields [split [string trim $line] " "]
+  if { $fields eq {} } {
+    continue
+  }
+  set net [$block findNet [lindex $fields 0]]
+  if { $net eq "NULL" } {
+    utl::error FLW 986 "net [lindex $fields 0] of the extraction is not in the design"
+  }
+  lappend open_nets $net
+  set driver [net_driver $net]
+  if { $driver eq "NULL" || ![string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set tie_master [[$driver getInst] getMaster]
+  foreach pin [lrange $fields 1 end] {
+    set slash [string last "/" $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if { $inst eq "NULL" } {
+      utl::error FLW 987 "pin $pin of the extraction is not in the design"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set tie [odb::dbInst_create $block $tie_master "eco_tie_$::env(ECO_PASS)_$open_ties"]
+    set tie_net [odb::dbNet_create $block "eco_tie_$::env(ECO_PASS)_${open_ties}_net"]
+    set location [$inst getLocation]
+    $tie setLocation [lindex $location 0] [lindex $location 1]
+    $tie setPlacementStatus PLACED
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $tie_net
+    $inst setDoNotTouch $held
+    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    lappend new_ties $tie
+    incr open_ties
+  }
+}
+global_connect
+foreach tie $new_ties {
+  $tie setDoNotTouch 1
+}
+utl::info FLW 985 "[llength $open_nets] nets open in the extraction, $open_ties tie cells added"
+
 # LEGALISE THE NEW CELLS
 set held {}
 foreach inst [$block getInsts] {
@@ -574,6 +626,12 @@ foreach inst [$block getInsts] {
 }
 foreach driver $rejoined_drivers {
   set net [$driver getNet]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+foreach net $open_nets {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr changed
