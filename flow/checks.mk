@@ -120,6 +120,7 @@ SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 SCAN_CASES = $(CHECKS_CASES)/scan_flush
 TILE_CASES = $(CHECKS_CASES)/tiles
 TM2_CASES = $(CHECKS_CASES)/tm2
+SPEF_CASES = $(CHECKS_CASES)/spef_open
 TILE_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 
 own-checks-selftest:
@@ -153,6 +154,10 @@ own-checks-selftest:
 	@$(call expect,tm2_gds_clean,pass,CHECK TM2 PASS,$(CHECKS_PYTHON) scripts/check_tm2.py $(SELFTEST_WORK)/tm2/clean.gds)
 	@$(call expect,tm2_gds_close,fail,^TM2.bR: 4.000 um apart over 60.0 um,$(CHECKS_PYTHON) scripts/check_tm2.py $(SELFTEST_WORK)/tm2/close_straps.gds)
 	@$(call expect,tm2_missing,fail,cannot read,$(CHECKS_PYTHON) scripts/check_tm2.py $(SELFTEST_WORK)/missing.gds)
+
+	@$(call expect,spef_tree,pass,^no open net,sh -c 'test -z "$$(python3 flow/common/spef_open_nets.py $(SPEF_CASES)/tree.spef)" && echo no open net')
+	@$(call expect,spef_island,pass,^tie_low flop/RESET_B$$,python3 flow/common/spef_open_nets.py $(SPEF_CASES)/island.spef)
+	@$(call expect,spef_missing,fail,No such file,python3 flow/common/spef_open_nets.py $(SELFTEST_WORK)/missing.spef)
 
 	@echo "OWN CHECKS SELFTEST PASS"
 
