@@ -61,6 +61,7 @@
    "+test=frames",
    "+test=ring",
    "+test=bist",
+   "+test=cal_write",
    "+test=core_reset",
    "+test=ring_reset",
    "+test=both_resets +seed=1",

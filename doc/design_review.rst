@@ -319,19 +319,19 @@ These came out of the clean rebuilds of the seventh to tenth passes and the work
      - serious
      - Each lane takes the threshold at the gain's edge and carries it beside the product to the saturate stage (release 1.0.2).
      - ``test=cal_write`` (writes of 0x0080 and 0xFEFF over each other, landing at every cycle of a crossing)
-     - closed on RTL
+     - closed: the clean ``make signoff`` of commit a22053c signed off both levels with it
    * - F25
      - The ring side of the register bridge took the core reset's asynchronous assertion as data into ``ring_state`` and ``request`` in one cycle. A split capture left ``request`` at 1 after a refusal, so the refused write was performed when the core left reset and the next access hung the ring.
      - serious
      - The core reset enters the ring side as a level through ``sync2``, and ``request`` is 1 only while the ring side waits for the acknowledge (release 1.0.2).
      - Sign-off ``crossings`` with the bridge's reset entry narrowed to the synchronisers' first stages; ``test=bridge_reset``
-     - closed on RTL
+     - closed: the clean ``make signoff`` of commit a22053c signed off both levels with it
    * - F26
      - A ring reset alone cleared ``access_valid`` and the core side's handshake asynchronously while ``top_regs`` sampled the pulse, so an access could be taken in part.
      - serious
      - Only the core reset clears the core side. The ring reset enters it as a level through ``sync2`` and ends the handshake at a ``clk`` edge (release 1.0.2).
      - Sign-off ``crossings`` as for F25; ``test=bridge_reset``
-     - closed on RTL
+     - closed: the clean ``make signoff`` of commit a22053c signed off both levels with it
 
 Review of the registered crossing tag
 -------------------------------------

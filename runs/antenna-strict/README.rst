@@ -3,6 +3,23 @@ Stricter antenna check
 
 Sign-off's antenna check reads the routed database, and it cannot see a gate behind a net that crosses into the sector's abstract, nor the input gates of the SRAMs, whose views give no gate area. The kit's KLayout deck reads the GDS, but it credits a gate with a diode that only a higher metal joins. ``make antenna-strict`` derives a stricter copy of the kit's deck at run time (three edits, checked before the run), runs it with KLayout on the top's final GDS and fails on a metal ratio over 220, on any marker of another rule, and on a run that crashes, stops early or leaves an unreadable report. ``make signoff`` runs it beside the top's sign-off. Its selftest (``make antenna-strict-selftest``, in CI) feeds it ten cases, among them a report over the limit, a via marker, a marker without a ratio, a truncated report and the kit's own deck.
 
+Release 1.0.2 (twelfth pass)
+----------------------------
+
+On the final GDS of the clean ``make signoff`` of commit a22053c the check failed, in 22.5 minutes of KLayout::
+
+    markers: 22
+    gates marked: 4
+    worst ratio: 344.1 (Ant.b_Metal2) at pampero (1293.245, 555.015)
+        344.1  Ant.b_Metal2       pampero             1293.245     555.015
+        344.1  Ant.b_Metal2       pampero             1293.245     556.740
+        217.6  Ant.b_Metal3       pampero             2535.980      81.417
+        217.6  Ant.b_Metal3       pampero             2535.980      83.230
+    markers over the allowance (metal ratio over 220, or any other rule): 12
+    ANTENNA STRICT FAIL
+
+The worst markers lie 5 um inside ``u_sector1`` above its pin ``strip_data[48]`` (net ``net14160``), at the first gate of that input behind the top's Metal2 run. The first build of commit 160cd4a, whose top differs only through the sector's views, failed too (8 markers over the allowance, worst 225.8 on Metal4 at table 1's input pins, 2535.98, 81.42 um), so the fault comes with the new top layout and not with the open-net step. No diode was added: the mend (a diode in the top beside that sector pin, joined on Metal2) needs another layout of the top and was not run in this pass. Sign-off's own antenna check passed on the same top.
+
 Tenth pass's top
 ----------------
 

@@ -3,6 +3,23 @@ Flat timing of the routed levels
 
 We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
 
+Twelfth pass
+------------
+
+In the clean run of commit a22053c (release 1.0.2, both levels signed off), ``make flat-timing`` met every mode and corner: setup +0.516 ns at slow, inside each sector's register file (``u_sector_regs/access_addr[1]`` into ``cfg_rdata[11]``), and hold +0.080 ns at fast, on a scan path between two threshold registers of ``strip_cal`` that the mend added. The worst path across the sector edge was ``s3_strip_valid`` into ``u_sector3/u_strip_in`` at +0.732 ns (setup, slow), and the worst hold across it +0.218 ns (fast, a window-cut register of ``u_sector0`` into the west merge stage).
+
+=====  ======  =====  ========  ========  ========
+Mode   Corner  Check  Flat WNS  Top WNS   Sector
+                                          WNS
+=====  ======  =====  ========  ========  ========
+func   slow    setup  +0.516    +0.614    +0.231
+func   slow    hold   +0.203    +0.203    +0.073
+func   fast    setup  +2.936    +2.812    +2.387
+func   fast    hold   +0.080    +0.090    +0.080
+shift  slow    setup  +2.676    +2.676    +7.258
+shift  fast    hold   +0.080    +0.090    +0.080
+=====  ======  =====  ========  ========  ========
+
 Eleventh pass
 -------------
 

@@ -7,7 +7,7 @@ The current layout is that of the tenth pass's second clean run of ``make signof
 
 .. image:: layout.png
 
-The picture is the flow's routing view of the tenth pass's signed-off ``6_final.odb`` (commit 17595e1), the sectors drawn as their abstracts.
+The picture is the flow's routing view of ``6_final.odb`` from the clean run of ``make signoff`` of release 1.0.2 (commit a22053c, runs/signoff.rst, Twelfth pass), the sectors drawn as their abstracts.
 
 Clock tree
 ----------
