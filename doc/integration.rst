@@ -40,17 +40,17 @@ Signals inside the block use Metal1 to TopMetal1. TopMetal2 carries the block's 
 
 Each rail (VDD and VSS) has six TopMetal2 taps, three on the north edge and three on the south edge, at about one sixth, one half and five sixths of the die width from the west edge. All twelve taps must be connected.
 
-The block's static drop is measured from these taps, with ideal supplies on them. The top is analysed from the taps and the sector from its own TopMetal1 supply pins, and the sum of the two levels' drops is the block's figure. The chip's own drop up to the taps adds to it. Sign-off runs the analysis at the power of the workload itself (1.0 times), taken from the bench run ``test=workload`` (at the top with ``+ring_period_ns=100``), in which every strip is above its threshold and six clusters come in every crossing. This is the full-occupancy workload of the Pampero-PID specification (Power). At that power the specification's limits are 1.0% for the top and 0.6% for the sector, 1.6% in all, which is 2.0% at 1.25 times the power because a static drop scales with the current. The figures of the tenth pass's second clean run of ``make signoff`` (commit 17595e1, both levels signed off), with the power at the typical corner:
+The block's static drop is measured from these taps, with ideal supplies on them. The top is analysed from the taps and the sector from its own TopMetal1 supply pins, and the sum of the two levels' drops is the block's figure. The chip's own drop up to the taps adds to it. Sign-off runs the analysis at the power of the workload itself (1.0 times), taken from the bench run ``test=workload`` (at the top with ``+ring_period_ns=100``), in which every strip is above its threshold and six clusters come in every crossing. This is the full-occupancy workload of the Pampero-PID specification (Power). At that power the specification's limits are 1.0% for the top and 0.6% for the sector, 1.6% in all, which is 2.0% at 1.25 times the power because a static drop scales with the current. The figures of the clean run of ``make signoff`` of release 1.0.2 (commit a22053c, both levels signed off), with the power at the typical corner:
 
 =======  ==================  ==================  =====
 Level    VDD                 VSS                 Limit
 =======  ==================  ==================  =====
-top      3.87 mV (0.323%)    3.58 mV (0.298%)    1.0%
-sector   1.65 mV (0.138%)    1.38 mV (0.115%)    0.6%
-block    0.461%              0.413%              1.6%
+top      8.23 mV (0.686%)    4.97 mV (0.414%)    1.0%
+sector   1.65 mV (0.137%)    1.57 mV (0.131%)    0.6%
+block    0.823%              0.545%              1.6%
 =======  ==================  ==================  =====
 
-The top drew 95.4 mW, with each sector counted at the 20.2 mW of its own run. At 1.25 times that power the block's drop would be 0.58% (VDD) and 0.52% (VSS). The drop maps of both levels are in runs/release.
+The top drew 97.5 mW, with each sector counted at the 20.7 mW of its own run. At 1.25 times that power the block's drop would be 1.03% (VDD) and 0.68% (VSS). The top's worst VDD point is a clock buffer of the top band (``clkbuf_5_14_0_clk_regs``). The drop maps of both levels are in runs/release.
 
 Hand-off views
 --------------

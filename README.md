@@ -71,7 +71,7 @@ Open items and weaknesses:
 - The top's timing models refer every arc to the clock port and carry no on-chip variation (doc/integration.rst, Hand-off views). Their clock tree paths cover the top's own registers; the sectors' registers are reached through the sector models' own paths.
 - The timer gives no clock reconvergence credit between an input delay's reference pin and the capture register, so the input paths are charged the derates on the shared clock root (0.28 ns on the path from `clu_bcr`; doc/specification.rst, Clocks, resets and modes).
 - Bench time: sign-off's `rtl_simulation_s` was 29.7 s at the sector and 41.6 s at the top in the clean run of a22053c, against the 40 s that sign-off advises (a note, not a failure). The two new runs added about 18 s, mostly `test=bridge_reset`, and the two `both_resets` runs became one to stay within sign-off's 12 runs.
-- The sector's own bench list (designs/sector.json) gained `test=cal_write` after the clean run, since the fault it tests lies in the sector. The clean run's sector sign-off ran the sector's eleven earlier runs; the new list was run on that run's sector by `signoff run signoff/sector.toml --only lock,design,bench,coverage,mutants,gatesim` ({SECTOR_CALWRITE}).
+- The sector's own bench list (designs/sector.json) gained `test=cal_write` after the clean run, since the fault it tests lies in the sector. The clean run's sector sign-off ran the sector's eleven earlier runs; the new list was run on that run's sector by `signoff run signoff/sector.toml --only lock,design,bench,coverage,mutants,gatesim` (`-D work=` that run's sector folder): bench 12 runs, coverage 99.1% and 98.8%, gate-level bench 24 of 24 on the final netlist and mutants 28 of 30 (19 of 20 control, the same survivors) all passed, with 36.4 s of simulation.
 - The top's static IR drop rose from 0.350% (release 1.0.1) to 0.686% of VDD, at a clock buffer of the top band (`clkbuf_5_14_0_clk_regs`), within the 1.0% limit. The cause was not studied.
 - Surviving mutants: none of the six survivors of the sign-off mutant runs (the same six in the release 1.0.2 run, the two bridge survivors now at lines 121 and 178) was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
   - `reg_bridge.sv` line 121 (the `RING_WAIT` arm's `ring_done` taken in every state): the extra `ring_done` comes only while the acknowledge is still high outside `RING_WAIT`, in the few ring cycles after a completed access, while the reply frame is already being sent and `access_done` is ignored. A new access is at least 88 ring cycles away.
@@ -85,7 +85,7 @@ Open items and weaknesses:
 
 ## Release 1.0.2
 
-Release 1.0.2 is the layout of commit a22053c, built by the clean run of `make signoff` above, and its records are in the commits that follow it. The commits after a22053c change the own checks' selftest, documents, run records and pictures, none of which the layout reads. The deliverables are the filled GDS, netlists, constraints, timing views and abstracts of both levels from that run (doc/integration.rst). `signoff run --release` was not run on it: it compares the run with a record of an earlier run of the same layout, and this release has one run.
+Release 1.0.2 is the layout of commit a22053c, built by the clean run of `make signoff` above, and its records are in the commits that follow it. The commits after a22053c change the own checks' selftest, documents, run records, pictures and the sector's bench list, none of which the layout reads; the bench list was run on the release's sector as described under Open items. The deliverables are the filled GDS, netlists, constraints, timing views and abstracts of both levels from that run (doc/integration.rst). `signoff run --release` was not run on it: it compares the run with a record of an earlier run of the same layout, and this release has one run.
 
 ## Release 1.0.1
 
