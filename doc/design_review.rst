@@ -375,6 +375,6 @@ The eleventh pass registers ``clu_bx`` at its pin with the crossing counter's st
    * - L5
      - The interface gives no outcome for a ``RANGE_MISS`` or ``FRAME_ABORT`` clear in the cycle of an increment, and no rule for counting while ``CTRL.run`` is 0.
      - minor
-     - The interface (Register ring) now states that a clear drops the increments of its own cycle. The counting rule while ``CTRL.run`` is 0 is not stated.
-     - None
-     - open for the counting rule
+     - The interface (Register ring) states that a clear drops the increments of its own cycle, and Results states that the valid clusters of out-of-range and aborted frames are counted in ``RANGE_MISS`` and ``FRAME_ABORT`` whatever the value of ``CTRL.run``, as the RTL counts them.
+     - None, a document change
+     - closed

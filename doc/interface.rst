@@ -113,7 +113,7 @@ Lookup:
 Results
 -------
 
-The result of the cluster in lane l at the pins in cycle t is at ``res_data[16l+15:16l]`` in cycle t + 14, with ``res_valid[l]`` = 1. ``res_valid[l]`` is 1 exactly when ``clu_valid[l]`` was 1 in cycle t within a frame that is not aborted, and ``CTRL.run`` was 1. When ``res_valid[l]`` is 0, ``res_data[16l+15:16l]`` is 0. The latency is 14 cycles for every cluster of a frame. With ``CTRL.run`` = 0 no result is given and the tables belong to the ring.
+The result of the cluster in lane l at the pins in cycle t is at ``res_data[16l+15:16l]`` in cycle t + 14, with ``res_valid[l]`` = 1. ``res_valid[l]`` is 1 exactly when ``clu_valid[l]`` was 1 in cycle t within a frame that is not aborted, and ``CTRL.run`` was 1. When ``res_valid[l]`` is 0, ``res_data[16l+15:16l]`` is 0. The latency is 14 cycles for every cluster of a frame. With ``CTRL.run`` = 0 no result is given, but the valid clusters of out-of-range and aborted frames are still counted in ``RANGE_MISS`` and ``FRAME_ABORT``, and the tables belong to the ring.
 
 Register ring
 -------------

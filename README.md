@@ -64,7 +64,7 @@ The top's build, its ECO passes and its sign-off read the sector's views written
 Open items and weaknesses:
 
 - The stricter antenna check of the top's GDS fails (`make antenna-strict`, one of the top's own checks): 12 markers over the allowance, worst a metal ratio of 344.1 on Metal2 at the first gate behind sector 1's `strip_data[48]` input, 5 um inside the sector (runs/antenna-strict). The first build of commit 160cd4a failed it too. The mend, a diode in the top beside that sector pin joined on Metal2, needs another layout of the top and was not made in this pass. Sign-off's own antenna check passes, since it cannot see a gate inside the sector's abstract.
-- The metal-only ECO of release 1.0.1 that would count `RANGE_MISS` and `FRAME_ABORT` only for clusters sent while `CTRL.run` is 1 was not built and is not in release 1.0.2. Its RTL, bench and interface patches stay in eco/ with make targets in flow/eco1.mk, outside the Makefile and CI, and run at commit 7849dc2 (the patched copy passes the function runs there, and the patched bench fails on that RTL). The interface still states no counting rule while `CTRL.run` is 0 (doc/design_review.rst, row L5).
+- The metal-only ECO of release 1.0.1 that would count `RANGE_MISS` and `FRAME_ABORT` only for clusters sent while `CTRL.run` is 1 was not built and is not in release 1.0.2. Its RTL, bench and interface patches stay in eco/ with make targets in flow/eco1.mk, outside the Makefile and CI, and run at commit 7849dc2 (the patched copy passes the function runs there, and the patched bench fails on that RTL). The interface (Results) states that those counts run whatever the value of `CTRL.run`, as the RTL counts them.
 - The kit's extra DRC rules are left out by `signoff run --release` at over 10,000 cells. In the clean run of release 1.0.2 they ran at the top's own sign-off and left 17 minimum-area markers inside sector instances (11 in release 1.0.1's runs), which sign-off does not count. Each was traced to a via pad or wire of the sector's own wiring within 10 um of its south edge, cut where sign-off takes the sector out as a black box, whose merged shape meets the rule (runs/drc-markers, doc/design_review.rst row F18).
 - In release 1.0.1's two clean runs the global-route databases still differed in a few bytes that neither the DEF, the netlist, the route guides nor the pin access points show, with address-space randomisation on or off; the detailed routes from them were byte-equal. The cause was not found. Release 1.0.2 was built once, so its repeatability was not measured.
 - The top's TopMetal1 tracks keep the platform's 2.28 um pitch, which the sector no longer uses (a wire and its spacing take 3.28 um); the top routed clean with them, at its low density, and was left so.
