@@ -18,7 +18,7 @@ On the final GDS of the clean ``make signoff`` of commit a22053c the check faile
     markers over the allowance (metal ratio over 220, or any other rule): 12
     ANTENNA STRICT FAIL
 
-The worst markers lie 5 um inside ``u_sector1`` above its pin ``strip_data[48]`` (net ``net14160``), at the first gate of that input behind the top's Metal2 run. The first build of commit 160cd4a, whose top differs only through the sector's views, failed too (8 markers over the allowance, worst 225.8 on Metal4 at table 1's input pins, 2535.98, 81.42 um), so the fault comes with the new top layout and not with the open-net step. No diode was added: the mend (a diode in the top beside that sector pin, joined on Metal2) needs another layout of the top and was not run in this pass. Sign-off's own antenna check passed on the same top.
+The worst markers lie 5 um inside ``u_sector1`` at ``input3538``, the sector's input buffer of ``strip_data[50]`` (the top's net ``net1765``). Inside the sector Metal2 joins the pin to that gate; in the top the net climbs 283 um on Metal2 from a Metal3 jog to the pin, and its diode ``sector_diode_785`` joins it only through Metal3, so while Metal2 is etched the gate sees about 57 um2 of the top's Metal2 with no discharge path. The gate was found by looking up the marker position in the sector's final database and the net by reading the top's final DEF. The first build of commit 160cd4a, whose top differs only through the sector's views, failed too (8 markers over the allowance, worst 225.8 on Metal4 at table 1's input pins, 2535.98, 81.42 um), so the fault comes with the new top layout and not with the open-net step. No diode was added: the mend (a diode in the top beside that sector pin, joined on Metal2) needs another layout of the top and was not run in this pass. Sign-off's own antenna check passed on the same top.
 
 Tenth pass's top
 ----------------

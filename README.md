@@ -8,7 +8,7 @@ The picture is the flow's routing view of the top level from the clean run of `m
 
 ## State
 
-**Release 1.0.2: signed off at both levels from one clean run (SIGNOFF PASS at the sector and the top); the stricter antenna check of the top fails** (Release 1.0.2 below).
+**Release 1.0.2 is not signed off: its clean run gave SIGNOFF PASS at the sector and the top, but the stricter antenna check of the top's GDS failed, so `make signoff` failed** (Release 1.0.2 below; the miss stands in signoff/pending).
 
 Release 1.0.2 mends three faults of the RTL of release 1.0.1 and lays out both levels once with them. One clean run of `make signoff` of commit a22053c, from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8), ran from 18:10 UTC to 20:57 UTC and passed both sign-offs, the flat timing and every own check but the stricter antenna check of the top's GDS, which found a metal ratio of 344 at one sector input (Open items below). `make signoff` therefore ended with an error.
 
@@ -51,7 +51,7 @@ The table gives the clean run of commit a22053c, with sign-off's figures from ex
 | DRC | none | 0 at both levels (the main and extra rules and the density deck) | sign-off `drc` |
 | LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
 | Antennas | none | none at either level | sign-off `antenna` |
-| Antennas across the hierarchy | no metal ratio over 220 | **fail** on the top: 12 markers over the allowance, worst 344.1 on Metal2 at sector 1's `strip_data[48]` input | `make antenna-strict`, runs/antenna-strict |
+| Antennas across the hierarchy | no metal ratio over 220 | **fail** on the top: 12 markers over the allowance, worst 344.1 on Metal2 at sector 1's input buffer of `strip_data[50]` | `make antenna-strict`, runs/antenna-strict |
 | Global route overflow, router violations | 0 | 0 at both levels | sign-off `routing` |
 | Scan | chains of at most 500 flops | 36 chains, 488 flops at most; all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (400 idle cycles) | `make pampero-own-checks` |
@@ -63,7 +63,7 @@ The top's build, its ECO passes and its sign-off read the sector's views written
 
 Open items and weaknesses:
 
-- The stricter antenna check of the top's GDS fails (`make antenna-strict`, one of the top's own checks): 12 markers over the allowance, worst a metal ratio of 344.1 on Metal2 at the first gate behind sector 1's `strip_data[48]` input, 5 um inside the sector (runs/antenna-strict). The first build of commit 160cd4a failed it too. The mend, a diode in the top beside that sector pin joined on Metal2, needs another layout of the top and was not made in this pass. Sign-off's own antenna check passes, since it cannot see a gate inside the sector's abstract.
+- The stricter antenna check of the top's GDS fails (`make antenna-strict`, one of the top's own checks): 12 markers over the allowance, worst a metal ratio of 344.1 on Metal2 at sector 1's input buffer of `strip_data[50]`, 5 um inside the sector, whose net reaches the pin on 283 um of the top's Metal2 while its diode joins only through Metal3 (runs/antenna-strict). The first build of commit 160cd4a failed it too. Sign-off's own antenna check passes, since it cannot see a gate inside the sector's abstract.
 - The metal-only ECO of release 1.0.1 that would count `RANGE_MISS` and `FRAME_ABORT` only for clusters sent while `CTRL.run` is 1 was not built and is not in release 1.0.2. Its RTL, bench and interface patches stay in eco/ with make targets in flow/eco1.mk, outside the Makefile and CI, and run at commit 7849dc2 (the patched copy passes the function runs there, and the patched bench fails on that RTL). The interface (Results) states that those counts run whatever the value of `CTRL.run`, as the RTL counts them.
 - The kit's extra DRC rules are left out by `signoff run --release` at over 10,000 cells. In the clean run of release 1.0.2 they ran at the top's own sign-off and left 17 minimum-area markers inside sector instances (11 in release 1.0.1's runs), which sign-off does not count. Each was traced to a via pad or wire of the sector's own wiring within 10 um of its south edge, cut where sign-off takes the sector out as a black box, whose merged shape meets the rule (runs/drc-markers, doc/design_review.rst row F18).
 - In release 1.0.1's two clean runs the global-route databases still differed in a few bytes that neither the DEF, the netlist, the route guides nor the pin access points show, with address-space randomisation on or off; the detailed routes from them were byte-equal. The cause was not found. Release 1.0.2 was built once, so its repeatability was not measured.
