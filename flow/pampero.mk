@@ -114,6 +114,7 @@ pampero-eco-final: pampero-route
 	  && $(MAKE) --no-print-directory pampero-eco-pass2 \
 	  && $(MAKE) --no-print-directory pampero-eco-pass2 ECO_LAST_PASS=3 \
 	  && $(MAKE) --no-print-directory pampero-eco-pass2 ECO_LAST_PASS=4 \
+	  && $(MAKE) --no-print-directory pampero-pin-diodes \
 	  && python3 scripts/check_tiles.py $(PAMPERO_RESULTS)/5_2_route.odb \
 	  && touch $(PAMPERO_ECO_FINAL_DONE); \
 	else echo "top's last ECO is up to date"; fi
@@ -143,6 +144,36 @@ pampero-eco-pass2:
 	    && ECO_PASS=$(ECO_LAST_PASS) ECO_SPEF_DIR=$(PAMPERO_ECO_SPEF) ECO_SDC=$(CURDIR)/constraints/pampero.sdc ECO_SKIP_BUFFER_REMOVAL=1 \
 	       $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_final.tcl RUN_LOG_NAME_STEM=5_2_eco_final$(ECO_LAST_PASS); \
 	fi
+
+# DIODES AT SECTOR AND TABLE INPUTS
+# The top's antenna rounds see no gate behind a sector's or a table's input
+# pin, so after the last ECO pass block_pin_antennas.py sums, for each such
+# pin and each metal from Metal2 up, the metal that the layers up to it join
+# to the pin with no diode or driver in that part of the net. A pin over
+# PIN_DIODE_LIMIT um2 gets a diode under a wire of that part, which the
+# router joins to it (pin_diodes.tcl). Up to three rounds run, each from the
+# routed database that the one before wrote; the last report stands in
+# reports/block_pins.rpt. At 10 um2 the sector's input buffers
+# (sg13g2_buf_1, gate area 0.1807 um2) see a ratio of at most 55 from the
+# top's metal, and the tables' inputs about 73: the stricter check's ratio
+# of 217.6 at a table input with 29.9 um2 of such metal puts their gate near
+# 0.14 um2. The kit's limit is 200, and the rest is left to the metal inside
+# the sector or table.
+PIN_DIODE_LIMIT ?= 10
+PAMPERO_REPORTS = $(PAMPERO_WORK)/reports/ihp-sg13g2/pampero/base
+BLOCK_PINS = PYTHONDONTWRITEBYTECODE=1 openroad -python -no_init -exit $(CURDIR)/flow/pampero/block_pin_antennas.py \
+  $(PAMPERO_RESULTS)/5_2_route.odb --limit $(PIN_DIODE_LIMIT)
+
+.PHONY: pampero-pin-diodes
+
+pampero-pin-diodes:
+	for round in 1 2 3; do \
+	  $(BLOCK_PINS) --report $(PAMPERO_REPORTS)/block_pins_$$round.rpt --plan $(PAMPERO_RESULTS)/block_pins_$$round.tcl || exit 1; \
+	  if [ ! -s $(PAMPERO_RESULTS)/block_pins_$$round.tcl ]; then break; fi; \
+	  PIN_DIODE_ROUND=$$round PIN_DIODE_PLAN=$(PAMPERO_RESULTS)/block_pins_$$round.tcl \
+	    $(PAMPERO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pampero/pin_diodes.tcl RUN_LOG_NAME_STEM=5_2_pin_diodes$$round || exit 1; \
+	done
+	$(BLOCK_PINS) --report $(PAMPERO_REPORTS)/block_pins.rpt
 
 pampero-final: pampero-eco-final
 	$(PAMPERO_ORFS) finish
