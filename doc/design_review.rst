@@ -319,19 +319,25 @@ These came out of the clean rebuilds of the seventh to tenth passes and the work
      - serious
      - Each lane takes the threshold at the gain's edge and carries it beside the product to the saturate stage (release 1.0.2).
      - ``test=cal_write`` (writes of 0x0080 and 0xFEFF over each other, landing at every cycle of a crossing)
-     - closed: the clean ``make signoff`` of commit a22053c signed off both levels with it
+     - closed: sign-off passed at both levels with it in the clean ``make signoff`` of commit a22053c
    * - F25
      - The ring side of the register bridge took the core reset's asynchronous assertion as data into ``ring_state`` and ``request`` in one cycle. A split capture left ``request`` at 1 after a refusal, so the refused write was performed when the core left reset and the next access hung the ring.
      - serious
      - The core reset enters the ring side as a level through ``sync2``, and ``request`` is 1 only while the ring side waits for the acknowledge (release 1.0.2).
      - Sign-off ``crossings`` with the bridge's reset entry narrowed to the synchronisers' first stages; ``test=bridge_reset``
-     - closed: the clean ``make signoff`` of commit a22053c signed off both levels with it
+     - closed: sign-off passed at both levels with it in the clean ``make signoff`` of commit a22053c
    * - F26
      - A ring reset alone cleared ``access_valid`` and the core side's handshake asynchronously while ``top_regs`` sampled the pulse, so an access could be taken in part.
      - serious
      - Only the core reset clears the core side. The ring reset enters it as a level through ``sync2`` and ends the handshake at a ``clk`` edge (release 1.0.2).
      - Sign-off ``crossings`` as for F25; ``test=bridge_reset``
-     - closed: the clean ``make signoff`` of commit a22053c signed off both levels with it
+     - closed: sign-off passed at both levels with it in the clean ``make signoff`` of commit a22053c
+   * - F27
+     - The top of release 1.0.2 failed the stricter antenna check: 12 markers over a ratio of 220, worst 344.1 on Metal2 at the sector's input buffer of ``strip_data[50]``, whose net reached the pin on 283 um of the top's Metal2 while its diode joined it only through Metal3, and 217.6 on Metal3 inside table 1, behind 29.9 um2 of the top's Metal3 with no diode. The top's antenna rounds, like sign-off's antenna check, see no gate behind a sector or table input pin, so whether such a net kept a discharge path on its lower metals was left to the router; the layout of release 1.0.1 passed with a worst ratio of 211.4.
+     - serious
+     - After the top's last ECO pass, every sector and table input pin (1136) is measured on the routed database: for each metal from Metal2 up, the metal that the layers up to it join to the pin with no diode or standard-cell output in that part of the net. A pin over 10 um2 gets a diode fixed in a free site with its pin under a wire of that part, which the router joins to it, in up to three rounds (``flow/pampero/block_pin_antennas.py``, ``flow/pampero/pin_diodes.tcl``).
+     - ``make antenna-strict`` on the top's final GDS, inside ``make signoff``
+     - closed: ``make antenna-strict`` found no marker on the top of the clean run of commit 5e55a0b (release 1.0.3), and none on the routed top of release 1.0.2 once the flow had put its 20 diodes in
 
 Review of the registered crossing tag
 -------------------------------------
