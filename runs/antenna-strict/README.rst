@@ -3,6 +3,29 @@ Stricter antenna check
 
 Sign-off's antenna check reads the routed database, and it cannot see a gate behind a net that crosses into the sector's abstract, nor the input gates of the SRAMs, whose views give no gate area. The kit's KLayout deck reads the GDS, but it credits a gate with a diode that only a higher metal joins. ``make antenna-strict`` derives a stricter copy of the kit's deck at run time (three edits, checked before the run), runs it with KLayout on the top's final GDS and fails on a metal ratio over 220, on any marker of another rule, and on a run that crashes, stops early or leaves an unreadable report. ``make signoff`` runs it beside the top's sign-off. Its selftest (``make antenna-strict-selftest``, in CI) feeds it ten cases, among them a report over the limit, a via marker, a marker without a ratio, a truncated report and the kit's own deck.
 
+Release 1.0.3 (thirteenth pass)
+-------------------------------
+
+The top's flow now ends its last ECO pass with diodes at the sector and table input pins (``make pampero-pin-diodes``, commit 5e55a0b; doc/design_review.rst, F27). ``flow/pampero/block_pin_antennas.py`` reads the routed database and, for each of the 1136 input pins of the sectors and tables and each metal from Metal2 up, sums the metal that the layers up to that metal join to the pin where that part of the net holds no diode and no standard-cell output. A pin over 10 um2 gets a ``sg13g2_antennanp`` fixed in a free site with its pin under a wire of the lowest such part, and the router joins it (``flow/pampero/pin_diodes.tcl``).
+
+On a copy of the routed top of release 1.0.2 (commit a22053c, after its four ECO passes) the first round found 20 pins over the limit, the worst 78.9 um2 of Metal2 at ``u_sector1/strip_data[76]`` and 57.1 um2 at ``strip_data[50]`` (the net behind the 344.1 marker), and 30 um2 of Metal3 or Metal5 at table inputs. It placed 20 diodes; the router ended with no violation and the antenna rounds found nothing, and the second round's measurement found no pin over the limit. The copy was finished (ORFS fill cells, metal fill, GDS) and the stricter check ran on its GDS::
+
+    klayout ended with code 0 after 18.5 min
+    top cell: pampero
+    markers: 0
+    gates marked: 0
+    ANTENNA STRICT PASS
+
+The same check had failed on the GDS of that top without the diodes (section Release 1.0.2 below), so it fails on the bad input and passes on the mended one.
+
+In the clean run of ``make signoff`` of commit 5e55a0b (release 1.0.3) the top's flow found the same 20 pins over the limit after its ECO passes, placed 20 diodes in one round, and measured no pin over the limit after it. The check ran on that top's final GDS beside the top's sign-off::
+
+    klayout ended with code 0 after 21.2 min
+    top cell: pampero
+    markers: 0
+    gates marked: 0
+    ANTENNA STRICT PASS
+
 Release 1.0.2 (twelfth pass)
 ----------------------------
 

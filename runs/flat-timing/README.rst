@@ -3,6 +3,23 @@ Flat timing of the routed levels
 
 We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
 
+Thirteenth pass
+---------------
+
+In the build folder of the clean run of commit 5e55a0b (release 1.0.3), whose own ``make flat-timing`` had failed for want of the top's sign-off report, ``make flat-timing`` was run again after the top's sign-off passed there (section Thirteenth pass of runs/signoff.rst). It met every mode and corner, with the figures of release 1.0.2 but for fast setup: setup +0.516 ns at slow (inside each sector's register file, ``u_sector_regs/access_addr[1]`` into ``cfg_rdata[11]``), hold +0.080 ns at fast, and +0.732 ns on the worst path across the sector edge (``s3_strip_valid`` into ``u_sector3/u_strip_in``).
+
+=====  ======  =====  ========  ========  ========
+Mode   Corner  Check  Flat WNS  Top WNS   Sector
+                                          WNS
+=====  ======  =====  ========  ========  ========
+func   slow    setup  +0.516    +0.614    +0.231
+func   slow    hold   +0.203    +0.203    +0.073
+func   fast    setup  +2.943    +2.811    +2.387
+func   fast    hold   +0.080    +0.090    +0.080
+shift  slow    setup  +2.676    +2.676    +7.258
+shift  fast    hold   +0.080    +0.090    +0.080
+=====  ======  =====  ========  ========  ========
+
 Twelfth pass
 ------------
 
