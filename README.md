@@ -16,7 +16,7 @@ One clean run of `make signoff` of commit 5e55a0b, from a clean clone with an em
 
 - **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels, faults and record do not apply in a clone), with the figures of release 1.0.2: setup +0.231 ns, hold +0.073 ns (both slow), port-register skew 0.389 ns, clock-pin slew 70 ps, mean register latency 2.304 ns at slow, DRC 0, LVS clean, IR 0.137% (1.65 mV). Its own checks pass.
 - **Top: SIGNOFF PASS** (29 checks). Setup +0.614 ns (slow), hold +0.090 ns (fast), port-register skew 0.391 ns, clock-pin slew 88 ps, mean register latency 4.946 ns at slow, DRC 0, LVS clean, no antenna violation, IR 0.686% (8.23 mV), `levels`, gate-level bench 24 of 24, mutants 30 of 30 (control 17 of 20), crossings 10 of 10 items. Its own checks pass, the stricter antenna check with no marker.
-- The flat timing of both levels as one netlist, run again in the build folder after the sign-offs, meets every mode and corner: setup +0.516 ns at slow (inside the sectors' register file), hold +0.080 ns at fast (runs/flat-timing). The hand-off views of the sector were written and checked (`HANDOFF VIEWS PASS`). The top's hand-off check failed there: a second `make signoff` started in the folder and stopped had merged the sector's GDS again (same size, new header dates) after the top's sign-off had judged it, and the check compares the files' contents. The top's sign-off is being run again against that file.
+- The flat timing of both levels as one netlist, run again in the build folder after the sign-offs, meets every mode and corner: setup +0.516 ns at slow (inside the sectors' register file), hold +0.080 ns at fast (runs/flat-timing). The hand-off views of the sector were written and checked (`HANDOFF VIEWS PASS`). The top's hand-off check failed there: a second `make signoff` started in the folder and stopped had merged the sector's GDS again (same size, new header dates) after the top's sign-off had judged it, and the check compares the files' contents. A second top sign-off against that file was started there and had not ended when this record was written, so the top's hand-off views of release 1.0.3 are not checked.
 
 The RTL faults that release 1.0.2 mended, each with its test (doc/design_review.rst, rows F24 to F26):
 
@@ -88,7 +88,7 @@ Open items and weaknesses:
 
 ## Release 1.0.3
 
-Release 1.0.3 is the layout of commit 5e55a0b, built by its clean run of `make signoff` (State above; runs/signoff.rst, Thirteenth pass); its sign-offs, flat timing and hand-off check were completed by hand in that build folder at commit 18c4112, and its records are in the commits that follow. It has the RTL and the sector layout of release 1.0.2; its top differs by the 20 diodes at the input pins and the routes that join them. The commits after 5e55a0b change the pending list, documents and run records, none of which the layout reads. The deliverables are the filled GDS, netlists, constraints, timing views and abstracts of both levels from that build folder (doc/integration.rst). `signoff run --release` was not run on it.
+Release 1.0.3 is the layout of commit 5e55a0b, built by its clean run of `make signoff` (State above; runs/signoff.rst, Thirteenth pass); its sign-offs, the sector's own checks, the flat timing and the sector's hand-off views were completed by hand in that build folder at commit 18c4112, and its records are in the commits that follow; the top's hand-off views are not checked. It has the RTL and the sector layout of release 1.0.2; its top differs by the 20 diodes at the input pins and the routes that join them. The commits after 5e55a0b change the pending list, documents and run records, none of which the layout reads. The deliverables are the filled GDS, netlists and constraints of both levels and the sector's timing views and abstract from that build folder (doc/integration.rst); the top's timing views of release 1.0.3 were not written. `signoff run --release` was not run on it.
 
 ## Release 1.0.2
 
