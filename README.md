@@ -8,15 +8,15 @@ The picture is the flow's routing view of the top level from the clean run of `m
 
 ## State
 
-**Release 1.0.3 is not signed off by the project's rule, which asks one `make signoff` that passes whole. Its layout passes every check: SIGNOFF PASS at the sector and the top, every own check, the stricter antenna check of the top's GDS among them (no marker), the flat timing and the sector's hand-off views; the top's hand-off check failed on a rewritten sector GDS (below). And the clean `make signoff` of commit 5e55a0b that built it ended with an error, because its top sign-off stopped on a malformed row in signoff/pending (since removed), and those sign-offs were then run by hand in the same build folder** (runs/signoff.rst, Thirteenth pass).
+**Release 1.0.3 is not signed off by the project's rule, which asks one `make signoff` that passes whole. Its layout passes every check: SIGNOFF PASS at the sector and the top, every own check, the stricter antenna check of the top's GDS among them (no marker), the flat timing and the hand-off views of both levels. But the clean `make signoff` of commit 5e55a0b that built it ended with an error, because its top sign-off stopped on a malformed row in signoff/pending (since removed), and those sign-offs were then run by hand in the same build folder** (runs/signoff.rst, Thirteenth pass).
 
 Release 1.0.3 is the RTL of release 1.0.2 with the top laid out once more. The stricter antenna check had failed the top of release 1.0.2 at a sector input buffer behind 283 um of the top's Metal2 whose diode only Metal3 joined (ratio 344.1), and at table inputs behind Metal3 with no diode (217.6): the top's antenna rounds, like sign-off's antenna check, see no gate behind a sector's or a table's input pin. After its last ECO pass the top's flow now measures all 1136 such pins and puts a diode under a wire of every net that holds over 10 um2 of metal with no discharge path on the metals up to it, where the router joins it (`make pampero-pin-diodes`, doc/design_review.rst row F27).
 
-One clean run of `make signoff` of commit 5e55a0b, from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8), ran from 23:32 UTC. It built both levels, passed the sector's sign-off and its own checks, put 20 diodes at the top's input pins, and passed every own check of the top, the stricter antenna check among them. Its top sign-off stopped with `SIGNOFF ERROR` on the pending row for the stricter check, which named that own check under the top's configuration name, so the flat timing and the top's hand-off check, which read that report, failed too. Commit 18c4112 removed the row and changes no input of the build. In that build folder `signoff run signoff/pampero.toml -j 12 --record` then passed, and the sector's sign-off, the sector's own checks and `make flat-timing` were run again there and passed (the sector's report had been emptied by a second `make signoff` started there and stopped for want of time); `make handoff` passed the sector and failed the top's input check, as the next item says. A clean `make signoff` of the landed commit has not been run.
+One clean run of `make signoff` of commit 5e55a0b, from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8), ran from 23:32 UTC. It built both levels, passed the sector's sign-off and its own checks, put 20 diodes at the top's input pins, and passed every own check of the top, the stricter antenna check among them. Its top sign-off stopped with `SIGNOFF ERROR` on the pending row for the stricter check, which named that own check under the top's configuration name, so the flat timing and the top's hand-off check, which read that report, failed too. Commit 18c4112 removed the row and changes no input of the build. In that build folder `signoff run signoff/pampero.toml -j 12 --record` then passed, and the sector's sign-off, the sector's own checks and `make flat-timing` were run again there and passed (the sector's report had been emptied by a second `make signoff` started there and stopped for want of time); `make handoff` passed the sector and first failed the top's input check, as the next item says. A clean `make signoff` of the landed commit has not been run.
 
 - **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels, faults and record do not apply in a clone), with the figures of release 1.0.2: setup +0.231 ns, hold +0.073 ns (both slow), port-register skew 0.389 ns, clock-pin slew 70 ps, mean register latency 2.304 ns at slow, DRC 0, LVS clean, IR 0.137% (1.65 mV). Its own checks pass.
 - **Top: SIGNOFF PASS** (29 checks). Setup +0.614 ns (slow), hold +0.090 ns (fast), port-register skew 0.391 ns, clock-pin slew 88 ps, mean register latency 4.946 ns at slow, DRC 0, LVS clean, no antenna violation, IR 0.686% (8.23 mV), `levels`, gate-level bench 24 of 24, mutants 30 of 30 (control 17 of 20), crossings 10 of 10 items. Its own checks pass, the stricter antenna check with no marker.
-- The flat timing of both levels as one netlist, run again in the build folder after the sign-offs, meets every mode and corner: setup +0.516 ns at slow (inside the sectors' register file), hold +0.080 ns at fast (runs/flat-timing). The hand-off views of the sector were written and checked (`HANDOFF VIEWS PASS`). The top's hand-off check failed there: a second `make signoff` started in the folder and stopped had merged the sector's GDS again (same size, new header dates) after the top's sign-off had judged it, and the check compares the files' contents. A second top sign-off against that file was started there and had not ended when this record was written, so the top's hand-off views of release 1.0.3 are not checked.
+- The flat timing of both levels as one netlist, run again in the build folder after the sign-offs, meets every mode and corner: setup +0.516 ns at slow (inside the sectors' register file), hold +0.080 ns at fast (runs/flat-timing). The hand-off views of the sector were written and checked (`HANDOFF VIEWS PASS`). The top's hand-off check failed there: a second `make signoff` started in the folder and stopped had merged the sector's GDS again (same size, new header dates) after the top's sign-off had judged it, and the check compares the files' contents. A second top sign-off against that file (`signoff run signoff/pampero.toml -j 12 --record`) ended `SIGNOFF PASS` with the same figures, and `make handoff` then wrote and checked the views of both levels (`HANDOFF VIEWS PASS` at both).
 
 The RTL faults that release 1.0.2 mended, each with its test (doc/design_review.rst, rows F24 to F26):
 
@@ -88,7 +88,7 @@ Open items and weaknesses:
 
 ## Release 1.0.3
 
-Release 1.0.3 is the layout of commit 5e55a0b, built by its clean run of `make signoff` (State above; runs/signoff.rst, Thirteenth pass); its sign-offs, the sector's own checks, the flat timing and the sector's hand-off views were completed by hand in that build folder at commit 18c4112, and its records are in the commits that follow; the top's hand-off views are not checked. It has the RTL and the sector layout of release 1.0.2; its top differs by the 20 diodes at the input pins and the routes that join them. The commits after 5e55a0b change the pending list, documents and run records, none of which the layout reads. The deliverables are the filled GDS, netlists and constraints of both levels and the sector's timing views and abstract from that build folder (doc/integration.rst); the top's timing views of release 1.0.3 were not written. `signoff run --release` was not run on it.
+Release 1.0.3 is the layout of commit 5e55a0b, built by its clean run of `make signoff` (State above; runs/signoff.rst, Thirteenth pass); its sign-offs, the sector's own checks, the flat timing and the hand-off views were completed by hand in that build folder at commit 18c4112, and its records are in the commits that follow. It has the RTL and the sector layout of release 1.0.2; its top differs by the 20 diodes at the input pins and the routes that join them. The commits after 5e55a0b change the pending list, documents and run records, none of which the layout reads. The deliverables are the filled GDS, netlists, constraints, timing views and abstracts of both levels from that build folder (doc/integration.rst). `signoff run --release` was not run on it.
 
 ## Release 1.0.2
 
