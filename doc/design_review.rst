@@ -164,7 +164,7 @@ These came out of the runs, not out of a review. F1 and F2 change the floorplan,
 Review of the floorplan changes
 -------------------------------
 
-This review covers the floorplan after the first routed runs of both levels, as proposed at the time: the 550 um top band and a 4125.12 x 2250.96 um die, a sector grown to 1006.08 x 1670.76 um with bands of 109, 48 and 44 rows, decap and spares as shares of each tile, the copied window-cut selects with registered sector bounds, the sector port budgets and the IR shares. We read the statement of work, the Pampero-PID architecture as first reviewed, the Pampero-PID specification (Floorplan, Pipeline and latency, Clocks, resets and modes, Power and Test), the Pampero-PID integration notes, the Pampero-PID interface and the earlier rounds above. The run records were read only for figures that the plan rests on, and where a failing case has already shown up in a run, the run's figure is given with it. F1 to F3 above are among the changes reviewed, so the new rows continue from F4.
+This review covers the floorplan after the first routed runs of both levels, as proposed at the time: the 550 um top band and a 4125.12 x 2250.96 um die, a sector grown to 1006.08 x 1670.76 um with bands of 109, 48 and 44 rows, decap and spares as shares of each tile, the copied window-cut selects with registered sector bounds, the sector port budgets and the IR shares. The review read the statement of work, the Pampero-PID architecture as first reviewed, the Pampero-PID specification (Floorplan, Pipeline and latency, Clocks, resets and modes, Power and Test), the Pampero-PID integration notes, the Pampero-PID interface and the earlier rounds above. The run records were read only for figures that the plan rests on, and where a failing case has already shown up in a run, the run's figure is given with it. F1 to F3 above are among the changes reviewed, so the new rows continue from F4.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ This review covers the floorplan after the first routed runs of both levels, as 
      - None, a document change
      - fixed: the specification gives 2.5 mm for the broadcast, 550 um for the strip path, 668 corridor tracks and 10% of sector growth to a 500-flop chain; the integration notes' die of about 4125 x 2209 um holds again, since the sector growth was withdrawn (F4)
 
-These figures were recomputed and came out sound. The die is 5 x 20.16 + 4 x 1006.08 = 4125.12 um wide, with 20.16 um channels inside the 30 um limit, and 550.20 + 1670.76 + 30 = 2250.96 um high, which we take as about 2:1 at 1.83:1. The sector stack of 4 x 219.77 um of macros and 201 rows of 3.78 um is 1638.86 um and leaves the same 31.90 um for the north strip as before, and bands X and Y (181.44 and 166.32 um) stay above the 80 um between facing pin edges. The stated start utilizations and the ends of 60.7, 64.3 and 63.0% follow from the stated areas and growth. The worst 150 um tile of the routed sector grew 1.57 times after its spares went in (2.8% down to 1.78%), so 3.6% gives 2.29%, and decap asked at 10% left 8.31% in the worst 100 um tile. The 614 south pins average 6.7 um, the 80 west pins fit within the band, and a sector's 581 pins take 558 um at 0.96 um. The 668 tracks a layer in the corridor carry about 570 wires on two layers, or 43%. With about 0.5 ns a mm for buffered wire on the middle layers at slow (``sg13g2_buf_8`` and the platform's wire RC), the broadcast to the far end of sector 0 or 3 fits the outside share even after the 0.40 ns of F7, and the top's 1.2 ns part of the strip path covers about 1.35 mm of wire with its input buffer. The IR shares add up (2 / 1.25 = 1.6% = 1.0% + 0.6%), and the sector's 1670.76 um TopMetal1 strap has 0.70 ohm and drops 3.5 mV at 40 mA, which leaves 3.7 mV of the 7.2 mV share for Metal5, the vias and the rails. In the routed top the registers sit within 0.08 ns (slow) and 0.04 ns (fast) of the sectors' mean arrival.
+These figures were recomputed and came out sound. The die is 5 x 20.16 + 4 x 1006.08 = 4125.12 um wide, with 20.16 um channels inside the 30 um limit, and 550.20 + 1670.76 + 30 = 2250.96 um high, which is taken as about 2:1 at 1.83:1. The sector stack of 4 x 219.77 um of macros and 201 rows of 3.78 um is 1638.86 um and leaves the same 31.90 um for the north strip as before, and bands X and Y (181.44 and 166.32 um) stay above the 80 um between facing pin edges. The stated start utilizations and the ends of 60.7, 64.3 and 63.0% follow from the stated areas and growth. The worst 150 um tile of the routed sector grew 1.57 times after its spares went in (2.8% down to 1.78%), so 3.6% gives 2.29%, and decap asked at 10% left 8.31% in the worst 100 um tile. The 614 south pins average 6.7 um, the 80 west pins fit within the band, and a sector's 581 pins take 558 um at 0.96 um. The 668 tracks a layer in the corridor carry about 570 wires on two layers, or 43%. With about 0.5 ns a mm for buffered wire on the middle layers at slow (``sg13g2_buf_8`` and the platform's wire RC), the broadcast to the far end of sector 0 or 3 fits the outside share even after the 0.40 ns of F7, and the top's 1.2 ns part of the strip path covers about 1.35 mm of wire with its input buffer. The IR shares add up (2 / 1.25 = 1.6% = 1.0% + 0.6%), and the sector's 1670.76 um TopMetal1 strap has 0.70 ohm and drops 3.5 mV at 40 mA, which leaves 3.7 mV of the 7.2 mV share for Metal5, the vias and the rails. In the routed top the registers sit within 0.08 ns (slow) and 0.04 ns (fast) of the sectors' mean arrival.
 
 Findings of the closure work
 ----------------------------

@@ -3,7 +3,7 @@ Pampero-PID specification
 
 Pampero-PID tells single photons from pi0 decays in the Level-1 trigger of the forward calorimeter. For each crystal cluster it takes the preshower strips in front of the cluster in both planes, counts the peaks in each profile, measures the separation of the two highest peaks and the asymmetry of their energies, and reads a 16-bit discriminant from a table. The trigger system holds 96 of these chips across both endcaps.
 
-The block runs on one core clock ``clk`` at 120 MHz, which is three cycles per 25 ns crossing. It accepts one crossing in three cycles and has no backpressure. We build it in IHP SG13G2 as the top level ``pampero``, which holds four copies of one hardened partition, ``sector``. Ports, port timing, registers, the register ring and resets are defined in the Pampero-PID interface and are not repeated here.
+The block runs on one core clock ``clk`` at 120 MHz, which is three cycles per 25 ns crossing. It accepts one crossing in three cycles and has no backpressure. It is built in IHP SG13G2 as the top level ``pampero``, which holds four copies of one hardened partition, ``sector``. Ports, port timing, registers, the register ring and resets are defined in the Pampero-PID interface and are not repeated here.
 
 Normal operation
 ----------------
@@ -83,7 +83,7 @@ The functional rules (calibration, windows, the peak and bin rules, lateness and
 Pipeline and latency
 --------------------
 
-We count latency in register stages from the cluster input register to the result output register, with the input latches of the SRAMs counted as stages. A single register has latency 1. The path has 14 stages, which is the limit, so no stage is spare. The result is at the pins 14 cycles after the cluster. The stages, for the first cluster pair of a frame, are:
+Latency is counted in register stages from the cluster input register to the result output register, with the input latches of the SRAMs counted as stages. A single register has latency 1. The path has 14 stages, which is the limit, so no stage is spare. The result is at the pins 14 cycles after the cluster. The stages, for the first cluster pair of a frame, are:
 
 =====  =================  ==============================================================
 Edge   Place              Stage
@@ -253,7 +253,7 @@ Power
 
 The grid is designed for the full-occupancy workload, with all strips above threshold and six clusters in each crossing. The 2P macros dominate at about 42 pJ a write and 36 pJ a read (typical Liberty), about 9 mW each at 120 MHz. The 16 ring-buffer macros draw about 150 mW and the block about 200 mW in all. These figures are typical-corner estimates until the power of the routed design is measured.
 
-The static IR limit is 2% at 1.25 times that power, or 2 / 1.25 = 1.6% at the power of the workload itself. The drops of the two levels add, and we share the limit out:
+The static IR limit is 2% at 1.25 times that power, or 2 / 1.25 = 1.6% at the power of the workload itself. The drops of the two levels add, and the limit is shared out:
 
 =========  =========  =================  =============================================================
 Level      Share      At 1.2 V           Grid
@@ -297,4 +297,4 @@ Window width
 
 The window width W is planned at 8 strips a plane and may range from 6 to 10. The window bus from a sector is 2 x 2 x W x 8 bits, which is 192, 256 or 320 bits for W = 6, 8 or 10. After the first synthesis of both levels at W = 8, W is set to the value that brings the sector nearest 17,000 cells and the top nearest 13,000.
 
-We set W = 10. A Yosys synthesis of the RTL at W = 8, mapped to the slow library with the macros as black boxes, gave about 15,400 cells a sector and 8,400 at the top. At W = 10 the sector came to 15,300 (ABC varies by a few hundred between runs) and the top grows with the wider merge and peak logic. Both levels stay below their planned sizes at every W in the range, so the widest window is the one nearest to them. The cut budget above holds at W = 10 with about 250 tracks to spare. The counts of the flow's own synthesis are in runs/.
+W is set to 10. A Yosys synthesis of the RTL at W = 8, mapped to the slow library with the macros as black boxes, gave about 15,400 cells a sector and 8,400 at the top. At W = 10 the sector came to 15,300 (ABC varies by a few hundred between runs) and the top grows with the wider merge and peak logic. Both levels stay below their planned sizes at every W in the range, so the widest window is the one nearest to them. The cut budget above holds at W = 10 with about 250 tracks to spare. The counts of the flow's own synthesis are in runs/.

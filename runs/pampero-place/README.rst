@@ -33,7 +33,7 @@ The corridor arithmetic is written in ``flow/pampero/floorplan.tcl``. In short, 
 Changes and their causes
 ------------------------
 
-**Tables under the sector pins.** In the first iteration the tables stood 60.48 um above the south edge and left an 18 um corridor under the sectors' pin edge. Only Metal5 and TopMetal1 cross a table, so every sector pin above a table had to turn in that corridor, and the router detoured over the sectors (88,688 overflow). The sector pins are spread over the middle 600 um of each sector, so no table position avoids them. We lowered the tables to 37.8 um and made the band taller. With 330 um the overflow was still 24,412, with 400 um 2,465, and with 450 um it fell to 47. The outline stays close to 2:1 because the new sector is wider.
+**Tables under the sector pins.** In the first iteration the tables stood 60.48 um above the south edge and left an 18 um corridor under the sectors' pin edge. Only Metal5 and TopMetal1 cross a table, so every sector pin above a table had to turn in that corridor, and the router detoured over the sectors (88,688 overflow). The sector pins are spread over the middle 600 um of each sector, so no table position avoids them. The tables were lowered to 37.8 um and made the band taller. With 330 um the overflow was still 24,412, with 400 um 2,465, and with 450 um it fell to 47. The outline stays close to 2:1 because the new sector is wider.
 
 **Logic on both sides of a table.** With the tables 320 um apart, the centre logic spread past them, and its own wires crossed the tables on Metal5. Placing the tables 700 um apart keeps that logic between them. Blocking placement over the whole column of each table was tried and gave no gain (2,596 against 2,465), while the table read paths lost 0.2 ns, so it was taken out.
 

@@ -6,7 +6,7 @@ The fourth pass of the sector signed off with setup misses on paths that the flo
 Cause
 -----
 
-We compared each net's capacitance as the flow estimates it from the global routes (``estimate_parasitics -global_routing -spef_file``, run by ``flow/common/estimate_spef.tcl`` on the stage's ``5_1_grt.odb``) with sign-off's extraction of the routed layout (``build/signoff/NAME/parasitics/slow_1p08V_125C.spef``), using ``scripts/spef_compare.py``. Short nets agree, but long nets come out 1.3 to 1.6 times larger after extraction. They run on Metal4, Metal5 and TopMetal1, and the platform's values were fitted on small designs and give TopMetal1 none. The same holds at the top.
+This record compares each net's capacitance as the flow estimates it from the global routes (``estimate_parasitics -global_routing -spef_file``, run by ``flow/common/estimate_spef.tcl`` on the stage's ``5_1_grt.odb``) with sign-off's extraction of the routed layout (``build/signoff/NAME/parasitics/slow_1p08V_125C.spef``), using ``scripts/spef_compare.py``. Short nets agree, but long nets come out 1.3 to 1.6 times larger after extraction. They run on Metal4, Metal5 and TopMetal1, and the platform's values were fitted on small designs and give TopMetal1 none. The same holds at the top.
 
 The net of ``g_band[1].u_window_cut/g_bank[0].strips[67]`` was estimated at 190 fF and extracted at 330 fF. The flop was left at drive 1 (2.08 ns of slew at slow).
 
@@ -28,7 +28,7 @@ over 0.2           1.32            1.10            1.33            1.02
 Clock nets, sum    1.14            0.93            1.00            0.82
 =================  ==============  ==============  ==============  ==============
 
-Medians are shown. Short nets and the top's clock nets now read somewhat large, which costs some sizing but no missed repair. Placement estimates read nets 1.36 times short at the median (sector, ``4_cts.odb``), and clock nets 1.5 times in sum. We did not change them, because the tree builders and the top's balance against the sector's view work from them, and the stage that mends what they miss is the repair on the global route.
+Medians are shown. Short nets and the top's clock nets now read somewhat large, which costs some sizing but no missed repair. Placement estimates read nets 1.36 times short at the median (sector, ``4_cts.odb``), and clock nets 1.5 times in sum. They were not changed, because the tree builders and the top's balance against the sector's view work from them, and the stage that mends what they miss is the repair on the global route.
 
 Not checked
 -----------

@@ -22,7 +22,7 @@ Second iteration
 Width
 ~~~~~
 
-We counted the vertical tracks that the global router can use across SRAM0, with the layer reductions of ``fastroute.tcl``.
+The table counts the vertical tracks that the global router can use across SRAM0, with the layer reductions of ``fastroute.tcl``.
 
 =========================================  ===============  ================
 Resource                                   Tracks           Note
@@ -66,7 +66,7 @@ Global route
 
 The crossing over SRAM0 now fits. The map (``congestion.png``, yellow 1, orange 2 to 3 over capacity a tile) shows that 85 of the 107 are horizontal, in bands X and Y, in the first 40 um inside each SRAM column edge. The router brings most of the crossing up the margins and turns it into the bands there, on Metal3 and Metal5, where each tile was one track short. The rest lie at the corners of SRAM0, where the halo tiles hold one or two tracks.
 
-Metal3 had been kept at half its tracks to speed up detailed routing. We now keep 60% (adjustment 0.4 instead of 0.5), which gives each 7.2 um tile 1.7 more horizontal tracks. A region adjustment beside the SRAM edges would have been narrower, but the global router only lowers capacity by region. The next run routed with no overflow::
+Metal3 had been kept at half its tracks to speed up detailed routing. The flow now keeps 60% (adjustment 0.4 instead of 0.5), which gives each 7.2 um tile 1.7 more horizontal tracks. A region adjustment beside the SRAM edges would have been narrower, but the global router only lowers capacity by region. The next run routed with no overflow::
 
     Metal2           85978         51607           60.02%             0 /  0 /  0
     Metal3          192476         99117           51.50%             0 /  0 /  0

@@ -172,7 +172,7 @@ The clean rebuild of the seventh pass (flow of commit d13f401) failed ``clocks``
 
 The tree is now built from the floorplan (commits e359c75 and 122a2fd). ``cts_pre.tcl`` puts a drive-16 root for each band (S, X and Y) in the east margin beside its band, so that the trunk from the clock port at the south-east corner runs up the margin past the SRAMs. Every sink of the clock port's net joins the root of the band whose rows it is on. The boundaries lie across SRAM0 and in the gap between SRAM1 and SRAM2. A clock gate whose registers lie in two bands is cloned, one gate for each band, and each gate is placed among its own registers (three gates; ``u_strip_cal``'s saturation gate had been placed in band X for registers in band S). The tree builder then builds one tree under each band root and each gated net (``-clk_nets``, 88 roots). ``clock_balance.tcl`` adds measured buffers, one at a time, first ahead of each band's ungated tree until it meets its band's mean, and then ahead of the earlier bands' roots until the bands agree within 0.06 ns. The builder moves a root's driver a few microns off the rows, so the roots are legalised with the other cells after the tree.
 
-We judged it at global route, from the placement of the clean rebuild (same netlist and placement, so the two runs differ only from the tree on). The figures are from the flow's own timing with global-route parasitics at the slow corner unless a row says fast (the mean latencies by the same measure as sign-off's port budgets); the port registers here are those joined to a port through buffers only (438, fewer than sign-off's 1,464):
+It was judged at global route, from the placement of the clean rebuild (same netlist and placement, so the two runs differ only from the tree on). The figures are from the flow's own timing with global-route parasitics at the slow corner unless a row says fast (the mean latencies by the same measure as sign-off's port budgets); the port registers here are those joined to a port through buffers only (438, fewer than sign-off's 1,464):
 
 =====================================  ==================  ===============
 Global route, slow corner              One tree (d13f401)  A tree per band
