@@ -71,6 +71,8 @@ pampero, clean make, a22053c       GDS, sign-off     +0.614    0.00      +0.090 
 pampero, a22053c copy, diodes      GDS, antennas     n/r       n/r       n/r            0         n/a      not recorded
 sector, clean make, 5e55a0b        GDS, sign-off     +0.231    0.00      +0.073         0         0        524,942 um2
 pampero, clean make, 5e55a0b       GDS, sign-off     +0.614    0.00      +0.090         0         0        353,102 um2
+sector, clean make, f2e26a8        GDS, sign-off     +0.231    0.00      +0.073         0         0        524,942 um2
+pampero, clean make, f2e26a8       GDS, sign-off     +0.614    0.00      +0.090         0         0        353,102 um2
 =================================  ================  ========  ========  =============  ========  =======  =====================
 
 The eleventh-pass rows (runs/signoff.rst, Eleventh pass): the sector of a clean rebuild of release 1.0 (commit 1dcf3d1), whose top was not taken to sign-off, and the two clean runs of ``make signoff`` of commit cb4a6a3, side by side, which gave the same layout and figures at both levels. The tenth-pass rows (runs/signoff.rst, Tenth pass): a copy of the ninth run's routed top, detailed-routed again from its global route and taken through the ECO passes of commit c584565, signed off for ``clocks`` and ``slack`` only (port skew 0.417 ns); and the clean run of ``make signoff`` of commit c584565, whose sector passed and whose top failed ``antenna`` alone, on one net; and a copy of that run's routed top after one more ECO pass with the antenna fix of commit 17595e1, whose whole sign-off passed every design check and failed only ``record`` against the ninth run's figures; and the clean run of commit 17595e1, which signed off both levels. The ninth-pass rows are three clean runs of ``make signoff`` (runs/signoff.rst, Ninth pass): the first stopped in its sector's detailed route at 596 faults after nine passes (TopMetal1 over SRAM 0), the second's sector sign-off failed on the band roots' names alone (its slack and DRC passed), and the third ran both levels' flows and sign-offs: the sector passed, and the top failed ``clocks`` alone. The eighth-pass rows: the seventh pass's clean placement of the sector at global route, with the tree built over the whole sector and with a tree for each band (the flow's own timing with global-route parasitics, slow and fast; runs/sector-route, Eighth pass), and the two clean runs of ``make signoff`` (runs/signoff.rst, Eighth pass), the first stopped at the finish after a clean detailed route, the second in its antenna round when recorded. The seventh-pass rows: the sixth pass's final top after two more ECO passes of the flow of commit c1104cc, the first with the root balance (``runs/pampero-route``, Seventh pass), signed off ``SIGNOFF PASS``; its flat timing with the sixth pass's sector; and a sector rebuilt from scratch by ``make signoff`` in a clean clone of commit d13f401, whose sign-off failed only ``clocks`` (port skew 0.512 ns, clock slew 158 ps; ``runs/signoff.rst``, Seventh pass), and the top rebuilt against it in the same clone, whose sign-off failed ``slack`` and ``clocks``. The sixth-pass rows: the sector's fifth-pass layout after two more ECO passes (flow of commit a048250, ``runs/sector-route``, Sixth pass), signed off ``SIGNOFF PASS``; the top's first build (flow of commit 9355355) and second build (flows of commits f985f66 and 75029d6) after its third ECO pass and, as the final layout, after its fourth (flow of commit 41c31eb), each from its whole sign-off run (``runs/pampero-route``, Sixth pass). The fifth-pass rows come from the flow of commits 03e5989 and 0e01fd8: the first sector row is a sign-off of slack, clocks, electrical and antenna on the rebuilt sector before its last-violation passes, the second its whole sign-off (``runs/sector-route``, Fifth pass). The top's row is from its whole sign-off run, whose ``drc`` and ``lvs`` had not ended when this was recorded (n/r); the flat timing of this pass was not run, since it needs that run's report. The parasitics comparison behind the flow change is ``rc-correlation/README.rst``. The records are ``sector-place/record.rst``, ``pampero-place/README.rst``, ``sector-route/README.rst``, ``pampero-route/README.rst``, ``signoff.rst`` and ``flat-timing/README.rst``. Rows marked GDS, sign-off give sign-off figures with extracted parasitics (setup includes output ports, TNS is the worst mode's, hold is the worst of all corners), the DRC count being the kit deck's; n/r is not read. The top's DRC of the second pass counts the two density faults and the 48 TM2Fil.a1 markers of its finished decks; its extra rule sets had not finished when recorded (50+). In the third pass only the density deck had ended, with no markers (0+). Row 7 is the second timing ECO on the routed sector (own STA on its extraction, slow corner, ``func``); its antenna round did not route, so it is not the final layout. Rows 8 to 10 and the fourth-pass rows are from the new machine: row 8 is the sector rebuilt with the committed flow (its final layout), row 9 the third version of the timing ECO (own STA on its extraction, slow, ``func``), row 10 the fourth version signed off on a copy (slack, clocks, electrical, antenna, drc, lvs, placement, routing, ir), whose drc count is the kit deck's minimum-area and spacing markers. The top's ECO row is a sign-off of slack, electrical, clocks and antenna on the layout after its round, whose routing check then found over 10,000 Min Area faults in each of two tiles (20,000+); neither ECO layout is final. The sector-route rows 2 to 5 stopped at global route; the one figure read at row 5 is the flow's functional setup after the tree. The pampero trial ran against the placed sector's views to check the top's flow before the routed sector was ready. The function runs (bench, mutants) are reported by ``make function`` and ``make function-sector`` and summarised in the README.
@@ -78,3 +80,5 @@ The eleventh-pass rows (runs/signoff.rst, Eleventh pass): the sector of a clean 
 The twelfth-pass rows (runs/signoff.rst, Twelfth pass): a first build of the mended RTL (commit 160cd4a), whose sector failed sign-off's ``parasitics`` on one spare tie net and whose top therefore failed ``levels`` alone, and the clean run of release 1.0.2 (commit a22053c), signed off at both levels.
 
 The thirteenth-pass rows (runs/signoff.rst, Thirteenth pass): the routed top of release 1.0.2 taken through the new diode step on a copy and finished (the stricter antenna check found no marker; timing was not run), and the clean run of commit 5e55a0b (release 1.0.3), whose sign-offs passed; the top's was run by hand in its build folder after the run's own stopped on the pending list.
+
+The fourteenth-pass rows (runs/signoff.rst, Fourteenth pass): the clean run of ``make signoff`` of commit f2e26a8, which passed whole; both levels' final databases are byte-equal to those of the clean run of 5e55a0b.

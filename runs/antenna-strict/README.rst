@@ -3,6 +3,17 @@ Stricter antenna check
 
 Sign-off's antenna check reads the routed database, and it cannot see a gate behind a net that crosses into the sector's abstract, nor the input gates of the SRAMs, whose views give no gate area. The kit's KLayout deck reads the GDS, but it credits a gate with a diode that only a higher metal joins. ``make antenna-strict`` derives a stricter copy of the kit's deck at run time (three edits, checked before the run), runs it with KLayout on the top's final GDS and fails on a metal ratio over 220, on any marker of another rule, and on a run that crashes, stops early or leaves an unreadable report. ``make signoff`` runs it beside the top's sign-off. Its selftest (``make antenna-strict-selftest``, in CI) feeds it ten cases, among them a report over the limit, a via marker, a marker without a ratio, a truncated report and the kit's own deck.
 
+Release 1.0.3 (fourteenth pass)
+-------------------------------
+
+In the clean run of ``make signoff`` of commit f2e26a8 the top's flow again found 20 pins over the limit (worst 78.87 um2 at ``u_sector1/strip_data[76]``), placed 20 diodes in one round and measured no pin over the limit after it; the top's final database is byte-equal to the thirteenth pass's. The check ran on that top's final GDS beside the top's sign-off::
+
+    klayout ended with code 0 after 24.5 min
+    top cell: pampero
+    markers: 0
+    gates marked: 0
+    ANTENNA STRICT PASS
+
 Release 1.0.3 (thirteenth pass)
 -------------------------------
 

@@ -1,7 +1,24 @@
 Flat timing of the routed levels
 ================================
 
-We time the routed top with its four routed sectors as one netlist in OpenSTA (``make flat-timing``), in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
+``make flat-timing`` times the routed top with its four routed sectors as one netlist in OpenSTA, in the modes ``func``, ``shift`` and ``bist`` at the slow and fast corners, one sta session for each mode and corner. Each session links ``pampero`` over four copies of the sector netlist, reads the top's SPEF and the sector's SPEF once for each instance (``read_spef -path``), sources the top's SDC of the mode and propagates the clocks.
+
+Fourteenth pass
+---------------
+
+In the clean run of ``make signoff`` of commit f2e26a8 (release 1.0.3, both levels byte-equal to the thirteenth pass's), ``make flat-timing`` met every mode and corner with the thirteenth pass's figures: setup +0.516 ns at slow (``u_sector_regs/access_addr[1]`` into ``cfg_rdata[11]`` in each sector), hold +0.080 ns at fast (a scan path between two threshold registers of ``strip_cal``), and +0.732 ns on the worst path across the sector edge (``s3_strip_valid`` into ``u_sector3/u_strip_in``, setup, slow).
+
+=====  ======  =====  ========  ========  ========
+Mode   Corner  Check  Flat WNS  Top WNS   Sector
+                                          WNS
+=====  ======  =====  ========  ========  ========
+func   slow    setup  +0.516    +0.614    +0.231
+func   slow    hold   +0.203    +0.203    +0.073
+func   fast    setup  +2.943    +2.811    +2.387
+func   fast    hold   +0.080    +0.090    +0.080
+shift  slow    setup  +2.676    +2.676    +7.258
+shift  fast    hold   +0.080    +0.090    +0.080
+=====  ======  =====  ========  ========  ========
 
 Thirteenth pass
 ---------------
@@ -296,7 +313,7 @@ top      ``6_final.odb`` of the top rerun with the        sign-off's ``layout/fi
          (sha256 79d92870...)                             and clocks but not the parasitics check
 =======  ===============================================  ===================================================
 
-We meant to extract the sector again with ``signoff run signoff/sector.toml --only parasitics``. Its configuration reads ``build/sector/orfs`` directly and has no ``[vars]`` entry to point it elsewhere (``-D odb=...`` gives "[vars] has no such entry"), and the rebuild had already removed ``6_final.odb``, so the run stopped at once::
+The plan was to extract the sector again with ``signoff run signoff/sector.toml --only parasitics``. Its configuration reads ``build/sector/orfs`` directly and has no ``[vars]`` entry to point it elsewhere (``-D odb=...`` gives "[vars] has no such entry"), and the rebuild had already removed ``6_final.odb``, so the run stopped at once::
 
     error run: files.odb: there is no file build/sector/orfs/results/ihp-sg13g2/sector/base/6_final.odb
 
@@ -350,7 +367,7 @@ Hold misses 44 sector endpoints (11 in each copy) and 5 in the top, the same end
 How flat differs from the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Paths inside a sector give the sector's own slack to within a few ps for hold. Setup of the window-cut path is 56 ps better flat (-1.310 against -1.366 at that endpoint alone). Flat, the sector's clock pin is driven by the top's ``sg13g2_buf_16`` tree end rather than the ``sg13g2_buf_4`` of the sector's SDC, which we take to be the cause, though we did not trace it.
+- Paths inside a sector give the sector's own slack to within a few ps for hold. Setup of the window-cut path is 56 ps better flat (-1.310 against -1.366 at that endpoint alone). Flat, the sector's clock pin is driven by the top's ``sg13g2_buf_16`` tree end rather than the ``sg13g2_buf_4`` of the sector's SDC, which is taken to be the cause, though it was not traced.
 - The sector's worst figures (``bc_pos[17]`` at -1.831, ``win_data`` at -0.852) are port paths against its 4.5 ns budgets. Flat, the top's part of ``bc_pos[17]`` is much shorter than its budget, and the path meets by 0.373 ns. The sector's budgets are therefore conservative, and its own misses that remain are the internal window-cut paths.
 - The top's cluster input paths lose about 0.3 ns. The port budgets count from the mean clock arrival at the registers, which flat covers the sectors' 12,000 registers as well. The top's tree reaches a sector's clock pin at about 2.4 to 2.6 ns at the slow corner and the sector's own tree adds about 2.1 to 2.5 ns, so the sectors' registers sit later than the top's. The mean moves from 4.550 ns to 4.850 ns at slow (1.952 to 2.103 at fast), and ``clu_bx[2]`` to ``u_xing.bc_rd_addr[7]`` goes from -0.783 to -1.098. The abstract hides this, because its arcs include the sector's internal latency but the top's own mean counts its own registers alone.
 - Flat TNS is larger than the sum of the levels' because each sector miss counts four times, while the sector's own TNS is mostly its port paths.
@@ -381,7 +398,7 @@ hold WNS, func, fast       not run     -0.096            -0.056
 From the flow's SPEF
 ~~~~~~~~~~~~~~~~~~~~
 
-We also ran ``make flat-timing FLAT_FROM=flow`` on copies of both levels' ``6_final.v`` and ``6_final.spef``. The flow extracts once at nominal RC, so the same SPEF serves both corners, and these figures are estimates. The run fails on annotation. The top's ``6_final.v`` leaves out its 2,890 antenna diodes, which its SPEF names (``instance sector_diode_1855:A not found``), so 155 nets of the top are only partly annotated.
+``make flat-timing FLAT_FROM=flow`` was also run on copies of both levels' ``6_final.v`` and ``6_final.spef``. The flow extracts once at nominal RC, so the same SPEF serves both corners, and these figures are estimates. The run fails on annotation. The top's ``6_final.v`` leaves out its 2,890 antenna diodes, which its SPEF names (``instance sector_diode_1855:A not found``), so 155 nets of the top are only partly annotated.
 
 =====  ======  =====  ===============  ================
 Mode   Corner  Check  Flow SPEF WNS    Sign-off SPEF

@@ -3,11 +3,11 @@ Top level from placement to GDS
 
 The top level is taken from synthesis to a filled GDS with ``make pampero-final`` on six threads (eight from the fifth pass), against the views of the routed sector (``6_final``, one corner a session). The GDS takes in the sector's own final GDS. The sector is 1006.08 x 1629.18 um, so the die is 4125.12 x 2209.38 um.
 
-The current layout is that of the clean run of ``make signoff`` of commit 5e55a0b (release 1.0.3, runs/signoff.rst, Thirteenth pass); the sections below record the earlier passes, among them the tenth pass's second clean run (commit 17595e1, section Tenth pass). The seventh pass's layout (section Seventh pass) was the sixth pass's final layout taken through two more ECO passes of the flow of commit c1104cc, in a work folder of its own (``PAMPERO_WORK=build/pampero_d``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
+The current layout is that of the clean runs of ``make signoff`` of commits 5e55a0b and f2e26a8 (release 1.0.3, byte-equal final databases; runs/signoff.rst, Thirteenth and Fourteenth passes); the sections below record the earlier passes, among them the tenth pass's second clean run (commit 17595e1, section Tenth pass). The seventh pass's layout (section Seventh pass) was the sixth pass's final layout taken through two more ECO passes of the flow of commit c1104cc, in a work folder of its own (``PAMPERO_WORK=build/pampero_d``). The earlier passes are recorded in their own sections; the sections up to Results record the second pass, commit bb3af75.
 
 .. image:: layout.png
 
-The picture is the flow's routing view of ``6_final.odb`` from the clean run of ``make signoff`` of release 1.0.3 (commit 5e55a0b, runs/signoff.rst, Thirteenth pass), the sectors drawn as their abstracts.
+The picture is the flow's routing view of ``6_final.odb`` from the clean run of ``make signoff`` of commit f2e26a8 (release 1.0.3, runs/signoff.rst, Fourteenth pass; the clean run of 5e55a0b drew a byte-equal picture), the sectors drawn as their abstracts.
 
 Clock tree
 ----------

@@ -5,7 +5,7 @@ The sector was taken from the RTL of commit ec12ca2 through the whole flow with 
 
 .. image:: routed.png
 
-The picture is the flow's routing view of ``6_final.odb`` from the clean run of ``make signoff`` of release 1.0.3 (commit 5e55a0b, runs/signoff.rst, Thirteenth pass; ``clocks.png`` shows its clock trees, one for each band), which gave the sector of release 1.0.2 (commit a22053c) again. Its sign-off passed with setup +0.231 ns, hold +0.073 ns and port-register skew 0.389 ns. Before it, the seventh clean run of commit 17595e1 (Tenth pass) was signed off with setup +0.254 ns, hold +0.070 ns and port-register skew 0.403 ns. The sixth clean run (commit c584565) came before it. The sixth run's sector flow is the ninth pass's (below) with two changes that leave the sector's cells as they were: the ECO passes' new step for skew chains finds none in the sector (``FLW-0812``: 0), and its seven chains end on the same flops. Its databases matched the ninth run's through the tree stage and differed after global routing, for a cause not found; it was signed off with setup +0.181 ns, hold +0.076 ns and port-register skew 0.405 ns.
+The picture is the flow's routing view of ``6_final.odb`` from the clean run of ``make signoff`` of commit f2e26a8 (release 1.0.3, runs/signoff.rst, Fourteenth pass; ``clocks.png`` shows its clock trees, one for each band), which gave the sector of release 1.0.2 (commit a22053c) again, as the clean run of 5e55a0b had (byte-equal final databases and pictures). Its sign-off passed with setup +0.231 ns, hold +0.073 ns and port-register skew 0.389 ns. Before it, the seventh clean run of commit 17595e1 (Tenth pass) was signed off with setup +0.254 ns, hold +0.070 ns and port-register skew 0.403 ns. The sixth clean run (commit c584565) came before it. The sixth run's sector flow is the ninth pass's (below) with two changes that leave the sector's cells as they were: the ECO passes' new step for skew chains finds none in the sector (``FLW-0812``: 0), and its seven chains end on the same flops. Its databases matched the ninth run's through the tree stage and differed after global routing, for a cause not found; it was signed off with setup +0.181 ns, hold +0.076 ns and port-register skew 0.405 ns.
 
 Global routing with the tree, decap, hold buffers and diodes
 ------------------------------------------------------------
