@@ -337,7 +337,7 @@ These came out of the clean rebuilds of the seventh to tenth passes and the work
      - serious
      - After the top's last ECO pass, every sector and table input pin (1136) is measured on the routed database: for each metal from Metal2 up, the metal that the layers up to it join to the pin with no diode or standard-cell output in that part of the net. A pin over 10 um2 gets a diode fixed in a free site with its pin under a wire of that part, which the router joins to it, in up to three rounds (``flow/pampero/block_pin_antennas.py``, ``flow/pampero/pin_diodes.tcl``).
      - ``make antenna-strict`` on the top's final GDS, inside ``make signoff``
-     - closed: ``make antenna-strict`` found no marker on the top of the clean run of commit 5e55a0b (release 1.0.3), and none on the routed top of release 1.0.2 once the flow had put its 20 diodes in
+     - closed: ``make antenna-strict`` found no marker on the top of release 1.0.3 (clean runs of ``make signoff`` of commits 5e55a0b and f2e26a8), and none on the routed top of release 1.0.2 once the flow had put its 20 diodes in
 
 Review of the registered crossing tag
 -------------------------------------

@@ -40,7 +40,7 @@ Signals inside the block use Metal1 to TopMetal1. TopMetal2 carries the block's 
 
 Each rail (VDD and VSS) has six TopMetal2 taps, three on the north edge and three on the south edge, at about one sixth, one half and five sixths of the die width from the west edge. All twelve taps must be connected.
 
-The block's static drop is measured from these taps, with ideal supplies on them. The top is analysed from the taps and the sector from its own TopMetal1 supply pins, and the sum of the two levels' drops is the block's figure. The chip's own drop up to the taps adds to it. Sign-off runs the analysis at the power of the workload itself (1.0 times), taken from the bench run ``test=workload`` (at the top with ``+ring_period_ns=100``), in which every strip is above its threshold and six clusters come in every crossing. This is the full-occupancy workload of the Pampero-PID specification (Power). At that power the specification's limits are 1.0% for the top and 0.6% for the sector, 1.6% in all, which is 2.0% at 1.25 times the power because a static drop scales with the current. The figures of the sign-offs of release 1.0.3 (the layout of the clean run of ``make signoff`` of commit 5e55a0b, SIGNOFF PASS at both levels; release 1.0.2 gave the same), with the power at the typical corner:
+The block's static drop is measured from these taps, with ideal supplies on them. The top is analysed from the taps and the sector from its own TopMetal1 supply pins, and the sum of the two levels' drops is the block's figure. The chip's own drop up to the taps adds to it. Sign-off runs the analysis at the power of the workload itself (1.0 times), taken from the bench run ``test=workload`` (at the top with ``+ring_period_ns=100``), in which every strip is above its threshold and six clusters come in every crossing. This is the full-occupancy workload of the Pampero-PID specification (Power). At that power the specification's limits are 1.0% for the top and 0.6% for the sector, 1.6% in all, which is 2.0% at 1.25 times the power because a static drop scales with the current. The figures of the sign-offs of release 1.0.3 (the clean run of ``make signoff`` of commit f2e26a8, SIGNOFF PASS at both levels; release 1.0.2 gave the same), with the power at the typical corner:
 
 =======  ==================  ==================  =====
 Level    VDD                 VSS                 Limit
@@ -167,7 +167,7 @@ A March C- run tests all 18 macros at once:
 
 The written count restarts at the end of the run. A running counter keeps its alignment, and no new ``clu_bcr`` is needed.
 
-The gate-level bench ran ``test=bist`` on both final netlists of the tenth pass's second clean run from four start states (three seeds and all ones), and every run passed (runs/release, ``sector_bist.txt`` and ``pampero_bist.txt``). The bench's logs do not count the March's own cycles. The 83,816 cycles given there at each level are those of the whole run.
+The gate-level bench ran ``test=bist`` on the synthesised and final netlists of both levels of release 1.0.3 (the clean run of ``make signoff`` of commit f2e26a8) from four start states (three seeds and all ones), and every run passed (runs/release, ``sector_bist.txt`` and ``pampero_bist.txt``). The bench's logs do not count the March's own cycles. The 83,822 cycles given there at each level are those of the whole run.
 
 Scan
 ----
@@ -188,9 +188,9 @@ Known limits
 
 The README gives the current state of sign-off and every item still open, with its figure. The open items at present are:
 
-* Release 1.0 is the tenth pass's second clean run of ``make signoff`` (commit 17595e1): both levels signed off, and ``signoff run --release`` passed at both (the kit's extra rules are not run at a release of over 10,000 cells).
-* Margins at sign-off in that run: setup +0.146 ns at the top and +0.254 ns in the sector, hold +0.089 and +0.070 ns, port-register skew 0.404 and 0.403 ns (limit 0.5); flat, setup +0.230 ns and hold +0.083 ns.
-* The timing models carry no on-chip variation (Hand-off views). Their clock tree paths give the top's own registers (3.99 to 5.14 ns at slow on the rising edge in the eleventh pass's clean runs); the sectors' registers are reached through the sector model's own paths behind its pin.
-* The stricter antenna check on the top's GDS passes on the signed-off top (worst metal ratio 209.8, at most 220); its markers were not traced to nets.
+* Release 1.0.3 is the clean run of ``make signoff`` of commit f2e26a8: both levels signed off, and ``signoff run --release`` passed at both (the kit's extra rules are not run at a release of over 10,000 cells).
+* Margins at sign-off in that run: setup +0.614 ns at the top and +0.231 ns in the sector, hold +0.090 and +0.073 ns, port-register skew 0.391 and 0.389 ns (limit 0.5); flat, setup +0.516 ns and hold +0.080 ns.
+* The timing models carry no on-chip variation (Hand-off views). Their clock tree paths give the top's own registers (4.26 to 5.33 ns at slow on the rising edge of ``clk`` in release 1.0.3); the sectors' registers are reached through the sector model's own paths behind its pin.
+* The stricter antenna check on the top's GDS finds no marker on the signed-off top. The diodes at the sector and table input pins rest on a 10 um2 limit, and the tables' input gate area behind it (about 0.14 um2) is inferred from one marker, not read from the table's view, which gives none.
 * Eight branch arms stay uncovered in the sign-off coverage runs. Six cannot be reached from the ports, and the other two are reached only by the reset sweep, which is not one of the sign-off bench runs.
 * Six mutant survivors are argued from the interface and the RTL not to change the ports under any stimulus that the interface allows, but this is not proved.

@@ -4,19 +4,17 @@ Pampero-PID is the preshower photon/pi0 discriminator block of a forward calorim
 
 ![Top level, routed](runs/pampero-route/layout.png)
 
-The picture is the flow's routing view of the top level from the clean run of `make signoff` of release 1.0.3 (commit 5e55a0b, runs/pampero-route): four sectors, drawn as their abstracts, over the top band with the two tables.
+The picture is the flow's routing view of the top level from the clean run of `make signoff` of commit f2e26a8 (release 1.0.3, runs/pampero-route): four sectors, drawn as their abstracts, over the top band with the two tables.
 
 ## State
 
-**Release 1.0.3 is not signed off by the project's rule, which asks one `make signoff` that passes whole. Its layout passes every check: SIGNOFF PASS at the sector and the top, every own check, the stricter antenna check of the top's GDS among them (no marker), the flat timing and the hand-off views of both levels. But the clean `make signoff` of commit 5e55a0b that built it ended with an error, because its top sign-off stopped on a malformed row in signoff/pending (since removed), and those sign-offs were then run by hand in the same build folder** (runs/signoff.rst, Thirteenth pass).
+**Release 1.0.3 is signed off at both levels.** One clean run of `make signoff` of commit f2e26a8, from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8), passed whole on 29 December 2026 from 04:33 to 07:20 UTC: SIGNOFF PASS at the sector and at the top, every own check of both levels (the stricter antenna check of the top's GDS among them, with no marker), the flat timing and the hand-off views of both levels (runs/signoff.rst, Fourteenth pass). `signoff run --release` then passed both levels on that run's build folder, with the lock and the record compared (section Release 1.0.3). The figures below come from that run.
 
-Release 1.0.3 is the RTL of release 1.0.2 with the top laid out once more. The stricter antenna check had failed the top of release 1.0.2 at a sector input buffer behind 283 um of the top's Metal2 whose diode only Metal3 joined (ratio 344.1), and at table inputs behind Metal3 with no diode (217.6): the top's antenna rounds, like sign-off's antenna check, see no gate behind a sector's or a table's input pin. After its last ECO pass the top's flow now measures all 1136 such pins and puts a diode under a wire of every net that holds over 10 um2 of metal with no discharge path on the metals up to it, where the router joins it (`make pampero-pin-diodes`, doc/design_review.rst row F27).
+Release 1.0.3 is the RTL of release 1.0.2 with the top laid out once more. After its last ECO pass the top's flow measures all 1136 sector and table input pins and puts a diode under a wire of every net that holds over 10 um2 of metal with no discharge path on the metals up to the pin, where the router joins it (`make pampero-pin-diodes`, doc/design_review.rst row F27); in this layout 20 pins have one.
 
-One clean run of `make signoff` of commit 5e55a0b, from a clean clone with an empty build folder (sector flow on 12 threads, top flow on 8), ran from 23:32 UTC. It built both levels, passed the sector's sign-off and its own checks, put 20 diodes at the top's input pins, and passed every own check of the top, the stricter antenna check among them. Its top sign-off stopped with `SIGNOFF ERROR` on the pending row for the stricter check, which named that own check under the top's configuration name, so the flat timing and the top's hand-off check, which read that report, failed too. Commit 18c4112 removed the row and changes no input of the build. In that build folder `signoff run signoff/pampero.toml -j 12 --record` then passed, and the sector's sign-off, the sector's own checks and `make flat-timing` were run again there and passed (the sector's report had been emptied by a second `make signoff` started there and stopped for want of time); `make handoff` passed the sector and first failed the top's input check, as the next item says. A clean `make signoff` of the landed commit has not been run.
-
-- **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels, faults and record do not apply in a clone), with the figures of release 1.0.2: setup +0.231 ns, hold +0.073 ns (both slow), port-register skew 0.389 ns, clock-pin slew 70 ps, mean register latency 2.304 ns at slow, DRC 0, LVS clean, IR 0.137% (1.65 mV). Its own checks pass.
-- **Top: SIGNOFF PASS** (29 checks). Setup +0.614 ns (slow), hold +0.090 ns (fast), port-register skew 0.391 ns, clock-pin slew 88 ps, mean register latency 4.946 ns at slow, DRC 0, LVS clean, no antenna violation, IR 0.686% (8.23 mV), `levels`, gate-level bench 24 of 24, mutants 30 of 30 (control 17 of 20), crossings 10 of 10 items. Its own checks pass, the stricter antenna check with no marker.
-- The flat timing of both levels as one netlist, run again in the build folder after the sign-offs, meets every mode and corner: setup +0.516 ns at slow (inside the sectors' register file), hold +0.080 ns at fast (runs/flat-timing). The hand-off views of the sector were written and checked (`HANDOFF VIEWS PASS`). The top's hand-off check failed there: a second `make signoff` started in the folder and stopped had merged the sector's GDS again (same size, new header dates) after the top's sign-off had judged it, and the check compares the files' contents. A second top sign-off against that file (`signoff run signoff/pampero.toml -j 12 --record`) ended `SIGNOFF PASS` with the same figures, and `make handoff` then wrote and checked the views of both levels (`HANDOFF VIEWS PASS` at both).
+- **Sector: SIGNOFF PASS** (28 checks; lock, frozen, rebuilt, levels, faults and record do not apply in a clone). Setup +0.231 ns, hold +0.073 ns (both slow), port-register skew 0.389 ns, clock-pin slew 70 ps, mean register latency 2.304 ns at slow, DRC 0, LVS clean, IR 0.137% (1.65 mV), gate-level bench 24 of 24, mutants 28 of 30 (control 19 of 20). Its own checks pass.
+- **Top: SIGNOFF PASS** (29 checks; lock, frozen, rebuilt, faults and record do not apply in a clone). Setup +0.614 ns (slow), hold +0.090 ns (fast), port-register skew 0.391 ns, clock-pin slew 88 ps, mean register latency 4.946 ns at slow, DRC 0, LVS clean, no antenna violation, IR 0.686% (8.23 mV), `levels`, gate-level bench 24 of 24, mutants 30 of 30 (control 17 of 20), crossings 10 of 10 items. Its own checks pass, the stricter antenna check with no marker.
+- The flat timing of both levels as one netlist meets every mode and corner: setup +0.516 ns at slow (inside the sectors' register file), hold +0.080 ns at fast (runs/flat-timing). The hand-off views of both levels were written and checked (`HANDOFF VIEWS PASS` at both).
 
 The RTL faults that release 1.0.2 mended, each with its test (doc/design_review.rst, rows F24 to F26):
 
@@ -26,11 +24,11 @@ The RTL faults that release 1.0.2 mended, each with its test (doc/design_review.
 
 In the mended bridge each side takes the other side's reset as a level through `sync2` of its own clock, only the core reset clears the core side, a synchronised ring reset ends the core side's handshake at a `clk` edge, and the request is 1 only while the ring side waits for the acknowledge. Sign-off's crossing entry for the bridge's resets now names the two synchronisers' first stages in `to`. With that entry, sign-off's `crossings` fails on a floorplan database of the 1.0.1 top (8 of 12 items: unlisted crossings from the other domain's reset into the old reset synchronisers' second stages, in `func` and `bist`) and passes on the mended top. Bench run `test=bridge_reset` asserts each reset alone at every `clk` cycle of a ring access's handshake (98 positions, for a register write, a table write and a read) and checks that the access is performed whole or refused, that nothing of it lands after the reset and that the next access is answered. RTL simulation cannot show the split captures, so this run passes on the 1.0.1 bridge too. It fails on two bridges broken by hand (the request kept at 1 after a refusal, the held write data cleared by the ring reset).
 
-A first build of commit 160cd4a failed sign-off's `parasitics` at the sector on one net: the extraction left a spare flop's `RESET_B` on a resistor node of its own, though the wire reaches the pin and LVS was clean, and routing the net again drew the same wires. The ECO passes now give each such pin of a tie net a tie cell of its own (runs/signoff.rst, Twelfth pass).
+Where sign-off's extraction leaves a pin of a tie net on a resistor node of its own, the ECO passes give that pin a tie cell of its own (runs/signoff.rst, Twelfth pass).
 
 **RTL freeze** was declared at commit 4527943. Commits d2010ee (table read word registered beside each table), 46f2aba (`clu_bx` registered at its pin) and 160cd4a (the three faults above) changed the RTL after it. Commit 0da15f8 changed only simulation code in the SRAM wrappers.
 
-The table gives the clean run of commit 5e55a0b and the sign-offs, flat timing and hand-off run after it in its build folder, with sign-off's figures from extracted parasitics, unless a row says otherwise.
+The table gives the clean run of `make signoff` of commit f2e26a8, with sign-off's figures from extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -40,20 +38,20 @@ The table gives the clean run of commit 5e55a0b and the sign-offs, flat timing a
 | Coverage of the RTL | 90% of lines and branches | top run 99.2% and 97.9%; sector run 99.1% and 98.8% | sign-off `coverage` |
 | Mutants, top level | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 (the same three control survivors) | sign-off `mutants` |
 | Mutants, sector level | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Gate-level bench (March BIST and the rest) | all pass | 22 of 22 at the sector, 24 of 24 at the top, final netlists | sign-off `gatesim` |
+| Gate-level bench (March BIST and the rest) | all pass | 24 of 24 at each level (twelve runs on the synthesised and final netlists) | sign-off `gatesim` |
 | Sector cells | | 21,342 synthesised; 31,999 placed with decap, spares, diodes, tree and repair | sign-off `placement` |
 | Top cells | | 13,418 synthesised; 23,713 placed (20 of them diodes at sector and table input pins) | sign-off `placement` |
 | Sector setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.231 ns (slow), hold +0.073 ns (slow) | runs/signoff.rst |
 | Top setup and hold (worst of all modes) | 0 ns (0.10 and 0.05 aimed at) | setup +0.614 ns (slow), hold +0.090 ns (fast) | runs/signoff.rst |
 | Port-register skew | at most 0.5 ns (0.40 and 0.45 aimed at) | sector 0.389 ns; top 0.391 ns (slow) | sign-off `clocks` |
-| Repeatability | two clean runs, one layout | the sector of release 1.0.2 built again by the clean run of 5e55a0b with the same sign-off figures (databases not compared); release 1.0.1's two clean runs gave one layout | runs/signoff.rst, Eleventh pass |
+| Repeatability | two clean runs, one layout | the clean runs of 5e55a0b and f2e26a8 gave byte-equal final databases, DEF and netlists at both levels, and the same sign-off figures | runs/signoff.rst, Fourteenth pass |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked for both levels; supplies as `pg_pin` groups, clock tree paths measured | `make handoff` |
 | Flat timing (both levels as one netlist) | 0 ns | setup +0.516 ns (slow), hold +0.080 ns (fast); every mode and corner met | runs/flat-timing, `make flat-timing` |
 | IR drop, static | sector 0.6%, top 1.0% | sector 0.137% (1.65 mV, VDD); top 0.686% (8.23 mV, VDD, at a clock buffer of the top band) | sign-off `ir` |
 | DRC | none | 0 at both levels (the main and extra rules and the density deck) | sign-off `drc` |
 | LVS | clean | clean at both levels (the top with the sector taken from its own run) | sign-off `lvs` |
 | Antennas | none | none at either level | sign-off `antenna` |
-| Antennas across the hierarchy | no metal ratio over 220 | pass on the top: no marker (release 1.0.2: 12 over the allowance, worst 344.1) | `make antenna-strict`, runs/antenna-strict |
+| Antennas across the hierarchy | no metal ratio over 220 | pass on the top: no marker | `make antenna-strict`, runs/antenna-strict |
 | Global route overflow, router violations | 0 | 0 at both levels | sign-off `routing` |
 | Scan | chains of at most 500 flops | 36 chains, 488 flops at most; all flush on the final netlists | `make sector-own-checks`, `make pampero-own-checks` |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (400 idle cycles) | `make pampero-own-checks` |
@@ -65,15 +63,14 @@ The top's build, its ECO passes and its sign-off read the sector's views written
 
 Open items and weaknesses:
 
-- No `make signoff` of one commit has passed whole on the layout of release 1.0.3: the clean run of 5e55a0b ended with an error from its top sign-off's `SIGNOFF ERROR` on a pending row that named an own check under the top's configuration name, and the passing sign-offs, flat timing and hand-off check were run by hand in its build folder after the row was removed. A clean `make signoff` of the landed commit is the next step; it was not run for want of time.
 - The diodes at the input pins go in only where a net holds over 10 um2 of metal with no discharge path on the metals up to the pin (20 of 1136 pins in this layout). The limit leaves a ratio of about 55 at a sector input and 73 at a table input from the top's metal, against the kit's 200; the table's input gate area behind it (about 0.14 um2) is inferred from one marker of the stricter check, not read from the table's view, which gives none.
 - The metal-only ECO of release 1.0.1 that would count `RANGE_MISS` and `FRAME_ABORT` only for clusters sent while `CTRL.run` is 1 was not built and is not in releases 1.0.2 and 1.0.3. Its RTL, bench and interface patches stay in eco/ with make targets in flow/eco1.mk, outside the Makefile and CI, and run at commit 7849dc2 (the patched copy passes the function runs there, and the patched bench fails on that RTL). The interface (Results) states that those counts run whatever the value of `CTRL.run`, as the RTL counts them.
 - The kit's extra DRC rules are left out by `signoff run --release` at over 10,000 cells. In the top's sign-off of release 1.0.3 (as in release 1.0.2's) they left 17 minimum-area markers inside sector instances (11 in release 1.0.1's runs), which sign-off does not count. Each was traced to a via pad or wire of the sector's own wiring within 10 um of its south edge, cut where sign-off takes the sector out as a black box, whose merged shape meets the rule (runs/drc-markers, doc/design_review.rst row F18).
-- In release 1.0.1's two clean runs the global-route databases still differed in a few bytes that neither the DEF, the netlist, the route guides nor the pin access points show, with address-space randomisation on or off; the detailed routes from them were byte-equal. The cause was not found. The sector of release 1.0.2 was built again, from the same inputs, by the clean run of 5e55a0b and gave the same sign-off figures, and the top's ECO passes left the same 20 pins over the diode limit with the same areas; the databases of the two runs were not compared.
+- Two clean runs of one layout give global-route databases that differ in a few bytes that neither the DEF, the netlist, the route guides nor the pin access points show, with address-space randomisation on or off (release 1.0.1's two runs, and the runs of 5e55a0b and f2e26a8 at both levels); the final databases of those runs are byte-equal. The cause was not found.
 - The top's TopMetal1 tracks keep the platform's 2.28 um pitch, which the sector no longer uses (a wire and its spacing take 3.28 um); the top routed clean with them, at its low density, and was left so.
 - The top's timing models refer every arc to the clock port and carry no on-chip variation (doc/integration.rst, Hand-off views). Their clock tree paths cover the top's own registers; the sectors' registers are reached through the sector models' own paths.
 - The timer gives no clock reconvergence credit between an input delay's reference pin and the capture register, so the input paths are charged the derates on the shared clock root (0.28 ns on the path from `clu_bcr`; doc/specification.rst, Clocks, resets and modes).
-- Bench time: sign-off's `rtl_simulation_s` was 43.2 s at the top in the sign-off run after the clean run of 5e55a0b (beside a CI rehearsal and the stricter antenna check; 41.6 s in the clean run of a22053c) and 29.7 s at the sector in the run of a22053c, against the 40 s that sign-off advises (a note, not a failure). The two runs added in release 1.0.2 took about 18 s, mostly `test=bridge_reset`, and the two `both_resets` runs became one to stay within sign-off's 12 runs.
+- Bench time: sign-off's `rtl_simulation_s` was 42.7 s at the top in the clean run of f2e26a8 (beside the stricter antenna check) and 25.1 s at the sector, against the 40 s that sign-off advises (a note, not a failure). The two runs added in release 1.0.2 took about 18 s, mostly `test=bridge_reset`, and the two `both_resets` runs became one to stay within sign-off's 12 runs.
 - The sector's own bench list (designs/sector.json) holds `test=cal_write` since release 1.0.2; the sector's sign-off of release 1.0.3 ran all 12 runs.
 - The top's static IR drop rose from 0.350% (release 1.0.1) to 0.686% of VDD, at a clock buffer of the top band (`clkbuf_5_14_0_clk_regs`), within the 1.0% limit. The cause was not studied.
 - Surviving mutants: none of the six survivors of the sign-off mutant runs (the same six in the release 1.0.2 run, the two bridge survivors now at lines 121 and 178) was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
@@ -88,7 +85,7 @@ Open items and weaknesses:
 
 ## Release 1.0.3
 
-Release 1.0.3 is the layout of commit 5e55a0b, built by its clean run of `make signoff` (State above; runs/signoff.rst, Thirteenth pass); its sign-offs, the sector's own checks, the flat timing and the hand-off views were completed by hand in that build folder at commit 18c4112, and its records are in the commits that follow. It has the RTL and the sector layout of release 1.0.2; its top differs by the 20 diodes at the input pins and the routes that join them. The commits after 5e55a0b change the pending list, documents and run records, none of which the layout reads. The deliverables are the filled GDS, netlists, constraints, timing views and abstracts of both levels from that build folder (doc/integration.rst). `signoff run --release` was not run on it.
+Release 1.0.3 is the layout built by the clean run of `make signoff` of commit f2e26a8, which passed whole (State above; runs/signoff.rst, Fourteenth pass); its records are in the commits that follow it. The layout is byte-equal, at both levels, to that of the clean run of commit 5e55a0b, which brought in the diodes at the top's input pins (Thirteenth pass). `signoff run --release` read that run's build folder in this repository, against runs/signoff.csv as the sign-offs in the build folder of the clean run of 5e55a0b recorded it (the same figures), with the lock compared: `signoff/sector.toml` ended **SIGNOFF PASS** (30 checks, lock and record among them) and `signoff/pampero.toml` **SIGNOFF PASS** (31 checks, lock, levels and record among them). Both note that the kit's extra rules were not run, since a release of over 10,000 cells leaves them out. The deliverables are the filled GDS, netlists, constraints, timing views and abstracts of both levels from that build folder (doc/integration.rst).
 
 ## Release 1.0.2
 
@@ -126,6 +123,6 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-
 
     make test
 
-It runs the model's unit tests, the selftests of the own checks (the stricter antenna check's among them), the flat timing, hand-off and Activ fill scripts, the four-state reset simulation, the reset sweep (`make reset-sweep`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. After the tools check the steps run in four groups side by side on about 14 threads: the two function runs, the sector flow through global placement with the top's synthesis and the early and target checks, and the selftests. A run of `.ci/run` in a clean clone of commit 892467f with an empty HOME took 17 minutes (17 passed, 0 failed) at the lowest scheduling priority beside one layout run; one of commit f75cdbe beside two layout runs took 45 minutes. The two function runs set that time, mostly through their mutants.
+It runs the model's unit tests, the selftests of the own checks (the stricter antenna check's among them), the flat timing, hand-off and Activ fill scripts, the four-state reset simulation, the reset sweep (`make reset-sweep`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the sector flow through global placement with its checks, the top's synthesis against the placed sector's views, `signoff run --early` on both levels and the floorplan and scan target check. It prints `N passed, N failed` and exits non-zero on any failed step. `.ci/run` installs the Debian packages it needs and calls it. After the tools check the steps run in four groups side by side on about 14 threads: the two function runs, the sector flow through global placement with the top's synthesis and the early and target checks, and the selftests. A run of `.ci/run` in a clean clone of commit f2e26a8 with an empty HOME took 20 minutes (17 passed, 0 failed) at the lowest scheduling priority beside one layout run; one of commit f75cdbe beside two layout runs took 45 minutes. The two function runs set that time, mostly through their mutants.
 
-The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes, each ending with a decap top-up, and stops ahead of the GDS if a tile is short of decap (`make sector-final`). The sector's sign-off (`signoff run --record`) and own checks (`make sector-own-checks`) then run in the background while the top is synthesised, placed and routed against the sector's views (`make sector-abstract`). The top's last-violation passes, whose first balances the top's registers against the sector's mean register latency from that sign-off and each of which shortens the tree's skew chains ahead of late registers, and its Activ fill follow (`make pampero-final`). The top's sign-off runs on twelve threads beside the stricter antenna check of its GDS, and then come its own checks (`make pampero-own-checks`), the flat timing (`make flat-timing`) and the hand-off views (`make handoff`). Every step runs even when an earlier one fails, and the target fails if any did. In the clean run of release 1.0.2 (commit a22053c) the sector flow took 64 minutes on twelve threads, with a CI run beside it for part of that time, and the top's flow 54 minutes on eight; the sector's sign-off took 20 minutes beside the top's flow, the top's sign-off 40 minutes, and the whole `make signoff` 2 h 47 min. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make reset-sweep`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), `make activ-fill-selftest` and `make handoff-selftest`.
+The whole build and sign-off is `make signoff`. It runs the sector flow to GDS with its antenna and spare round and its last-violation passes, each ending with a decap top-up, and stops ahead of the GDS if a tile is short of decap (`make sector-final`). The sector's sign-off (`signoff run --record`) and own checks (`make sector-own-checks`) then run in the background while the top is synthesised, placed and routed against the sector's views (`make sector-abstract`). The top's last-violation passes, whose first balances the top's registers against the sector's mean register latency from that sign-off and each of which shortens the tree's skew chains ahead of late registers, and its Activ fill follow (`make pampero-final`). The top's sign-off runs on twelve threads beside the stricter antenna check of its GDS, and then come its own checks (`make pampero-own-checks`), the flat timing (`make flat-timing`) and the hand-off views (`make handoff`). Every step runs even when an earlier one fails, and the target fails if any did. In the clean run of commit f2e26a8 the sector flow took 56 minutes on twelve threads, with a CI run beside it for its first 20 minutes, and the top's flow 61 minutes on eight; the sector's sign-off took 16 minutes beside the top's flow, the top's sign-off 39 minutes, and the whole `make signoff` 2 h 47 min. Other targets: `make sector-place`, `make pampero-place`, `make reset-sim`, `make reset-sweep`, `make scan-flush NETLIST=...`, `make cases` (regenerates tests/cases from the model), `make sector-eco-timing` and `make pampero-eco` (the fourth pass's full re-route rounds, kept out of the flow), `make activ-fill-selftest` and `make handoff-selftest`.
