@@ -71,6 +71,7 @@ Open items and weaknesses:
 - The top's timing models refer every arc to the clock port and carry no on-chip variation (doc/integration.rst, Hand-off views). Their clock tree paths cover the top's own registers; the sectors' registers are reached through the sector models' own paths.
 - The timer gives no clock reconvergence credit between an input delay's reference pin and the capture register, so the input paths are charged the derates on the shared clock root (0.28 ns on the path from `clu_bcr`; doc/specification.rst, Clocks, resets and modes).
 - Bench time: sign-off's `rtl_simulation_s` was 42.7 s at the top in the clean run of f2e26a8 (beside the stricter antenna check) and 25.1 s at the sector, against the 40 s that sign-off advises (a note, not a failure). The two runs added in release 1.0.2 took about 18 s, mostly `test=bridge_reset`, and the two `both_resets` runs became one to stay within sign-off's 12 runs.
+- Design review row L4 stays open: the interface counts an out-of-range frame's valid clusters in `RANGE_MISS` and an aborted frame's in `FRAME_ABORT`, but does not say in so many words that an aborted out-of-range frame counts in both, as the RTL does; the reset sweep reads `RANGE_MISS` after aborted frames.
 - The sector's own bench list (designs/sector.json) holds `test=cal_write` since release 1.0.2; the sector's sign-off of release 1.0.3 ran all 12 runs.
 - The top's static IR drop rose from 0.350% (release 1.0.1) to 0.686% of VDD, at a clock buffer of the top band (`clkbuf_5_14_0_clk_regs`), within the 1.0% limit. The cause was not studied.
 - Surviving mutants: none of the six survivors of the sign-off mutant runs (the same six in the release 1.0.2 run, the two bridge survivors now at lines 121 and 178) was killed by a new test, since none of them changes the ports under stimulus that the interface allows. They stay as survivors. The reasons, argued from the interface and the RTL:
